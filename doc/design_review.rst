@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and saw only the requirements and the plan. Each finding below came with a
+failing case, and the plan was fixed before the RTL was written. The last
+column names the testbench run, assertion or layout run that covers it. The
+runs are described in the test plan (doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Bank 0 at full rate. Reorder reads and the next line's pair writes
+       fall on the same cycles, and a 257-cycle line is odd, so any fixed
+       phase flips with one configuration beat, input gap or output stall.
+       A single-port macro would see 127 collisions a line.
+     - high
+     - Reorder reads keep fixed timing and priority. Ingress holds one packed
+       word and writes it in the next cycle without a read. The reorder start
+       leaves room for that cycle, so the last word of a line is always in the
+       bank before the first read.
+     - ``stalls`` and ``config`` runs (configuration beats between lines,
+       one-cycle ``in_valid`` gaps and ``out_ready`` drops at every phase of a
+       pair), under the assertion in the single-port memory wrapper that a
+       macro never gets a read and a write in one cycle.
+   * - DR2
+     - Banks 1 and 2 held two high-pass slots, or a high-pass and a baselined
+       slot that rotate at different periods, so over six lines every static
+       split of the cycles puts two streams of one bank in one cycle.
+     - high
+     - Each bank holds at most one high-pass slot (H0 with B0, H1 with B1, H2
+       with the spare). High-pass streams use one cycle of each pair and
+       baselined streams the other, with a one-cycle holding register.
+     - ``stalls`` run over at least seven lines (every rotation), under the
+       wrapper assertion and the bank assertion in the line-buffer unit,
+       compared bit for bit with the model.
+   * - DR3
+     - A configuration burst inside a line larger than the queue dropped
+       ``in_ready`` while the queue only drained at the end of that line,
+       which could then not arrive. Without the deadlock, beats inside a line
+       pushed its output back, so a 64-beat coil-map load gave a latency of
+       99.
+     - high
+     - A beat applies from the line that is open when it arrives, or else the
+       next one, and its own input cycle makes the output gap for its echo.
+       The queue drains whenever reorder passes a line boundary, without more
+       input.
+     - ``config`` run: more beats inside one line than the queue holds, and a
+       full coil-map load inside a line, checked for no hang, constant latency
+       and bit-exact output.
+   * - DR4
+     - The plan said both that every stage takes a new value from line k+1
+       and that each stage applies it as the beat passes. For baseline and
+       interpolation these give different output lines.
+     - medium
+     - Reorder, calibration, mixing and high-pass use the new value from input
+       line k. Baseline uses it from baselined line k-1 and interpolation from
+       output line k-1, right after the echo. The model applies every field at
+       exactly these points.
+     - ``config`` run: each stage enable, the high-pass shift, a coefficient
+       and the coil map changed between lines and inside lines.
+   * - DR5
+     - The plan took 0.85 ns for the macros' input hold at slow. The Liberty
+       gives 1.03 to 1.05 ns on data and mask pins and 0.89 to 0.92 ns on
+       address, so with a 0.4 ns clock offset hold slack was about -0.3 ns at
+       slow on 640 to 1,000 pins, and the repair cells were missing from the
+       size estimate.
+     - medium
+     - The SRAM clock offset is planned at about 0.8 ns at slow. Bit masks are
+       tied high on the six macros that write whole words. Hold cells are
+       counted before the window size is chosen.
+     - Open until the clock tree is built: the placed and post-tree hold
+       reports at slow and fast for every macro input pin, and the sign-off
+       hold at both corners.
+   * - DR6
+     - Fixed macro x positions ended at 2290.48 um in a 2290 um core, and a
+       core 15 to 30 um narrower would put three macros outside it.
+     - low
+     - Macros are placed from the core edge they are set against, found by
+       query, with inner gaps of at least 40 um.
+     - The floorplan check in CI (macros inside the core, halos,
+       orientation).
+   * - DR7
+     - A short line with a reversed coil map left words of the line two back
+       in its bank 0 slot, and reorder read them before any zero fill could
+       reach them, so stale samples left where zeros were promised.
+     - medium
+     - Each bank 0 slot keeps the count of samples written, and reorder
+       returns zero for channels at or past it.
+     - ``framing`` run: a short line with a reversed coil map after a full
+       line in the same slot, and a long line, each checked against the model
+       and for ``err_frame``.
+   * - DR8
+     - With ``in_ready`` a flop, ingress had to decide one cycle early whether
+       the next line may start while its slot still had one read left. It
+       held back, so every line took at least 258 cycles.
+     - high
+     - Ingress accepts the next line once that line's first write cannot land
+       before the slot's last read.
+     - ``workload`` run: ``FIGURE line_cycles`` at 257 with back-to-back
+       lines and a non-identity coil map.
+   * - DR9
+     - The kit has no SRAM view at -40 C.
+     - low
+     - Timing at fast pairs the -40 C cell views with the -55 C SRAM views,
+       and the documents say so.
+     - Stated in the plan (Corners) and in the sign-off configuration.
+   * - DR10
+     - The configuration index of the calibration and mixing fields could
+       mean the multiplexer channel or the geometric position. With
+       ``map[0] = 5`` and gain I written at index 20, one reading scales
+       output position 0 and the other position 5, and a model and RTL that
+       share the wrong reading agree with each other.
+     - high
+     - The index is the multiplexer channel, and both tables are read at
+       ``4*map[g] + f``. High-pass state and later stages use the geometric
+       position.
+     - ``index`` run: ``map[0] = 5``, a gain written at index 20 must scale
+       output position 0.
+   * - DR11
+     - A line cut short after 100 samples, then configuration beats, then the
+       next header. By the rule "first line whose last sample enters after
+       the beat" the beats belong to the next line, but ingress cannot know
+       that until the header arrives. Draining the queue at the boundary
+       applies them a line early, and holding them can fill the queue and
+       block the header that would release them.
+     - high
+     - A beat accepted while a line is open belongs to that line, even when a
+       later header cuts it short. A beat accepted while no line is open
+       belongs to the next line to open.
+     - ``framing`` run: beats inside a line that a header later cuts short,
+       checked bit for bit with the model.
+
+Two questions from the review were not faults. The bench figure
+``latency_cycles`` gives the minimum and maximum latency over the runs, which
+is what the specification's limits read. The specification's cell figure of
+64,000 is a ceiling at twice the estimate, while the window is sized toward
+32,000.
