@@ -1,0 +1,202 @@
+// Reads each line back from bank 0 in geometric order, position 4*g + f from channel 4*map[g] + f.
+// Between lines the sequencer sends the queued echoes of the next line, then its header once the
+// line is ready, then positions 0 to 255. Every even position reads the word of its channel pair
+// and the odd position after it takes the upper half, which leaves bank 0 one read in two cycles.
+module eca_reorder
+  import eca_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             advance,
+
+  // configuration queue
+  input  logic             head_valid,
+  input  logic [31:0]      head_beat,
+  input  logic [2:0]       head_line,
+  output logic             pop,
+
+  // line records
+  input  logic [3:0]       line_ready,
+  input  logic [3:0][31:0] line_header,
+  input  logic [3:0][8:0]  line_count,
+  output logic             line_start,
+  output logic [2:0]       sequence_line,
+
+  // bank 0 read
+  output logic             bank_read,
+  output logic [7:0]       bank_read_address,
+  input  logic [63:0]      bank_read_data,
+
+  // calibration table request
+  output logic             lookup_valid,
+  output logic [1:0]       lookup_kind,
+  output logic [7:0]       lookup_channel,
+  output logic [3:0]       lookup_target,
+  output logic [15:0]      lookup_value,
+
+  // reordered item
+  output logic             reordered_valid,
+  output logic [1:0]       reordered_kind,
+  output logic             reordered_odd,
+  output logic [7:0]       reordered_channel,
+  output logic [31:0]      reordered_data
+);
+
+  logic        streaming;
+  logic [7:0]  position;
+  logic [5:0]  coil_map [COILS];
+  logic [7:0]  channel;
+  logic [8:0]  samples;
+  logic        echo_ready;
+  logic        take_echo;
+  logic        take_header;
+
+  logic        fetch_valid;
+  logic        fetch_read;
+  logic [1:0]  fetch_kind;
+  logic        fetch_odd;
+  logic        fetch_zero;
+  logic [7:0]  fetch_channel;
+  logic [31:0] fetch_beat;
+
+  logic        pending_valid;
+  logic [1:0]  pending_kind;
+  logic        pending_odd;
+  logic        pending_zero;
+  logic [7:0]  pending_channel;
+  logic [31:0] pending_beat;
+  logic        lookup_odd;
+  logic        lookup_zero;
+  logic [31:0] lookup_beat;
+
+  logic [31:0] odd_half;
+  logic        stage_clk;
+
+  logic        map_write;
+
+  // next item
+  assign echo_ready = head_valid && head_line == sequence_line;
+  assign take_echo = ~streaming & echo_ready;
+  assign take_header = ~streaming & ~echo_ready & line_ready[sequence_line[1:0]];
+  assign pop = advance & take_echo;
+  assign line_start = advance & take_header;
+
+  // The record of the line keeps its count while the line streams, because the next line with the
+  // same record can only close once the sequencer has moved past this one.
+  assign samples = line_count[sequence_line[1:0]];
+  assign channel = {coil_map[position[7:2]], position[1:0]};
+
+  // Control state stays on the free clock with plain enables, so that the reset also acts at
+  // the first edge while the stage clock is held off.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      streaming <= 1'b0;
+      position <= '0;
+      sequence_line <= '0;
+    end else if (advance) begin
+      if (streaming) begin
+        position <= position + 8'd1;
+        if (position == 8'd255) begin
+          streaming <= 1'b0;
+          sequence_line <= sequence_line + 3'd1;
+        end
+      end else if (take_header) begin
+        streaming <= 1'b1;
+        position <= '0;
+      end
+    end
+  end
+
+  // coil map, written as its echo is fetched
+  assign map_write = advance && fetch_valid && fetch_kind == BEAT_CONFIG
+    && fetch_beat[31:28] == TARGET_COIL_MAP && fetch_beat[27:26] == 2'b00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int coil = 0; coil < COILS; coil++) begin
+        coil_map[coil] <= 6'(coil);
+      end
+    end else if (map_write) begin
+      coil_map[fetch_beat[25:20]] <= fetch_beat[5:0];
+    end
+  end
+
+  // valid bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_read <= 1'b0;
+      lookup_valid <= 1'b0;
+      pending_valid <= 1'b0;
+      reordered_valid <= 1'b0;
+    end else if (advance) begin
+      fetch_valid <= streaming | take_echo | take_header;
+      fetch_read <= streaming & ~position[0];
+      lookup_valid <= fetch_valid;
+      pending_valid <= lookup_valid;
+      reordered_valid <= pending_valid;
+    end
+  end
+
+  // stage registers
+  eca_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (streaming) begin
+      fetch_kind <= BEAT_SAMPLE;
+    end else if (take_echo) begin
+      fetch_kind <= BEAT_CONFIG;
+    end else begin
+      fetch_kind <= BEAT_HEADER;
+    end
+    fetch_odd <= streaming & position[0];
+    fetch_zero <= {1'b0, channel} >= samples;
+    fetch_channel <= streaming ? channel : head_beat[27:20];
+    fetch_beat <= take_echo ? head_beat : line_header[sequence_line[1:0]];
+
+    lookup_kind <= fetch_kind;
+    lookup_odd <= fetch_odd;
+    lookup_zero <= fetch_zero;
+    lookup_channel <= fetch_channel;
+    lookup_beat <= fetch_beat;
+
+    pending_kind <= lookup_kind;
+    pending_odd <= lookup_odd;
+    pending_zero <= lookup_zero;
+    pending_channel <= lookup_channel;
+    pending_beat <= lookup_beat;
+
+    reordered_kind <= pending_kind;
+    reordered_odd <= pending_odd;
+    reordered_channel <= pending_channel;
+    if (pending_kind != BEAT_SAMPLE) begin
+      reordered_data <= pending_beat;
+    end else if (pending_zero) begin
+      reordered_data <= '0;
+    end else if (pending_odd) begin
+      reordered_data <= odd_half;
+    end else begin
+      reordered_data <= bank_read_data[31:0];
+    end
+    // The odd position takes the upper half loaded with the even one. The reload at the edge where
+    // the odd position moves on does no harm, because that edge still takes the old half.
+    odd_half <= bank_read_data[63:32];
+  end
+
+  assign lookup_target = lookup_beat[31:28];
+  assign lookup_value = lookup_beat[15:0];
+
+  // bank 0 read, the slot is the line number bit 0
+  assign bank_read = advance & fetch_read;
+  assign bank_read_address = {sequence_line[0], fetch_channel[7:1]};
+
+  // no two reads in a row, which leaves a held write its cycle
+  assert property (@(posedge clk) disable iff (!rst_n) bank_read |=> !bank_read);
+
+endmodule
