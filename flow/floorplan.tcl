@@ -1,0 +1,164 @@
+# Outline, memories, keep-outs, tracks and pins
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/checks.tcl
+
+proc microns {value} { expr {$value / double($::dbu)} }
+proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+# outline from area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_aspect * $core_width / $row_height) * $row_height}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# tracks
+# Tracks at the cells' own pitches, 0.48 across and 0.42 along the rows, on every signal layer.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# memories
+proc find_macro {block wrapper cell} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $cell && [string match "*$wrapper*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] instances of $cell in $wrapper"
+    }
+    return [lindex $found 0]
+}
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set core_height [expr {$core_top - $core_bottom}]
+set middle [expr {$core_bottom + [snap [expr {$core_height / 2}] $row_height]}]
+
+set placements {}
+foreach {wrapper cell row side orientation} {
+    u_lb2_ram  RM_IHPSG13_1P_256x64_c2_bm_bist north east R0
+    u_lb1_ram  RM_IHPSG13_1P_256x64_c2_bm_bist north lb2  R0
+    u_hp_q_ram RM_IHPSG13_2P_256x32_c2_bm_bist upper west MX
+    u_lb3_ram  RM_IHPSG13_1P_256x64_c2_bm_bist upper east MX
+    u_cal_ram  RM_IHPSG13_1P_256x64_c2_bm_bist lower west R0
+    u_hp_i_ram RM_IHPSG13_2P_256x32_c2_bm_bist lower east R0
+    u_lb0_ram  RM_IHPSG13_1P_256x64_c2_bm_bist south west MX
+    u_mix_ram  RM_IHPSG13_1P_256x64_c2_bm_bist south lb0  MX
+} {
+    set inst [find_macro $block $wrapper $cell]
+    set width [microns [[$inst getMaster] getWidth]]
+    set height [microns [[$inst getMaster] getHeight]]
+    switch $side {
+        west { set x $core_left }
+        east { set x [expr {$core_left + [snap [expr {$core_right - $width - $core_left}] $site_width]}] }
+        lb2  { set x [expr {$core_left + [snap [expr {[dict get $placements u_lb2_ram x] - $macro_gap - $width - $core_left}] $site_width]}] }
+        lb0  { set x [expr {$core_left + [snap_up [expr {[dict get $placements u_lb0_ram right] + $macro_gap - $core_left}] $site_width]}] }
+    }
+    switch $row {
+        north { set y [expr {$core_top - $height}] }
+        upper { set y [expr {$middle + $spine_gap / 2}] }
+        lower { set y [expr {$middle - $spine_gap / 2 - $height}] }
+        south { set y $core_bottom }
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    dict set placements $wrapper [dict create inst $inst x $x y $y right [expr {$x + $width}] top [expr {$y + $height}]]
+}
+check_macros $block
+
+set spine_inner [expr {min([dict get $placements u_lb3_ram x], [dict get $placements u_hp_i_ram x]) - \
+                       max([dict get $placements u_hp_q_ram right], [dict get $placements u_cal_ram right])}]
+set north_inner [expr {[dict get $placements u_lb2_ram x] - [dict get $placements u_lb1_ram right]}]
+set south_inner [expr {[dict get $placements u_mix_ram x] - [dict get $placements u_lb0_ram right]}]
+foreach {gap width} [list spine $spine_inner north $north_inner south $south_inner] {
+    if {$width < $macro_gap} {
+        error "floorplan: the $gap row leaves $width um between its memories, under $macro_gap"
+    }
+}
+set south_band [list [expr {[dict get $placements u_lb0_ram top] + $macro_halo}] \
+                     [expr {min([dict get $placements u_cal_ram y], [dict get $placements u_hp_i_ram y]) - $macro_halo}]]
+set north_band [list [expr {max([dict get $placements u_hp_q_ram top], [dict get $placements u_lb3_ram top]) + $macro_halo}] \
+                     [expr {[dict get $placements u_lb2_ram y] - $macro_halo}]]
+puts [format "floorplan: spine gap %.1f um, south band %.1f to %.1f um, north band %.1f to %.1f um" \
+    $spine_inner {*}$south_band {*}$north_band]
+
+# keep-outs
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+dict for {wrapper placement} $placements {
+    dict with placement {
+        create_blockage -region [list [expr {max($x - $macro_halo, 0)}] [expr {max($y - $macro_halo, 0)}] \
+            [expr {min($right + $macro_halo, $die_width)}] [expr {min($top + $macro_halo, $die_height)}]]
+    }
+}
+# The gap between the two rows of the spine stays free of cells along both of its ends.
+set west_end [expr {max([dict get $placements u_hp_q_ram right], [dict get $placements u_cal_ram right])}]
+set east_end [expr {min([dict get $placements u_lb3_ram x], [dict get $placements u_hp_i_ram x])}]
+create_blockage -region [list $core_left [expr {$middle - $spine_gap / 2}] $west_end [expr {$middle + $spine_gap / 2}]]
+create_blockage -region [list $east_end [expr {$middle - $spine_gap / 2}] $core_right [expr {$middle + $spine_gap / 2}]]
+
+# pins
+proc place_column {pins x low high layer pitch} {
+    set span [expr {([llength $pins] - 1) * $pitch}]
+    if {$span > $high - $low} {
+        error "pins: [llength $pins] pins at $pitch um do not fit between $low and $high um"
+    }
+    set y [expr {[snap [expr {($low + $high - $span) / 2}] 0.42]}]
+    foreach pin $pins {
+        place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+        set y [expr {$y + $pitch}]
+    }
+}
+
+set west_pins {}
+for {set bit 0} {$bit < 34} {incr bit} { lappend west_pins "in_data\[$bit\]" }
+lappend west_pins in_valid in_ready
+place_column $west_pins 0 {*}$south_band $side_pin_layer $side_pin_pitch
+
+set east_pins {}
+for {set bit 0} {$bit < 34} {incr bit} { lappend east_pins "out_data\[$bit\]" }
+lappend east_pins out_valid out_ready err_frame
+place_column $east_pins $die_width {*}$north_band $side_pin_layer $side_pin_pitch
+
+set north_pins {clk rst_n test_mode scan_en}
+for {set bit 0} {$bit < 8} {incr bit} { lappend north_pins "scan_in\[$bit\]" }
+for {set bit 0} {$bit < 8} {incr bit} { lappend north_pins "scan_out\[$bit\]" }
+set north_end [expr {min($north_pin_limit, [dict get $placements u_lb1_ram x] - $macro_halo)}]
+set x $north_pin_start
+foreach pin $north_pins {
+    if {$x >= $north_end} {
+        error "pins: $pin at $x um lies past $north_end um on the north edge"
+    }
+    place_pin -pin_name $pin -layer $north_pin_layer -location [list $x $die_height] -force_to_die_boundary
+    set x [expr {$x + $north_pin_pitch}]
+}
+
+save_stage floorplan

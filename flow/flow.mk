@@ -1,0 +1,146 @@
+# Physical flow of hussar_eca, from synthesis through detailed placement
+
+FLOW_BUILD ?= build/flow
+EARLY_BUILD ?= build/signoff-early
+DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/hussar_eca.toml
+TOP := hussar_eca
+
+FLOW_SDC := constraints/func.sdc
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl $(FLOW_SDC) $(TOOL_FILES)
+RTL_FILES = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
+    print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), f) for f in d["files"]))' $(DESIGN_JSON))
+
+SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
+FLOOR_DB := $(FLOW_BUILD)/2_floorplan.odb
+PDN_DB := $(FLOW_BUILD)/3_pdn.odb
+SWAP_DB := $(FLOW_BUILD)/4_scan_swap.odb
+FIRST_DB := $(FLOW_BUILD)/5_place_first.odb
+STITCH_DB := $(FLOW_BUILD)/6_scan_stitch.odb
+GLOBAL_DB := $(FLOW_BUILD)/7_place_global.odb
+DETAIL_DB := $(FLOW_BUILD)/8_place_detail.odb
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place equivalence early check-floorplan check-floorplan-fails check-flow-fails check-equivalence-fails picture ci-flow ci-faults clean-flow FORCE
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(SWAP_DB)
+place: $(DETAIL_DB) $(FLOW_BUILD)/reports/timing_func.txt $(FLOW_BUILD)/reports/timing_shift.txt
+ci-flow: synth $(GLOBAL_DB) equivalence early check-floorplan
+ci-faults: check-floorplan-fails check-flow-fails check-equivalence-fails
+
+# $(call key,FILES,WORDS) rewrites the key only when the hash of the files, words and tool versions changes.
+define key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; echo '$(TOOL_VERSIONS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "key $(notdir $@) changed"; fi
+endef
+
+# $(call layout,STAGE,INPUT,SCRIPT) runs one flow script in the layout tool, on a database or the netlist.
+define layout
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "layout: $(1)"
+	@$(if $(filter %.odb,$(2)),FLOW_INPUT,FLOW_NETLIST)=$(2) FLOW_SDC=$(FLOW_SDC) FLOW_OUTPUT=$(FLOW_BUILD)/$(1) \
+	    $(LAYOUT_RUN) $(3) \
+	    > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -25 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+# synthesis
+$(FLOW_BUILD)/synth.key: FORCE
+	$(call key,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) $(TOOL_FILES),$(SYNTH_RUN))
+
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth.key
+	@mkdir -p $(FLOW_BUILD)/synth $(FLOW_BUILD)/logs
+	@rm -rf $(FLOW_BUILD)/synth/stages
+	@echo "synthesis"
+	@$(SYNTH_RUN) $(DESIGN_JSON) $(FLOW_BUILD)/synth $(FLOW_SDC) > $(FLOW_BUILD)/logs/1_synth.log 2>&1 \
+	    || { tail -25 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
+	@grep -E 'FLOW-040|Chip area' $(FLOW_BUILD)/logs/1_synth.log
+
+# floorplan, power grid and scan flops
+$(FLOW_BUILD)/2_floorplan.key: $(SYNTH_NETLIST) FORCE
+	$(call key,flow/floorplan.tcl $(FLOW_COMMON) $<)
+$(FLOOR_DB): $(FLOW_BUILD)/2_floorplan.key
+	$(call layout,2_floorplan,$(SYNTH_NETLIST),flow/floorplan.tcl)
+
+$(FLOW_BUILD)/3_pdn.key: $(FLOOR_DB) FORCE
+	$(call key,flow/pdn.tcl $(FLOW_COMMON) $<)
+$(PDN_DB): $(FLOW_BUILD)/3_pdn.key
+	$(call layout,3_pdn,$(FLOOR_DB),flow/pdn.tcl)
+
+$(FLOW_BUILD)/4_scan_swap.key: $(PDN_DB) FORCE
+	$(call key,flow/scan_swap.tcl $(FLOW_COMMON) $<)
+$(SWAP_DB): $(FLOW_BUILD)/4_scan_swap.key
+	$(call layout,4_scan_swap,$(PDN_DB),flow/scan_swap.tcl)
+
+# placement and scan chains
+$(FLOW_BUILD)/5_place_first.key: $(SWAP_DB) FORCE
+	$(call key,flow/place_first.tcl $(FLOW_COMMON) $<)
+$(FIRST_DB): $(FLOW_BUILD)/5_place_first.key
+	$(call layout,5_place_first,$(SWAP_DB),flow/place_first.tcl)
+
+$(FLOW_BUILD)/6_scan_stitch.key: $(FIRST_DB) FORCE
+	$(call key,flow/scan_stitch.tcl $(FLOW_COMMON) $<)
+$(STITCH_DB): $(FLOW_BUILD)/6_scan_stitch.key
+	$(call layout,6_scan_stitch,$(FIRST_DB),flow/scan_stitch.tcl)
+
+$(FLOW_BUILD)/7_place_global.key: $(STITCH_DB) FORCE
+	$(call key,flow/place_global.tcl $(FLOW_COMMON) $<)
+$(GLOBAL_DB): $(FLOW_BUILD)/7_place_global.key
+	$(call layout,7_place_global,$(STITCH_DB),flow/place_global.tcl)
+
+$(FLOW_BUILD)/8_place_detail.key: $(GLOBAL_DB) FORCE
+	$(call key,flow/place_detail.tcl $(FLOW_COMMON) $<)
+$(DETAIL_DB): $(FLOW_BUILD)/8_place_detail.key
+	$(call layout,8_place_detail,$(GLOBAL_DB),flow/place_detail.tcl)
+
+$(FLOW_BUILD)/%.def $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb ;
+
+# timing after placement, in each mode
+$(FLOW_BUILD)/reports/timing_%.txt: $(DETAIL_DB) flow/report.tcl constraints/%.sdc
+	@mkdir -p $(@D)
+	@FLOW_INPUT=$(DETAIL_DB) FLOW_SDC=constraints/$*.sdc $(LAYOUT_RUN) flow/report.tcl > $@.log 2>&1 \
+	    || { tail -25 $@.log; exit 1; }
+	@sed -n '/^Startpoint/,$$p' $@.log > $@
+	@grep -E '^(wns|tns|worst slack)' $@ || true
+
+# equivalence of the stitched netlist with the RTL
+$(FLOW_BUILD)/equivalence.key: $(GLOBAL_DB) FORCE
+	$(call key,$(FLOW_BUILD)/7_place_global.v $(DESIGN_JSON) $(RTL_FILES) $(TOOL_FILES))
+$(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/equivalence.key
+	@rm -f $@
+	@echo "equivalence"
+	@$(EQUIVALENCE_RUN) $(DESIGN_JSON) $(FLOW_BUILD)/7_place_global.v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence \
+	    > $(FLOW_BUILD)/logs/equivalence.log 2>&1 || { tail -25 $(FLOW_BUILD)/logs/equivalence.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/logs/equivalence.log
+	@cp $< $@
+equivalence: $(FLOW_BUILD)/equivalence/passed
+
+# constraints on the placed design
+early: $(GLOBAL_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/7_place_global.def --out $(EARLY_BUILD) -j 8
+
+# floorplan and scan targets
+check-floorplan: $(GLOBAL_DB)
+	python3 flow/check_floorplan.py --start $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/7_place_global.def
+
+# faults that the checks must catch
+check-floorplan-fails: $(GLOBAL_DB)
+	python3 tests/cases/bad_floorplan.py $(FLOW_BUILD)/7_place_global.def $(FLOW_BUILD)/faults
+
+check-flow-fails: $(STITCH_DB)
+	LAYOUT_RUN="$(LAYOUT_RUN)" tests/cases/flow_faults.sh $(FLOW_BUILD)/faults $(STITCH_DB)
+
+check-equivalence-fails: $(GLOBAL_DB) $(SYNTH_NETLIST)
+	EQUIVALENCE_RUN="$(EQUIVALENCE_RUN)" tests/cases/equivalence_fault.sh $(DESIGN_JSON) $(FLOW_BUILD)/7_place_global.v \
+	    $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/faults/equivalence
+
+# picture of the placed design
+picture: $(FLOW_BUILD)/$(TOP).png
+$(FLOW_BUILD)/$(TOP).png: $(DETAIL_DB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/8_place_detail.def FLOW_PICTURE=$@ \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1 \
+	    || { tail -25 $(FLOW_BUILD)/logs/picture.log; exit 1; }
+
+clean-flow:
+	rm -rf $(FLOW_BUILD) $(EARLY_BUILD)

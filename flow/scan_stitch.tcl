@@ -1,0 +1,111 @@
+# Scan chains stitched by place
+source [file dirname [info script]]/setup.tcl
+
+set db [ord::get_db]
+proc net_of {inst pin} { [$inst findITerm $pin] getNet }
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set flops [lmap inst [$block getInsts] {
+    expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+
+# reset synchronizer
+# Its first stage must feed nothing but the second, so the second always follows it in its chain.
+set reset_net [[$block findBTerm rst_n] getNet]
+set synchronizer [lmap flop $flops { expr {[net_of $flop RESET_B] eq $reset_net ? $flop : [continue]} }]
+set first_stage ""
+foreach flop $synchronizer {
+    foreach other $synchronizer {
+        if {$other ne $flop && [net_of $other D] eq [net_of $flop Q]} {
+            set first_stage $flop
+            set second_stage $other
+        }
+    }
+}
+if {$first_stage eq ""} {
+    error "scan: no reset synchronizer found on rst_n"
+}
+puts "scan: reset synchronizer [$first_stage getName] then [$second_stage getName]"
+
+# order by place
+# Bands of rows are walked in turn, west to east and back, and the walk is cut into equal chains.
+set die [$block getDieArea]
+set band [expr {([$die yMax] - [$die yMin]) / 40}]
+set keyed {}
+foreach flop $flops {
+    if {$flop eq $second_stage} continue
+    lassign [centre $flop] x y
+    set index [expr {$y / $band}]
+    set along [expr {$index % 2 ? -$x : $x}]
+    lappend keyed [list $index $along $flop]
+}
+set order {}
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set flop [lindex $item 2]
+    lappend order $flop
+    if {$flop eq $first_stage} { lappend order $second_stage }
+}
+
+set total [llength $order]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $scan_chains}]
+    if {[lindex $order $end-1] eq $first_stage} { incr end }
+    lappend chains [lrange $order $start $end-1]
+    set start $end
+}
+
+# stitching
+set buffer [$db findMaster sg13g2_buf_1]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $chains $chain]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $previous
+    }
+    foreach flop $members {
+        [$flop findITerm SCD] connect $previous
+        set previous [net_of $flop Q]
+    }
+
+    # The scan output gets a net and a port buffer of its own, since its old net may still carry the tie-off to other pins.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    if {$tied ne "NULL"} { $tied rename "scan_out_tie_$chain" }
+    set output_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    $port connect $output_net
+    set port_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm X] connect $output_net
+    lassign [centre [lindex $members end]] x y
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
+    puts "scan: chain $chain has [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}
+
+# drivers left without loads
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(tie|buf_)} [[$inst getMaster] getName]]} continue
+        set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        set net [$output getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+        set found 1
+    }
+}
+puts "scan: removed $removed buffers and tie cells that drove nothing"
+
+global_connect
+save_stage scan_stitch
