@@ -137,6 +137,28 @@ runs are described in the test plan (doc/verification.rst).
        belongs to the next line to open.
      - ``framing`` run: beats inside a line that a header later cuts short,
        checked bit for bit with the model.
+   * - DR12
+     - Found in the RTL. The memory wrappers load their read register in the
+       cycle after every read, whatever the stall. When a memory is read in
+       two advancing cycles in a row and the pipeline stops right after, the
+       first word is overwritten before the next stage takes it.
+     - high
+     - Every read stream that can be read in consecutive cycles keeps a copy
+       of its word at each advancing edge and takes the copy after a stall
+       (the calibration and mixing tables, banks 1 and 2 and the high-pass
+       state).
+     - ``stalls``, ``soak1`` and ``soak2`` runs, which stop the pipeline at
+       every phase.
+   * - DR13
+     - Found in the RTL. The bank that has just been written with line
+       ``n+1`` is read from word 0 by the next line while its last two words
+       are still being written, so with back-to-back lines one bank gets two
+       accesses in one cycle at every line boundary.
+     - high
+     - Words 0 and 1 of each high-pass and baselined line are also kept in
+       registers, and the next line reads them from there.
+     - ``workload`` and ``stalls`` runs under the line-buffer assertion that
+       no bank gets two accesses in one cycle.
 
 Two questions from the review were not faults. The bench figure
 ``latency_cycles`` gives the minimum and maximum latency over the runs, which

@@ -20,6 +20,7 @@ module eca_egress (
   localparam int DEPTH = 3;
 
   logic [33:0] buffer [DEPTH];
+  logic [33:0] buffered_beat;
   logic [1:0]  head;
   logic [1:0]  tail;
   logic [1:0]  buffered;
@@ -85,8 +86,17 @@ module eca_egress (
     .gated_clk (output_clk)
   );
 
+  // head never reaches 3, so entry 2 also serves that code
+  always_comb begin
+    case (head)
+      2'd0: buffered_beat = buffer[0];
+      2'd1: buffered_beat = buffer[1];
+      default: buffered_beat = buffer[2];
+    endcase
+  end
+
   always_ff @(posedge output_clk) begin
-    out_data <= load_from_buffer ? buffer[head] : result_beat;
+    out_data <= load_from_buffer ? buffered_beat : result_beat;
   end
 
   // skid entries

@@ -2,7 +2,7 @@
 package eca_pkg;
 
   // circumferential window, odd, 3 to 9
-  localparam int WINDOW_COILS = 5;
+  localparam int WINDOW_COILS = 3;
 
   localparam int COILS = 64;
   localparam int FREQUENCIES = 4;
