@@ -321,7 +321,8 @@ flight are lost, and the first line after reset is line 0 again.
 The minimum reset length is two rising edges of ``clk`` with ``rst_n`` low.
 This clears every pipeline and handshake, because they all reset
 asynchronously, and the synchronizer takes two edges to release. With
-``test_mode`` high the synchronizer is bypassed and ``rst_n`` acts directly.
+``test_mode`` high the synchronizer is bypassed and ``rst_n`` acts directly,
+so ``in_ready`` first rises at the first rising edge after ``rst_n`` rises.
 
 Resources that requests share
 -----------------------------

@@ -1,0 +1,315 @@
+Hussar-ECA plan
+===============
+
+Hussar-ECA is the conditioning path of the tube-inspection ASIC for
+eddy-current array probes (64 coils, four frequencies) and rotating probes.
+It takes each line of 256 complex samples in the front end's multiplexer
+order, puts it into geometric order, calibrates it, cancels the support-plate
+signal by mixing partner frequencies, removes the axial and circumferential
+baselines and interpolates the helical scan onto a regular grid. It is one
+flat block (level ``hussar_eca``) on IHP SG13G2 with one clock, ``clk``, at
+140 MHz, about 32,000 standard cells and eight SRAMs.
+
+What is seen at the ports and registers is in the interface specification
+(doc/interface.rst). This document is the design behind it, with the sizes,
+budgets and margins that the layout depends on.
+
+Data flow
+---------
+
+The pipeline has two halves joined by one internal stream. The front half
+(``u_front``) writes each input line into bank 0, reads it back in geometric
+order, and calibrates and mixes it. The back half (``u_back``) runs the
+high-pass, writes the line into the line-buffer banks, computes the baseline
+over three lines and the interpolation over two, and sends the result out.
+
+===================== ============================================ ===================
+Unit                  Function                                     Memories
+===================== ============================================ ===================
+``eca_ingress``       input register, framing, pair packing,       ``u_lb0_ram``
+                      bank 0 writes, ``in_ready``
+``eca_config_queue``  16 configuration beats, tagged by line
+``eca_reorder``       coil map, bank 0 reads in geometric order,
+                      echo insertion, short-line zeros
+``eca_calibration``   complex gain and offset                      ``u_cal_ram``
+``eca_mixing``        partner-frequency 2x2 cancellation           ``u_mix_ram``
+``eca_highpass``      axial first-order high-pass, 24-bit state    ``u_hp_i_ram``,
+                                                                   ``u_hp_q_ram``
+``eca_line_buffers``  bank 1 to 3 schedule                         ``u_lb1_ram`` to
+                                                                   ``u_lb3_ram``
+``eca_baseline``      three-line, W-coil binomial mean, subtract
+``eca_interpolation`` bilinear blend of two baselined lines
+``eca_egress``        output register, skid buffer, stall
+===================== ============================================ ===================
+
+The whole pipeline from the reorder read to the egress advances together on
+one signal, ``advance``, which comes from a flop in the egress. When the
+egress buffer can no longer take every beat still in flight, ``advance``
+falls and every stage holds, with its memories disabled. Ingress is outside
+this loop and keeps writing bank 0 until it has no room. Because the stall is
+one flop that reaches every register bank in the die, it is taken to the
+register banks through their clock gates, and it is cloned per region from
+placed timing.
+
+Memories
+--------
+
+All eight memories are kit macros behind wrappers. Read data is registered in
+the cycle after the read and held until the next read, so a stalled pipeline
+finds its word still waiting. The wrappers tie the BIST inputs off, tie
+``A_DLY`` and ``B_DLY`` to 1, and hold the memory enables low while
+``scan_en`` is high.
+
+=================== ================================= ================================== ===========================
+Instance            Macro                             Word                               Access
+=================== ================================= ================================== ===========================
+``u_cal_ram``       RM_IHPSG13_1P_256x64_c2_bm_bist   gain I, gain Q, offset I, offset Q one read per sample, field
+                                                                                         writes in echo slots
+``u_mix_ram``       RM_IHPSG13_1P_256x64_c2_bm_bist   m00, m01, m10, m11                 as ``u_cal_ram``
+``u_hp_i_ram``,     RM_IHPSG13_2P_256x32_c2_bm_bist   24-bit state                       read on port A, written on
+``u_hp_q_ram``                                                                           port B, every cycle
+``u_lb0_ram`` to    RM_IHPSG13_1P_256x64_c2_bm_bist   two adjacent positions             line buffers
+``u_lb3_ram``
+=================== ================================= ================================== ===========================
+
+Only the calibration and mixing memories write single 16-bit fields, with the
+bit mask. The other six always write whole words, and their bit masks are
+tied high.
+
+A bank word holds two adjacent channels, which are the two partner
+frequencies of one coil. A bank of 256 words holds two lines in slots of 128
+words. Every stream needs one access per pair of cycles.
+
+====== ================== ================== =================================
+Bank   Slot 0             Slot 1             Accesses per pair of cycles
+====== ================== ================== =================================
+0      raw line A         raw line B         one write, one read
+1      high-pass line H0  baselined line B0  two
+2      high-pass line H1  baselined line B1  two
+3      high-pass line H2  spare              one
+====== ================== ================== =================================
+
+The three high-pass slots rotate between the line being written (``n+1``) and
+the two being read (``n`` and ``n-1``). The two baselined slots alternate
+between the line being written (``n``) and the one being read (``n-1``).
+Each of banks 1 to 3 holds at most one high-pass slot, so a pair toggle that
+gives one cycle of each pair to the high-pass streams and the other to the
+baselined streams never asks a bank for two accesses in one cycle, whatever
+the rotation. A stream whose word is ready in the wrong cycle of the pair
+waits one cycle in a holding register, so the latency does not depend on the
+phase.
+
+Bank 0 has no fixed phase, because the input and the stalled pipeline drift
+against each other. Reorder reads have priority, and ingress holds one packed
+word and writes it in the next cycle without a read. Reorder reads a line a
+fixed number of cycles after its last sample, so the word written last is
+always in the bank before the first read, and it has issued the last read of a
+slot before the first write of the line after next can reach that slot, so
+back-to-back lines never lose a cycle.
+
+Latency and throughput
+----------------------
+
+One sample leaves every cycle while one enters, so a line with its header
+takes 257 cycles in and out. Configuration beats take input cycles of their
+own, and their echoes use the output cycles that these leave free. The latency
+``L`` is counted from the edge that accepts the last sample of line ``n+1`` to
+the first edge with the header of line ``n`` on the output. The window needs
+``(W+1)/2`` coils of line ``n+1`` beyond the output coil, which is 12 samples
+at ``W = 5`` and four more for each coil added on each side. The
+specification's bound is ``42 + 2*W``.
+
+The budget below is in rising edges with the pipeline advancing. The front
+half places header ``n+1`` on the internal stream 12 edges after the last
+sample of line ``n+1`` is accepted, and the back half puts header ``n`` on the
+output ``2W + 18`` edges after that. The testbench counts one more edge,
+because it reads ``out_valid`` at the first rising edge after the header
+appears.
+
+============================================================== ==========
+Step                                                           Edges
+============================================================== ==========
+Reorder start after the last sample (word 127 in bank 0 first) 2
+Reorder: coil map, bank 0 read, read register                  3
+Calibration: partial products, sum, round and saturate         3
+Mixing: partner alignment, then three stages                   4
+High-pass: state read, update, round and saturate              4
+Vertical sum of three lines                                    1
+Window look-ahead, ``(W-1)/2`` coils                           ``2W - 2``
+Baseline: carry-save tree, final add, subtract and round       3
+Next-coil delay for interpolation                              4
+Interpolation: two blends in carry-save and adder stages       7
+Egress output register                                         1
+Sampling of ``out_valid`` by the testbench                     1
+Total                                                          ``2W + 31``
+============================================================== ==========
+
+The total is 37 at ``W = 3`` and 41 at ``W = 5``, against the bound of
+``42 + 2*W``, so 11 edges stay free for timing fixes at any window.
+
+Sizing
+------
+
+``W`` (``WINDOW_COILS`` in the package, odd, 3 to 9) was planned at 5. It is
+set after the first synthesis to the value that brings the cell count nearest
+32,000, counting the hold cells that the macros' pins need, without padding or
+trimming function. The specification's ceiling of 64,000 cells is twice the
+estimate and is no target. Throughput does not change with ``W``.
+
+The trial synthesis (run 001) gave 33,063 cells at ``W = 3``, 34,235 at 5,
+36,967 at 7 and 38,325 at 9, macros and clock gates included. About 680 hold
+cells on the macros' input pins come on top. Every size is above 32,000, so
+the nearest is ``W = 3``, and ``WINDOW_COILS`` is 3. The window at coil 0 then
+reads coils 0, 0 and 1 with weights 1 2 1.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk``, with an SDC clock of the same name in both modes.
+
+====== ========= ================ ======================== ==========================
+Mode   Period    ``scan_en``,     Uncertainty (setup,      Port budgets
+                 ``test_mode``    hold)
+====== ========= ================ ======================== ==========================
+func   7.14 ns   0, 0             0.2 ns, 0.05 ns          input 2.9 ns, output 3.6 ns
+shift  40 ns     1, 1             0.2 ns, 0.05 ns          40% of the period
+====== ========= ================ ======================== ==========================
+
+On-chip variation is 5% early and late on cells and nets. Setup is closed at
+slow (1.08 V, 125 C) and hold at slow and fast. The kit has no SRAM view at
+-40 C, so the fast corner pairs the cells' fast_1p32V_m40C views with the
+macros' fast_1p32V_m55C views. Port budgets count from the mean clock arrival
+at the registers.
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, which ``test_mode`` bypasses. Control state is reset, and
+datapath registers and memory contents are not. The minimum reset length is
+two rising edges of ``clk``, as the interface specification gives.
+
+Every flop becomes a scan flop on one of eight chains of balanced length,
+stitched by placement after the first global placement. Register banks are
+clock gated with sg13g2_slgcp_1, whose test enable is ``scan_en``. No chain
+ends on the synchronizer's first stage.
+
+SRAM clock offset and read path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros need a long input hold. At slow their Liberty asks for 1.03 to
+1.05 ns on data and mask pins and 0.85 to 0.92 ns on address and enable,
+against 0.3 to 0.4 ns of clock-to-output from a flop. With both clocked at the
+same time, every macro input would need about 0.7 ns of hold cells. The clock
+tree therefore clocks the macros about 0.8 ns earlier than the register sinks
+at slow (about 0.4 ns at fast). That leaves
+
+- hold at a data pin: 0.8 + 0.35 - 1.05 - 0.05 = +0.05 ns before wire delay,
+  with hold cells on the pins that still miss;
+- the read path: the macro's clock-to-output is 5.15 to 5.29 ns at slow, and
+  the read register sees it against 7.14 + 0.8 - 0.2 = 7.74 ns, less its own
+  setup, which leaves about 2.2 ns for the wire to the register at the pins;
+- the macro input setup paths: 7.14 - 0.8 - 0.2 = 6.14 ns less the macro's
+  setup (0.3 to 0.85 ns) and the flop's clock-to-output, so more than 4.5 ns,
+  which is why every macro input comes from a flop through little logic.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is tall at 53% starting
+utilization, with macros counted in the utilization. The eight macros take
+0.75 mm2.
+
+The core follows from the synthesized cell area. At ``W = 3`` the cells take
+568,927 um2 and the macros 751,616 um2, so 53% gives 2,489,438 um2 and a core
+of 2232.48 by 1115.10 um, rounded to whole sites (0.48 um) and rows
+(3.78 um). The die adds 10.08 um on the west and east sides and 11.34 um on
+the south and north sides, so it is 2252.64 by 1137.78 um. The core is fixed
+from RTL freeze on.
+
+The heights add up as follows.
+
+================================== ============
+Item                               Height (um)
+================================== ============
+north and south macro rows         2 x 118.78
+spine, two rows and their gap      2 x 136.97 + 20
+halos facing the bands             4 x 20
+two logic bands                    about 2 x 247
+================================== ============
+
+Every signal pin of both macros lies on Metal2 at the bottom edge of its
+outline, so R0 turns the pins south and MX turns them north, and each row
+faces its logic band as the table below sets.
+
+No row can hold three of the 0.7 to 0.78 mm wide macros, so they sit in four
+rows that all face logic. A row on the north edge and one on the south edge
+face inward. Two rows back to back form a spine across the middle, the upper
+one facing north and the lower one facing south. This leaves two logic bands,
+and the spine leaves a gap in the middle through which the datapath passes
+from the south band to the north band.
+
+::
+
+   north: clk rst_n scan (x < 0.66 mm)
+   +--------------------------------------------------------------+
+   |  pins     [ LB1   R0  v ]           [ LB2   R0  v ]          |
+   |  north band: baseline and interpolation  ---------->  out_*  | east
+   | [ HPQ  MX  ^ ]      gap                  [ LB3   MX  ^ ]     |
+   | [ CAL  R0  v ]      gap                  [ HPI   R0  v ]     |
+   |  south band: ingress, reorder, calibration, mixing --> gap   |
+   in_*  [ LB0  MX  ^ ]         [ MIX   MX  ^ ]                  |
+   +--------------------------------------------------------------+
+
+============ ============ =================================== ============
+Macro        Row          Placed against                      Orientation
+============ ============ =================================== ============
+LB1, LB2     north edge   LB2 on the east edge, LB1 40 um     R0
+                          west of it
+HPQ, LB3     spine upper  west edge, east edge                MX
+CAL, HPI     spine lower  west edge, east edge                R0
+LB0, MIX     south edge   LB0 on the west edge, MIX 40 um     MX
+                          east of it
+============ ============ =================================== ============
+
+The floorplan script finds the core by query and places each macro from the
+edge it is set against, so the positions follow the final core width. The
+macros keep halos of at least 20 um, the two spine rows are 20 um apart, and
+no cell is placed between them.
+
+Samples enter the south band on the west edge. Ingress and reorder sit
+between LB0 and CAL, calibration follows east of them, and mixing sits over
+MIX next to the gap. High-pass sits in the gap, with the I lane reaching HPI
+to the south-east and the Q lane reaching HPQ to the north-west. Baseline and
+interpolation run east through the north band between LB1, LB2 and LB3, and
+leave on the east edge. Clock, reset and scan pins use the part of the north
+edge that has no macro.
+
+The pins are placed in this order. Each side column is centred on its logic
+band, and the pitches are whole numbers of tracks.
+
+====== ======================================================== ======== =======
+Edge   Order                                                    Layer    Pitch
+====== ======================================================== ======== =======
+west   south to north: ``in_data[0]`` to ``in_data[33]``,       Metal3   3.36 um
+       ``in_valid``, ``in_ready``
+east   south to north: ``out_data[0]`` to ``out_data[33]``,     Metal3   3.36 um
+       ``out_valid``, ``out_ready``, ``err_frame``
+north  west to east from x = 40.32 um: ``clk``, ``rst_n``,      Metal2   4.80 um
+       ``test_mode``, ``scan_en``, ``scan_in[0]`` to
+       ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+====== ======================================================== ======== =======
+
+Power
+-----
+
+The grid uses Metal1 followpins, horizontal Metal5 straps and vertical
+TopMetal1 straps. TopMetal1 carries the block's supply pins. The SRAMs'
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run vertically on Metal4 and are
+crossed by Metal5 straps in a macro grid. Static IR drop must stay within 3%
+per rail and every wire and via within the technology LEF's DC current
+limits. TopMetal2 belongs to the chip and is not used, and signals stay on
+Metal1 to Metal5.
+
+Hierarchy
+---------
+
+The block is hardened flat, so its sign-off timing is already flat and no
+timing script across levels is needed.
