@@ -146,7 +146,9 @@ runs are described in the test plan (doc/verification.rst).
      - Every read stream that can be read in consecutive cycles keeps a copy
        of its word at each advancing edge and takes the copy after a stall
        (the calibration and mixing tables, banks 1 and 2 and the high-pass
-       state).
+       state). The copies cost about 440 flops with their selects. A wrapper
+       that holds its read data while the pipeline is stopped would remove
+       them, and is the better fix if the RTL changes again.
      - ``stalls``, ``soak1`` and ``soak2`` runs, which stop the pipeline at
        every phase.
    * - DR13
