@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
+include tools/xcheck.mk
 
 SIGNOFF_BUILD ?= build/signoff
 CI_TARGETS := check-tools ci-function ci-flow ci-faults
