@@ -60,6 +60,9 @@ Reset                          ``in_ready``, ``out_valid`` and ``err_frame`` low
                                ``out_valid`` low after the first and second
                                rising edge after ``rst_n`` rises, ``in_ready``
                                high after the third
+Reset in test mode             with ``test_mode`` high, ``in_ready`` high and
+                               ``out_valid`` low after the first rising edge
+                               after ``rst_n`` rises
 Early output                   the header of output line ``n`` only after input
                                line ``n+1`` has closed
 Latency                        the same in every measured line of a run, and at
@@ -129,7 +132,10 @@ Run              Content
                  a reversed coil map followed by two short lines (100 and 37
                  samples in the first segment, 100 and 201 in the second), so that
                  each short line sits in a slot that held a full line, a long
-                 line, an empty line, type 3 beats between and inside lines,
+                 line, an empty line, six empty lines right behind a full line
+                 (which fill all four line records while reorder still reads the
+                 full line, so ``in_ready`` must hold the next header back),
+                 type 3 beats between and inside lines,
                  samples before the first header, and configuration beats inside
                  lines that a header later cuts short, including beats after the
                  100th sample and just before the cutting header. The first
@@ -152,7 +158,9 @@ Run              Content
                  after the third output header with two long drops.
 ``testmode``     ``test_mode`` high throughout, with the high-pass, baseline and
                  interpolation on, checking that functional traffic is
-                 unchanged when the reset synchronizer is bypassed.
+                 unchanged when the reset synchronizer is bypassed. A second
+                 segment follows a reset of the minimum two edges, with its first
+                 beat offered at the first edge that ``in_ready`` allows.
 ================ ==================================================================
 
 Running
@@ -166,9 +174,17 @@ Command                          Action
 ``make cases``                   writes ``tests/cases`` again from the model
 ``make model-selftest``          runs the model's own checks
 ``make bench``                   builds the testbench with Verilator in
-                                 ``build/tb`` and runs every run, ending with
-                                 ``N passed, N failed``
+                                 ``build/verif/tb`` and runs every run, ending
+                                 with ``N passed, N failed``
 ``make bench-one TEST=name``     builds if needed and runs one run
+``make scan-check``              traces and shifts the scan chains of
+                                 ``SCAN_NETLIST``
+``make scan-check-faults``       checks that a netlist copy with a cut chain,
+                                 and one with a flop held out of shift, both fail
+``make xcheck``                  runs the reset check from unknown state on the
+                                 RTL and on ``XCHECK_NETLIST``
+``make xcheck-fault``            checks that a netlist copy without the reset of
+                                 ``err_frame`` fails
 ================================ ==================================================
 
 The RTL list comes from ``design.json`` (``files`` and ``inc``). The SRAM
@@ -179,7 +195,125 @@ in ``tb/cells``. Verilator starts every unknown value at random
 runs do, and ``TB_SEED`` picks the seed. A run counts as passed when its last
 line, not counting the simulator's own closing lines that begin with ``-``, is
 ``BENCH PASS`` and nothing before it reports an error. Its log is in
-``build/tb/NAME.log``.
+``build/verif/tb/NAME.log``.
+
+Both ``SCAN_NETLIST`` and ``XCHECK_NETLIST`` default to the final netlist,
+``build/flow/final.v``. Any stitched netlist can be given instead, such as
+``build/flow/8_place_detail.v``.
+
+Gate-level checks
+-----------------
+
+Scan shift
+~~~~~~~~~~
+
+``tb/scan/scan_chains.py`` reads the stitched netlist and follows each
+``scan_in[i]`` through buffers, delay cells and inverters to the ``SCD`` pin
+of a scan flop, then from its ``Q`` to the next ``SCD``, until it reaches
+``scan_out[i]``. It fails when a chain is missing, ends nowhere, forks, reaches
+another chain's output or passes a flop twice, when any scan flop is left out,
+or when the chain lengths differ by more than two. Register clones that the
+layout adds take the scan data of their original and load in parallel with it,
+so they are counted but are not part of a chain.
+
+The traced lengths then go to ``tb/scan/scan_shift_tb.sv``, which runs the
+netlist in Verilator with ``scan_en`` and ``test_mode`` high and ``rst_n``
+released, at 25 MHz and with no delays. Every chain gets its own
+pseudo-random stream, and the bit driven before rising edge ``t`` must appear
+on ``scan_out[i]`` after edge ``t + N - 1``, where ``N`` is the traced length.
+256 bits are compared on each chain, so a length one off, a crossed chain or a
+flop that does not shift all fail. The cells are modelled from their Liberty
+functions by Yosys, the clock gate with the model in ``tb/cells`` and the
+memories with the kit's models. Verilator refuses an instance with the same
+name as a net, so such instances are renamed in a copy first and a note says
+how many.
+
+=========================== ============ ============ ========== ===========
+Netlist                     Chains       Lengths      Clones     Result
+=========================== ============ ============ ========== ===========
+``8_place_detail.v``        8            806 to 807   0          pass
+``final.v``                 8            806 to 807   191        pass
+``final.v`` copy with one   8            none         191        fails, chain
+``SCD`` tied low                                                 4 broken
+                                                                 after 403
+                                                                 flops
+``final.v`` copy with one   8            806 to 807   191        fails, chain
+``SCE`` tied low                                                 4 wrong from
+                                                                 bit 1
+=========================== ============ ============ ========== ===========
+
+Reset from an unknown state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/xcheck/hussar_eca_xcheck_tb.sv`` runs in the four-state simulator (see
+the tool notes in ``tools/``) on the kit's own cell models with their UDPs and
+no timing, so every register starts at x. The inputs start at x as well. A
+quarter period in, ``rst_n`` falls and stays low for two rising edges, the
+minimum, and then the first 1500 cycles of the ``framing`` run follow with
+``out_ready`` high. From the first rising edge after ``rst_n`` falls, at every
+rising and falling edge, ``in_ready``, ``out_valid`` and ``err_frame`` must be
+0 or 1, and ``out_data`` must be known whenever ``out_valid`` is high. The
+run takes about two seconds on the final netlist.
+
+=============================== ==========================================
+Design                          Result
+=============================== ==========================================
+RTL                             pass, 1034 beats in and 859 out
+``final.v``                     pass, 1034 beats in and 859 out
+``final.v`` copy with the reset fails at the first rising edge,
+of ``err_frame`` tied off       ``err_frame`` unknown
+=============================== ==========================================
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The sign-off command runs every bench run on the synthesized and the final
+netlist, from three random starts and from all ones. The testbench sets every
+variable it reads before use, reads no memory that a case has not written,
+and judges no output before the first rising edge with ``rst_n`` low, which
+is after the asynchronous reset has acted.
+
+Mutants and coverage
+--------------------
+
+The sign-off command draws mutants from the RTL and requires the runs to catch
+26 of 30 over all modules and 14 of 20 in control logic. The runs cover every
+counted line and branch of the RTL.
+
+=========================== =========== ===========
+Figure                      Before      Now
+=========================== =========== ===========
+mutants caught, all         26 of 30    28 of 30
+mutants caught, control     19 of 20    19 of 20
+lines covered               100%        100% (759)
+branches covered            100%        100% (296)
+=========================== =========== ===========
+
+The reset test in test mode catches the mutant that keeps the synchronizer in
+the path with ``test_mode`` high, and the six empty lines of ``framing`` catch
+the one that lets a header in while its line record is still taken. The three
+mutants that survive change nothing at the ports under any input that the
+specification allows.
+
+- ``stream_valid`` stuck at 1 in the position count of ``eca_mixing`` lets the
+  position count on empty slots whose stale kind is a sample. Such slots
+  exist only after reset or power-up, because reorder fills every empty slot
+  with the header kind. The stall flop is low in reset, so at least two of
+  those header slots pass before the first beat of the new run, and each sets
+  the position back to 0. The position of an empty slot feeds only reads and
+  addresses that nothing uses.
+- ``base_after_valid[1]`` stuck at 1 in ``eca_line_buffers`` reloads the
+  previous baselined word in cycles where no word arrives. Within a line
+  every cycle loads a word anyway, so only slots between lines change, and
+  interpolation multiplies the previous line there by a weight of 0.
+- ``capture_header`` stuck at 1 in ``eca_ingress`` writes the last accepted
+  beat into line record ``open_line`` at every edge. ``in_ready`` only lets a
+  beat in while that record is free, and the record is read only after a
+  header has been written to it and kept there until reorder starts the line.
+
+We compared each of these three with the RTL over three random runs of
+300,000 cycles with resets, stalls, short and empty lines and random
+configuration, and the port traces were the same.
 
 Readings of the specification
 -----------------------------
@@ -201,8 +335,13 @@ testbench take the reading below. Each needs confirming against the design.
 Not covered
 -----------
 
-- Scan shift (``scan_en`` high) and ``scan_out`` are not exercised, and
-  ``test_mode`` is only held high for a whole run.
+- Scan shift is checked on netlists only, with no delays, so it shows the
+  order and length of the chains but not their timing. Scan capture is not
+  run, and the register clones, which load beside their originals, are never
+  seen at ``scan_out``.
+- ``test_mode`` is only held high for a whole run, never switched during one.
+- The reset check from an unknown state covers one reset at the start of one
+  run.
 - The latency after ``out_ready`` drops is not checked.
 - ``in_ready`` is checked for exact values only in reset and in the
   ``workload`` run. Elsewhere the testbench only follows it, so a design that

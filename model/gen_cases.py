@@ -447,6 +447,13 @@ def framing(window):
     case.coil_map(case.random_map())
     case.line(count=263)
     case.line(count=0)
+
+    # Empty lines right behind a full one fill all four line records while
+    # reorder is still on the full line, so in_ready must hold the next header
+    case.line()
+    for _ in range(6):
+        case.line(count=0)
+    case.line()
     case.beat(reserved)
     case.line(inserts={10: [reserved], 200: [reserved, reserved]})
     case.line(count=150, inserts={75: [make(model.TARGET_MAP, g, 63 - g) for g in range(0, 64, 2)]})
@@ -609,6 +616,14 @@ def test_mode(window):
     case.test_mode = 1
     case.coil_map(case.random_map())
     case.control(model.ENABLE_HIGHPASS | model.ENABLE_BASELINE | model.ENABLE_INTERPOLATION, 2)
+    for _ in range(4):
+        case.line()
+    case.idle(600)
+
+    # Minimum reset with the synchronizer bypassed, and a beat offered at once
+    case.reset(2)
+    case.control(model.ENABLE_HIGHPASS | model.ENABLE_INTERPOLATION, 5)
+    case.tag = 0
     for _ in range(4):
         case.line()
     case.expect(window)

@@ -255,6 +255,10 @@ module hussar_eca_tb;
       end
     end else if (in_sync) begin
       if (test_mode == 1'b1) begin
+        // the synchronizer is bypassed, so the first edge already releases the engine
+        if (in_ready !== 1'b1 || out_valid !== 1'b0)
+          fail($sformatf("in_ready %b, out_valid %b at the first edge after rst_n rose in test mode",
+                         in_ready, out_valid));
         in_sync = 1'b0;
       end else if (edges - release_mark < 3) begin
         if (in_ready !== 1'b0 || out_valid !== 1'b0)

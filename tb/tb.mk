@@ -1,6 +1,6 @@
 # Testbench: case files, Verilator build and runs, from the repository root
 
-TB_BUILD := build/tb
+TB_BUILD := build/verif/tb
 TB_BIN := $(TB_BUILD)/obj/hussar_eca_tb
 TB_TESTS := workload stalls config framing reset index soak1 soak2 testmode
 TB_PERIOD_NS ?= 7.14
@@ -29,7 +29,7 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
   $(addprefix +incdir+,$(TB_INC))
 TB_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
 
-.PHONY: cases model-selftest bench bench-one tb-build
+.PHONY: cases model-selftest bench bench-one tb-build scan-check scan-check-faults
 
 cases:
 	python3 model/gen_cases.py
@@ -73,3 +73,29 @@ bench: $(TB_BIN)
 bench-one: $(TB_BIN)
 	@test -n "$(TEST)" || { echo "usage: make bench-one TEST=name"; exit 1; }
 	@$(call tb_run,$(TEST))
+
+# Scan shift on the stitched netlist, cells modelled from their Liberty functions
+SCAN_NETLIST ?= build/flow/final.v
+SCAN_BUILD := build/verif/scan
+SCAN_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_CELLS := $(SCAN_BUILD)/cells.v
+SCAN_MODELS := $(SCAN_CELLS) $(TB_CELLS) $(TB_MACROS)
+SCAN_RUN = python3 tb/scan/scan_chains.py --netlist $(SCAN_NETLIST) --out $(SCAN_BUILD) \
+  --models $(SCAN_MODELS)
+
+# read_liberty leaves out the clock gate, whose model comes from tb/cells
+$(SCAN_CELLS): $(SCAN_LIBERTY)
+	@mkdir -p $(SCAN_BUILD)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+scan-check: $(SCAN_CELLS)
+	$(SCAN_RUN)
+
+# Both copies must fail: one with a chain cut, one with a flop held out of shift
+scan-check-faults: $(SCAN_CELLS)
+	@for fault in cut shift; do \
+	  if $(SCAN_RUN) --fault $$fault > $(SCAN_BUILD)/fault_$$fault.out 2>&1; then \
+	    echo "scan check passed the $$fault fault"; exit 1; \
+	  fi; \
+	  echo "$$fault: $$(grep 'SCAN FAIL' $(SCAN_BUILD)/fault_$$fault.out)"; \
+	done
