@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 include tools/xcheck.mk
+include scripts/checks.mk
 
 SIGNOFF_BUILD ?= build/signoff
 CI_TARGETS := check-tools ci-function ci-flow ci-faults
@@ -23,6 +24,6 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# lock, design, testbench and mutants by the sign-off command
+# lock, design, testbench, coverage and mutants by the sign-off command
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_BUILD)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_BUILD)/function
