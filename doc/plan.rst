@@ -308,6 +308,17 @@ per rail and every wire and via within the technology LEF's DC current
 limits. TopMetal2 belongs to the chip and is not used, and signals stay on
 Metal1 to Metal5.
 
+RTL freeze
+----------
+
+The RTL is frozen at ``W = 3``. The first whole sign-off run on the routed
+layout found no fault that needs an RTL change, and coverage stood at 100% of
+lines and branches. The die is 2252.64 by 1137.78 um and the core 2232.48 by
+1115.10 um, at 53.0% starting utilization, and the sign-off configuration
+holds the layout to exactly this outline. From here an RTL change needs a
+reason from a report, a review finding or a failing test, and coverage runs
+at every landing.
+
 Hierarchy
 ---------
 

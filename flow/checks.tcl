@@ -60,3 +60,66 @@ proc check_constrained {} {
     }
     puts "constraints: every endpoint is constrained"
 }
+
+# sinks of flop outputs through buffers and inverters
+# Delay cells count as buffers, and antenna diodes as no sink. A buffer at a port is the port's own and counts as
+# its sink, so that it stays.
+proc is_repeater {inst} {
+    if {![regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { return 0 }
+    }
+    return 1
+}
+
+# Sinks behind one output pin, through buffers and inverters, as {iterm polarity} and the repeaters passed.
+proc sinks_behind {net} {
+    set sinks {}
+    set repeaters {}
+    set todo [list $net 0]
+    while {[llength $todo]} {
+        set todo [lassign $todo net polarity]
+        foreach bterm [$net getBTerms] {
+            lappend sinks [list $bterm $polarity]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+            if {![is_repeater $inst]} {
+                lappend sinks [list $iterm $polarity]
+                continue
+            }
+            lappend repeaters $inst
+            set turn [string match sg13g2_inv* [[$inst getMaster] getName]]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend todo [$output getNet] [expr {$polarity ^ $turn}]
+                }
+            }
+        }
+    }
+    list $sinks $repeaters
+}
+
+proc flop_outputs {flop} {
+    lmap iterm [$flop getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }
+}
+
+proc check_flop_fanout {block limit} {
+    set over {}
+    set worst 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        set total 0
+        foreach output [flop_outputs $inst] {
+            incr total [llength [lindex [sinks_behind [$output getNet]] 0]]
+        }
+        set worst [expr {max($worst, $total)}]
+        if {$total > $limit} { lappend over "[$inst getName] ($total)" }
+    }
+    if {[llength $over]} {
+        error "fanout: [llength $over] flops drive more than $limit sinks, such as [lrange $over 0 4]"
+    }
+    puts "fanout: the widest flop drives $worst sinks, within $limit"
+}

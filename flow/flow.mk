@@ -1,10 +1,12 @@
-# Physical flow of hussar_eca, from synthesis through detailed placement
+# Physical flow of hussar_eca, from synthesis to GDS and the hand-off views
 
 FLOW_BUILD ?= build/flow
 EARLY_BUILD ?= build/signoff-early
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/hussar_eca.toml
 TOP := hussar_eca
+# Python with the klayout module, for the GDS
+PYTHON_EXE ?= python3
 
 FLOW_SDC := constraints/func.sdc
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl $(FLOW_SDC) $(TOOL_FILES)
@@ -19,15 +21,29 @@ FIRST_DB := $(FLOW_BUILD)/5_place_first.odb
 STITCH_DB := $(FLOW_BUILD)/6_scan_stitch.odb
 GLOBAL_DB := $(FLOW_BUILD)/7_place_global.odb
 DETAIL_DB := $(FLOW_BUILD)/8_place_detail.odb
+CLONE_DB := $(FLOW_BUILD)/9_clone.odb
+CTS_DB := $(FLOW_BUILD)/10_cts.odb
+GLOBAL_ROUTE_DB := $(FLOW_BUILD)/11_global_route.odb
+DETAIL_ROUTE_DB := $(FLOW_BUILD)/12_detail_route.odb
+ECO_DB := $(FLOW_BUILD)/13_eco.odb
+FINAL_DB := $(FLOW_BUILD)/final.odb
+FINAL_GDS := $(FLOW_BUILD)/final.gds
+HANDOFF := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place equivalence early check-floorplan check-floorplan-fails check-flow-fails check-equivalence-fails picture ci-flow ci-faults clean-flow FORCE
+.PHONY: synth floorplan place clone cts route eco final gds handoff picture-final check-layout-fails equivalence-final equivalence early check-floorplan check-floorplan-fails check-flow-fails check-equivalence-fails picture ci-flow ci-faults clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(SWAP_DB)
 place: $(DETAIL_DB) $(FLOW_BUILD)/reports/timing_func.txt $(FLOW_BUILD)/reports/timing_shift.txt
+clone: $(CLONE_DB)
+cts: $(CTS_DB)
+route: $(DETAIL_ROUTE_DB)
+eco: $(ECO_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
 ci-flow: synth $(GLOBAL_DB) equivalence early check-floorplan
-ci-faults: check-floorplan-fails check-flow-fails check-equivalence-fails
+ci-faults: check-floorplan-fails check-flow-fails check-equivalence-fails check-layout-fails
 
 # $(call key,FILES,WORDS) rewrites the key only when the hash of the files, words and tool versions changes.
 define key
@@ -36,11 +52,11 @@ define key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "key $(notdir $@) changed"; fi
 endef
 
-# $(call layout,STAGE,INPUT,SCRIPT) runs one flow script in the layout tool, on a database or the netlist.
+# $(call layout,STAGE,INPUT,SCRIPT[,VARIABLES]) runs one flow script in the layout tool, on a database or the netlist.
 define layout
 	@mkdir -p $(FLOW_BUILD)/logs
 	@echo "layout: $(1)"
-	@$(if $(filter %.odb,$(2)),FLOW_INPUT,FLOW_NETLIST)=$(2) FLOW_SDC=$(FLOW_SDC) FLOW_OUTPUT=$(FLOW_BUILD)/$(1) \
+	@$(4) $(if $(filter %.odb,$(2)),FLOW_INPUT,FLOW_NETLIST)=$(2) FLOW_SDC=$(FLOW_SDC) FLOW_OUTPUT=$(FLOW_BUILD)/$(1) \
 	    $(LAYOUT_RUN) $(3) \
 	    > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -25 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
@@ -94,7 +110,78 @@ $(FLOW_BUILD)/8_place_detail.key: $(GLOBAL_DB) FORCE
 $(DETAIL_DB): $(FLOW_BUILD)/8_place_detail.key
 	$(call layout,8_place_detail,$(GLOBAL_DB),flow/place_detail.tcl)
 
+# clones, clock tree and routing
+$(FLOW_BUILD)/9_clone.key: $(DETAIL_DB) FORCE
+	$(call key,flow/clone.tcl $(FLOW_COMMON) $<)
+$(CLONE_DB): $(FLOW_BUILD)/9_clone.key
+	$(call layout,9_clone,$(DETAIL_DB),flow/clone.tcl)
+
+$(FLOW_BUILD)/10_cts.key: $(CLONE_DB) FORCE
+	$(call key,flow/cts.tcl flow/memories.tcl $(FLOW_COMMON) $<)
+$(CTS_DB): $(FLOW_BUILD)/10_cts.key
+	$(call layout,10_cts,$(CLONE_DB),flow/cts.tcl)
+
+$(FLOW_BUILD)/11_global_route.key: $(CTS_DB) FORCE
+	$(call key,flow/global_route.tcl $(FLOW_COMMON) $<)
+$(GLOBAL_ROUTE_DB): $(FLOW_BUILD)/11_global_route.key
+	$(call layout,11_global_route,$(CTS_DB),flow/global_route.tcl,FLOW_CLOCK_TREE=1)
+
+$(FLOW_BUILD)/12_detail_route.key: $(GLOBAL_ROUTE_DB) FORCE
+	$(call key,flow/detail_route.tcl $(FLOW_COMMON) $<)
+$(DETAIL_ROUTE_DB): $(FLOW_BUILD)/12_detail_route.key
+	$(call layout,12_detail_route,$(GLOBAL_ROUTE_DB),flow/detail_route.tcl,FLOW_CLOCK_TREE=1)
+
+# The repair on extracted wires reads parasitics from a session of their own.
+$(FLOW_BUILD)/13_eco.key: $(DETAIL_ROUTE_DB) FORCE
+	$(call key,flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $<)
+$(ECO_DB): $(FLOW_BUILD)/13_eco.key
+	$(call layout,13_eco_parasitics,$(DETAIL_ROUTE_DB),flow/extract.tcl,FLOW_CLOCK_TREE=1)
+	$(call layout,13_eco,$(DETAIL_ROUTE_DB),flow/eco.tcl,FLOW_CLOCK_TREE=1 FLOW_SPEF=$(FLOW_BUILD)/13_eco_parasitics.spef)
+	@grep '^eco:' $(FLOW_BUILD)/logs/13_eco.log
+
+$(FLOW_BUILD)/final.key: $(ECO_DB) FORCE
+	$(call key,flow/final.tcl flow/memories.tcl $(FLOW_COMMON) $<)
+$(FINAL_DB): $(FLOW_BUILD)/final.key
+	$(call layout,final,$(ECO_DB),flow/final.tcl,FLOW_CLOCK_TREE=1)
+
 $(FLOW_BUILD)/%.def $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb ;
+
+# GDS from the final DEF and the kit's layouts
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+	@echo "gds"
+	@$(PYTHON_EXE) flow/gds.py --def $(FLOW_BUILD)/final.def --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    --out $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 || { rm -f $@; tail -25 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/logs/gds.log
+
+# hand-off views, one corner a session
+# The timing views are written from constraints without the port drivers, whose cell would enter every arc.
+handoff: $(FINAL_DB) flow/handoff.tcl
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(FLOW_BUILD)/handoff
+	@grep -v '^set_driving_cell' constraints/func.sdc > $(FLOW_BUILD)/handoff/func_views.sdc
+	@for view in lef spef slow fast; do \
+	  echo "hand-off: $$view"; \
+	  FLOW_INPUT=$(FINAL_DB) FLOW_SDC=$(FLOW_BUILD)/handoff/func_views.sdc FLOW_CLOCK_TREE=1 FLOW_VIEW=$$view FLOW_HANDOFF=$(HANDOFF) \
+	      $(LAYOUT_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$$view.log 2>&1 \
+	      || { tail -25 $(FLOW_BUILD)/logs/handoff_$$view.log; exit 1; }; \
+	done
+	@cp constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/final.v $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# equivalence of the routed netlist
+# Register copies are checked against their sources pin by pin and then folded into them, because the equivalence
+# job starts both designs from any state, in which a copy and its source could differ until their first load.
+$(FLOW_BUILD)/final_folded.v: $(FINAL_DB) flow/fold_copies.tcl
+	@FLOW_INPUT=$(FINAL_DB) FLOW_OUTPUT=$@ $(LAYOUT_RUN) flow/fold_copies.tcl > $(FLOW_BUILD)/logs/fold_copies.log 2>&1 \
+	    || { rm -f $@; tail -25 $(FLOW_BUILD)/logs/fold_copies.log; exit 1; }
+	@grep '^copies:' $(FLOW_BUILD)/logs/fold_copies.log
+$(FLOW_BUILD)/equivalence-final/passed: $(FLOW_BUILD)/final_folded.v
+	@rm -f $@
+	@echo "equivalence of the final netlist"
+	@$(EQUIVALENCE_RUN) $(DESIGN_JSON) $< $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence-final \
+	    > $(FLOW_BUILD)/logs/equivalence-final.log 2>&1 || { tail -25 $(FLOW_BUILD)/logs/equivalence-final.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/logs/equivalence-final.log
+	@touch $@
+equivalence-final: $(FLOW_BUILD)/equivalence-final/passed
 
 # timing after placement, in each mode
 $(FLOW_BUILD)/reports/timing_%.txt: $(DETAIL_DB) flow/report.tcl constraints/%.sdc
@@ -135,12 +222,23 @@ check-equivalence-fails: $(GLOBAL_DB) $(SYNTH_NETLIST)
 	EQUIVALENCE_RUN="$(EQUIVALENCE_RUN)" tests/cases/equivalence_fault.sh $(DESIGN_JSON) $(FLOW_BUILD)/7_place_global.v \
 	    $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/faults/equivalence
 
+# faults in copies of the routed layout that the checks of the last stages must catch
+check-layout-fails: $(FINAL_DB) flow/check_faults.sh flow/plant_fault.tcl
+	LAYOUT_RUN="$(LAYOUT_RUN)" PYTHON_EXE=$(PYTHON_EXE) flow/check_faults.sh $(FLOW_BUILD)/faults/layout $(FLOW_BUILD)
+
 # picture of the placed design
 picture: $(FLOW_BUILD)/$(TOP).png
 $(FLOW_BUILD)/$(TOP).png: $(DETAIL_DB) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/8_place_detail.def FLOW_PICTURE=$@ \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1 \
 	    || { tail -25 $(FLOW_BUILD)/logs/picture.log; exit 1; }
+
+# picture of the routed design
+picture-final: $(FLOW_BUILD)/$(TOP)_final.png
+$(FLOW_BUILD)/$(TOP)_final.png: $(FINAL_DB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=600 \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture_final.log 2>&1 \
+	    || { tail -25 $(FLOW_BUILD)/logs/picture_final.log; exit 1; }
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(EARLY_BUILD)

@@ -4,6 +4,7 @@ set top hussar_eca
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set memories {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../tools/layout_hooks.tcl
 
 set_thread_count 8
 
@@ -33,6 +34,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # constraints
+# Behind the tree the port budgets count from its mean arrival, which the constraints find once this is set.
+if {[info exists ::env(FLOW_CLOCK_TREE)] && $::env(FLOW_CLOCK_TREE)} {
+    set ::clock_tree_built 1
+}
 # A constraint whose objects are not found only warns, so the stage stops on those warnings here.
 utl::redirectStringBegin
 read_sdc $::env(FLOW_SDC)

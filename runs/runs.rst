@@ -2,11 +2,20 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the slow corner in
-mode ``func``, in ns. A dash means the run did not reach that stage.
+mode ``func``, in ns. A dash means the run did not reach that stage. From run
+003 on, hold is the worst of both corners, overflow is in tracks over the
+held-back capacity of global routing, the area is that of the cells and the
+memories, and a commit with ``+`` ran with the changes of its record on top,
+before they were committed.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 001 synthesis at W = 3, 5, 7, 9  ee428ec  +0.06 (est) 0 (est) -        -        -      1,320,181
 002 detailed placement, W = 3    3949c66  +0.965      0       +0.101   -        -      1,477,852
+003 route, sign-off FAIL         3c8a659+ +1.102      0       +0.097   20       0      1,496,509
+004 logic checks, partial runs   504b066+ -           -       -        -        -      -
+005 sign-off PASS, scan FAIL     504b066+ +0.612      0       +0.121   0        0      1,493,689
+006 make signoff PASS            504b066+ +0.612      0       +0.121   0        0      1,493,689
+007 make signoff PASS            977193d+ +0.722      0       +0.113   0        0      1,496,504
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -33,14 +33,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after the floorplan"
 
+# The outside reset clears both stages of the synchronizer at once, and only its second stage releases the block.
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
+to = ["u_reset_sync.stages"]
 modes = ["func"]
-reason = "outside reset, released through the two-flop synchronizer"
+reason = "outside reset, asserted at once and released through the two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer, so the tester drives the reset directly while shifting"
+
+# The outline is frozen with the RTL (the plan, section RTL freeze), and the layout keeps it exactly.
+[[goal]]
+figure = "core_width_um"
+min = 2232.48
+max = 2232.48
+
+[[goal]]
+figure = "core_height_um"
+min = 1115.1
+max = 1115.1
+
+[[goal]]
+figure = "die_width_um"
+min = 2252.64
+max = 2252.64
+
+[[goal]]
+figure = "die_height_um"
+min = 1137.78
+max = 1137.78
+
+# Synthesis recodes some control registers, and the layout copies the flops with the widest fanout (runs/clones.rst),
+# so these registers have no partner by name. The equivalence check of the flow proves the final netlist equal to
+# the RTL, with every copy checked against its source, and the random cycles cover what they feed.
+[[retimed]]
+registers = ["u_back.*", "u_front.u_reorder.*", "u_front.u_queue.*", "u_front.u_ingress.*", "u_front.u_mixing.*", "u_front.sequence_line", "u_front.bank_read_address"]
+reason = "recoded by synthesis or copied by the layout; proved by the flow's equivalence check on the final netlist"
