@@ -8,29 +8,39 @@ circumferential baselines and interpolates the helical scan onto a regular
 grid. It is one flat block (`hussar_eca`) on IHP SG13G2 with a 140 MHz core
 clock, about 33,000 standard cells and eight SRAMs.
 
-![Placed layout](runs/hussar_eca.png)
+![Routed layout](runs/hussar_eca.png)
 
-The block is **not signed off**. The RTL, testbench and flow through detailed
-placement are complete and pass, and the clock tree, routing and the whole
-sign-off run are the open work listed below.
+The block is signed off. `make signoff` on commit `66c661a` (run 008, the
+recorded run) gave SIGNOFF PASS in both modes at every corner, and the
+project's own layout, scan and four-state checks passed. A rebuild of that
+run from a clean checkout was not completed in this session, so the run
+rests on the stage databases of the working tree, whose keys follow the
+content of every input. The RTL is frozen at a window of three coils.
 
 ## Targets and results
 
+Figures are from the sign-off run of run 008 (`runs/signoff/run010.rst`)
+unless the last column says otherwise.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | placed, ideal clock: worst slack +0.965 ns, TNS 0 | run 002, `3949c66` |
-| Hold | met at slow and fast | +0.101 ns before the clock tree | run 002, `3949c66` |
-| Shift mode | 40 ns, eight chains | +14.056 ns setup; eight chains of 806 or 807 flops | run 002, `3949c66` |
-| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | bench, `3949c66` |
-| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run and configuration | bench, `3949c66` |
+| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.722 ns, TNS 0 | run 008, `66c661a` |
+| Hold | met at slow and fast, 0.05 ns uncertainty | +0.343 ns at slow, +0.113 ns at fast | run 008, `66c661a` |
+| Shift mode | 25 MHz on eight chains | setup +13.77 ns, hold +0.113 ns; eight chains of 806 or 807 flops, each shifted end to end | run 008, `66c661a` |
+| I/O | input delay 2.9 ns west, output delay 3.6 ns east | met, port skew 0.061 ns | run 008, `66c661a` |
+| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | run 008, `66c661a` |
+| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run and configuration | run 008, `66c661a` |
 | Window | 3 to 9 coils, nearest 32,000 cells | W = 3 | run 001, `ee428ec` |
-| Size | about 32,000 cells, ceiling 64,000 | 33,063 after synthesis | run 001, `ee428ec` |
-| Fanout | at most 24 sinks per flop output | not measured yet | open |
-| Outline | 2:1 at 53% starting utilization | core 2232.48 x 1115.10 um, die 2252.64 x 1137.78 um, 53.0% | run 002, `3949c66` |
-| Pins | inputs west, outputs east, clock, reset and scan north | as planned, held by the floorplan check in CI | run 002, `3949c66` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as planned; routing not done yet | run 002, `3949c66` |
-| IR drop | at most 3% per rail, within the LEF's DC limits | not measured yet | open |
-| Equivalence | placed netlist equal to the RTL | proved, `scan_en` and `test_mode` at 0 | run 002, `3949c66` |
+| Size | about 32,000 cells, ceiling 64,000 | 33,072 after synthesis, 40,817 placed with buffers, clock tree and fill | run 008, `66c661a` |
+| Fanout | at most 24 sinks per flop output | at most 20 after cloning (`runs/clones.rst`) | run 008, `66c661a` |
+| Outline | 2:1 at 53% starting utilization, fixed at RTL freeze | core 2232.48 x 1115.10 um, die 2252.64 x 1137.78 um, 53.0% at start, 60.1% final | run 008, `66c661a` |
+| SRAM clock offset | about 0.8 ns at slow, 0.4 ns at fast | 0.84 ns at slow, 0.36 ns at fast | run 008, `66c661a` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | no net above Metal5, no shape on TopMetal2 | run 008, `66c661a` |
+| IR drop | at most 3% per rail | 0.068% VDD, 0.069% VSS | run 008, `66c661a` |
+| DC current | within the technology LEF's limits | worst 21.7% of the Metal1 limit (VSS) | run 008, `66c661a` |
+| DRC, LVS, antennas | no waiver | 0, clean, 0 | run 008, `66c661a` |
+| Power | | 85.3 mW on the workload at typical | run 008, `66c661a` |
+| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | run 008, `66c661a` |
 
 ## Running
 
@@ -70,8 +80,7 @@ testbench, and Python 3 runs the reference model and the checks.
 
 ## Open items
 
-- The clock tree with the SRAM clock offset, routing, GDS and the whole sign-off run.
-- Cloning of the stall, coefficient and line-boundary controls from placed timing, with its record.
-- The scan shift simulation, the four-state check after reset and the project's own layout checks.
-- Five mutants survive the testbench (listed by the sign-off run) and need better tests.
-- RTL freeze, with coverage in CI from then on.
+- A `make signoff` from a clean checkout, to confirm run 008 without the working tree's stage databases.
+- Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
+- The memory wrappers reload their read register after every read, so each stalled read stream keeps a copy of its word (about 440 flops, design review DR12). A wrapper that holds its read data during a stall would remove them.
+- The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget.
