@@ -84,3 +84,9 @@ baseline's carry-save tree (``g_part[0].u_tree.sum[4]`` to
 ``u_lb3_ram`` (``read_data[5]``, +0.113 ns at fast). ``scan_en`` reaches its
 6,650 flops and 64 clock gates through a tree of 1,387 buffers and inverters,
 17 levels deep, with at most 8 loads on a net.
+
+``build/signoff/run010-full`` repeated this run with the final tree, where the
+repair stage on extracted wires stands between detailed routing and the final
+stage. It found nothing to repair, the final DEF was the same byte for byte,
+and every part of ``make signoff`` passed again, so ``runs/signoff.csv`` and
+``runs/signoff/`` are from that run.
