@@ -83,4 +83,7 @@ testbench, and Python 3 runs the reference model and the checks.
 - A `make signoff` from a clean checkout, to confirm run 008 without the working tree's stage databases.
 - Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
 - The memory wrappers reload their read register after every read, so each stalled read stream keeps a copy of its word (about 440 flops, design review DR12). A wrapper that holds its read data during a stall would remove them.
+- Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck.
+- The sign-off command's RTL comparison lists the recoded control registers and the product-sum units as retimed, and 59 of its 22,414 compare points rest on random cycles rather than proof. The equivalence check of the flow proves the final netlist, with the register copies folded into their sources.
+- The ECO stage on the routed database found nothing to repair, so its repair path has only run on a test with a forced hold margin.
 - The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget.
