@@ -19,4 +19,5 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 006 make signoff PASS            504b066+ +0.612      0       +0.121   0        0      1,493,689
 007 make signoff PASS            977193d+ +0.722      0       +0.113   0        0      1,496,504
 008 make signoff PASS, record    66c661a  +0.722      0       +0.113   0        0      1,496,504
+009 make signoff PASS, clean     66c661a  +0.722      0       +0.113   0        0      1,496,504
 === ============================ ======== =========== ======= ======== ======== ====== ===========

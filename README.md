@@ -10,12 +10,11 @@ clock, about 33,000 standard cells and eight SRAMs.
 
 ![Routed layout](runs/hussar_eca.png)
 
-The block is signed off. `make signoff` on commit `66c661a` (run 008, the
-recorded run) gave SIGNOFF PASS in both modes at every corner, and the
-project's own layout, scan and four-state checks passed. A rebuild of that
-run from a clean checkout was not completed in this session, so the run
-rests on the stage databases of the working tree, whose keys follow the
-content of every input. The RTL is frozen at a window of three coils.
+The block is signed off. `make signoff` on commit `66c661a` gave SIGNOFF
+PASS in both modes at every corner, and the project's own layout, scan and
+four-state checks passed, first on the working tree (run 008, which recorded
+`runs/signoff.csv`) and then from a clean checkout (run 009), with the same
+figures. The RTL is frozen at a window of three coils.
 
 ## Targets and results
 
@@ -80,7 +79,6 @@ testbench, and Python 3 runs the reference model and the checks.
 
 ## Open items
 
-- A `make signoff` from a clean checkout, to confirm run 008 without the working tree's stage databases.
 - Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
 - The memory wrappers reload their read register after every read, so each stalled read stream keeps a copy of its word (about 440 flops, design review DR12). A wrapper that holds its read data during a stall would remove them.
 - Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck.
