@@ -40,7 +40,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-set read_options [list -top $top]
+# Unpacked arrays are named bit by bit over the whole array, as the sign-off RTL comparison names them, so that
+# every register of an array keeps a partner by name.
+set read_options [list -top $top -arrays registers]
 foreach folder $includes { lappend read_options -include [file join $root $folder] }
 read_rtl {*}$read_options {*}[lmap source $sources { file join $root $source }]
 read_sdc -read_dir /opt/signoff $sdc_file
