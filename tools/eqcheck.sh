@@ -22,7 +22,7 @@ mkdir -p "$work/in"
 cp "${libraries[@]}" "$work/in/"
 cp -r "$stages" "$work/in/stages"
 
-# reference from the RTL, without the scan outputs that the RTL ties low
+# reference from the RTL, without the scan outputs that the RTL ties low, with arrays named as synthesis names them
 root=$(dirname "$(realpath "$design_json")")
 mapfile -t sources < <(python3 -c '
 import json, os, sys
@@ -35,7 +35,7 @@ for name in design["files"]:
 ' "$design_json" "$root")
 library_options=()
 for library in "${libraries[@]}"; do library_options+=(--lib "$library"); done
-gatesyn ref --top hussar_eca "${library_options[@]}" --remove-port scan_out \
+gatesyn ref --top hussar_eca "${library_options[@]}" --names flat --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]}"
 
 # the netlist with its scan outputs turned into wires
