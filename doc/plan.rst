@@ -213,16 +213,27 @@ at slow (about 0.4 ns at fast). That leaves
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide as it is tall at 53% starting
-utilization, with macros counted in the utilization. The eight macros take
-0.75 mm2.
+The outline is the die, which the chip sees as the block's boundary, and it is
+twice as wide as it is tall. The core holds 53% starting utilization, with
+the macros counted in it. The eight macros take 0.75 mm2.
 
-The core follows from the synthesized cell area. At ``W = 3`` the cells take
-568,927 um2 and the macros 751,616 um2, so 53% gives 2,489,438 um2 and a core
-of 2232.48 by 1115.10 um, rounded to whole sites (0.48 um) and rows
-(3.78 um). The die adds 10.08 um on the west and east sides and 11.34 um on
-the south and north sides, so it is 2252.64 by 1137.78 um. The core is fixed
-from RTL freeze on.
+The die must also be a whole number of sites (0.48 um) and rows (3.78 um), so
+that its rows and tracks stay in step with the chip's when it is placed, and
+because the floorplan tool snaps the core to that grid from the die's corner.
+A die of ``n`` sites by ``m`` rows is 2:1 when 0.48 n = 2 x 3.78 m, that is when
+``n = 63k`` and ``m = 4k``, so the die is 30.24k by 15.12k um. Only
+``k = 75`` lands in the specification's die area of 2.53 to 2.595 mm2, which
+is the core at 53% with margins for the pins, so the die is 2268.00 by 1134.00 um (4725 sites by 300
+rows, 2,571,912 um2).
+
+The core then follows from the synthesized cell area. At ``W = 3`` the cells
+take 568,246 um2 and the macros 751,616 um2, so 53% needs 2,490,306 um2. We
+keep three rows (11.34 um) free on the south and north sides, as before, for
+the north pins and their wires, which leaves a core 1111.32 um tall. The width
+that gives 53% is 2240.85 um, and the nearest width with equal margins of whole
+sites is 2241.12 um, which leaves 28 sites (13.44 um) on the west and east
+sides. The core is 2241.12 by 1111.32 um at 52.99%, and it is fixed from RTL
+freeze on.
 
 The heights add up as follows.
 
@@ -313,8 +324,8 @@ RTL freeze
 
 The RTL is frozen at ``W = 3``. The first whole sign-off run on the routed
 layout found no fault that needs an RTL change, and coverage stood at 100% of
-lines and branches. The die is 2252.64 by 1137.78 um and the core 2232.48 by
-1115.10 um, at 53.0% starting utilization, and the sign-off configuration
+lines and branches. The die is 2268.00 by 1134.00 um and the core 2241.12 by
+1111.32 um, at 53.0% starting utilization, and the sign-off configuration
 holds the layout to exactly this outline. From here an RTL change needs a
 reason from a report, a review finding or a failing test, and coverage runs
 at every landing.

@@ -17,9 +17,11 @@ SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tc
 
 # targets
 UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.01
-ASPECT = 2.0
-ASPECT_TOLERANCE = 0.01
+UTILIZATION_TOLERANCE = 0.0005
+PLACED_TOLERANCE = 0.01
+DIE_ASPECT = 2.0
+DIE_AREA = (2530000.0, 2595000.0)
+SITE = (0.48, 3.78)
 MIN_HALO = 20.0
 MIN_GAP = 40.0
 SPINE_GAP = 20.0
@@ -180,12 +182,11 @@ def facing(sides, orient):
     return {flip.get(orient, {}).get(side, side) for side in sides}
 
 
-def find_core(design, settings):
-    left = design["die"][0] + settings["core_margin_x"]
-    bottom = design["die"][1] + settings["core_margin_y"]
-    right = design["die"][2] - settings["core_margin_x"]
-    top = design["die"][3] - settings["core_margin_y"]
-    return (left, bottom, right, top)
+def find_core(design):
+    """The core is the span of the rows, which the keep-outs cut but never at all four edges."""
+    rows = design["rows"]
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + SITE[1])
 
 
 def utilization(design, cells, core):
@@ -200,8 +201,10 @@ def check_settings(report, settings):
     report.check(abs(settings["core_utilization"] - UTILIZATION) < 1e-6,
                  f"settings: utilization {settings['core_utilization']}",
                  f"settings: utilization is {settings['core_utilization']}, not {UTILIZATION}")
-    report.check(abs(1 / settings["core_aspect"] - ASPECT) < 1e-6, "settings: outline 2:1",
-                 f"settings: core aspect {settings['core_aspect']} is not 1:{ASPECT:g}")
+    sites, rows = int(settings["die_sites"]), int(settings["die_rows"])
+    report.check(round(sites * SITE[0] * 1000) == round(DIE_ASPECT * rows * SITE[1] * 1000),
+                 f"settings: die of {sites} sites by {rows} rows is 2:1",
+                 f"settings: die of {sites} sites by {rows} rows is not 2:1")
     report.check(settings["macro_halo"] >= MIN_HALO, f"settings: halo {settings['macro_halo']:g} um",
                  f"settings: halo {settings['macro_halo']} um under {MIN_HALO}")
     report.check(settings["macro_gap"] >= MIN_GAP, f"settings: memory gap {settings['macro_gap']:g} um",
@@ -217,17 +220,30 @@ def check_settings(report, settings):
                  f"settings: {settings['scan_chains']} scan chains, not {CHAINS}")
 
 
+def whole(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
 def check_outline(report, design, cells, core, start):
-    width, height = core[2] - core[0], core[3] - core[1]
-    ratio = width / height
-    report.check(abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE, f"outline: core {width:.2f} x {height:.2f} um",
-                 f"outline: core {width:.2f} x {height:.2f} um is {ratio:.3f}:1, not 2:1")
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check(abs(width - DIE_ASPECT * height) < 0.0005, f"outline: die {width:.2f} x {height:.2f} um, 2:1",
+                 f"outline: die {width:.2f} x {height:.2f} um is {width / height:.4f}:1, not 2:1")
+    report.check(DIE_AREA[0] <= width * height <= DIE_AREA[1], f"outline: die area {width * height:.0f} um2",
+                 f"outline: die area {width * height:.0f} um2 outside {DIE_AREA[0]:.0f} to {DIE_AREA[1]:.0f}")
+    report.check(whole(width, SITE[0]) and whole(height, SITE[1]), "outline: die in whole sites and rows",
+                 f"outline: die {width:.2f} x {height:.2f} um is not in whole sites and rows")
+    margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    report.check(abs(margins[0] - margins[2]) < 0.0005 and abs(margins[1] - margins[3]) < 0.0005
+                 and whole(margins[0], SITE[0]) and whole(margins[1], SITE[1]) and min(margins) > 0,
+                 f"outline: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, margins {margins[0]:.2f} and {margins[1]:.2f} um",
+                 f"outline: core margins {', '.join(f'{value:.2f}' for value in margins)} um are not equal whole sites and rows")
     if start is not None:
         value = utilization(start, cells, core)
         report.check(abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE, f"outline: {100 * value:.1f}% used at the start",
-                     f"outline: {100 * value:.1f}% used at the start, not {100 * UTILIZATION:.0f}%")
+                     f"outline: {100 * value:.2f}% used at the start, not {100 * UTILIZATION:.1f}%")
     value = utilization(design, cells, core)
-    report.check(UTILIZATION - UTILIZATION_TOLERANCE <= value <= 0.75, f"outline: {100 * value:.1f}% used when placed",
+    report.check(UTILIZATION - PLACED_TOLERANCE <= value <= 0.75, f"outline: {100 * value:.1f}% used when placed",
                  f"outline: {100 * value:.1f}% used when placed")
 
 
@@ -434,7 +450,7 @@ def main():
     cells, pin_sides = read_lefs(LEFS)
     design = read_def(arguments.placed)
     start = read_def(arguments.start) if arguments.start else None
-    core = find_core(design, settings)
+    core = find_core(design)
 
     check_settings(report, settings)
     check_outline(report, design, cells, core, start)

@@ -21,15 +21,25 @@ foreach inst [$block getInsts] {
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
+set die_width [microns [expr {$die_sites * [$site getWidth]}]]
+set die_height [microns [expr {$die_rows * [$site getHeight]}]]
+if {$die_sites * [$site getWidth] != 2 * $die_rows * [$site getHeight]} {
+    error "outline: $die_sites sites by $die_rows rows is not twice as wide as tall"
+}
+set core_margin_y [microns [expr {$core_margin_rows * [$site getHeight]}]]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_aspect * $core_width / $row_height) * $row_height}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set margin_sites [expr {round(($die_sites - $core_area / $core_height / $site_width) / 2.0)}]
+if {$margin_sites < 1} {
+    error [format "outline: %.0f um2 at %.0f%% does not fit the die of %.2f x %.2f um" \
+        $core_area [expr {100 * $core_utilization}] $die_width $die_height]
+}
+set core_margin_x [microns [expr {$margin_sites * [$site getWidth]}]]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um at %.2f%%, margins %.2f and %.2f um" \
+    $cell_area $macro_area $die_width $die_height $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_margin_x $core_margin_y]
 
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]

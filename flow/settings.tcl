@@ -1,10 +1,13 @@
 # Floorplan and scan settings, shared with check_floorplan.py
 
 # outline
+# The die is twice as wide as tall and a whole number of sites (0.48 um) and rows (3.78 um) on each side: 4725 sites
+# by 300 rows, 2268.00 x 1134.00 um. The core keeps three rows free to the north and south, and takes the width in
+# whole sites, equal on both sides, that gives 53% starting utilization (the plan, section Floorplan).
+set die_sites 4725
+set die_rows 300
+set core_margin_rows 3
 set core_utilization 0.53
-set core_aspect 0.5
-set core_margin_x 10.08
-set core_margin_y 11.34
 
 # macros
 set macro_halo 20.0

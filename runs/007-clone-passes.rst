@@ -85,8 +85,8 @@ baseline's carry-save tree (``g_part[0].u_tree.sum[4]`` to
 6,650 flops and 64 clock gates through a tree of 1,387 buffers and inverters,
 17 levels deep, with at most 8 loads on a net.
 
-``build/signoff/run010-full`` repeated this run with the final tree, where the
-repair stage on extracted wires stands between detailed routing and the final
-stage. It found nothing to repair, the final DEF was the same byte for byte,
+Run 008 (``build/signoff/run010-full``) repeated this run with the final
+tree, where the repair stage on extracted wires stands between detailed
+routing and the final stage. It found nothing to repair, the final DEF was the same byte for byte,
 and every part of ``make signoff`` passed again, so ``runs/signoff.csv`` and
-``runs/signoff/`` are from that run.
+``runs/signoff/run008.rst`` are from that run.

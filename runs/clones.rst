@@ -13,9 +13,9 @@ the cell, clock, reset, scan enable, scan input and data input of its source,
 so it stores the same value in both modes, and only the source stays in the
 scan chain. Each copy also loads the scan predecessor of its source, so a
 predecessor that ends up over 20 sinks is cloned in a further pass, and keeps
-those scan inputs itself. The last run took three passes, the second with 7
-such predecessors. Copies are placed at the centre of their sinks, and sinks
-behind an inverter get an inverter of their own at the copy.
+those scan inputs itself. Run 011 took three passes, the second with 7 such
+predecessors and the third with one. Copies are placed at the centre of their
+sinks, and sinks behind an inverter get an inverter of their own at the copy.
 
 A copy takes its source's instance name with ``_clone`` and a number after it
 (``u_back.advanced$_DFF_PP0__clone1``), and its output net the source's net
@@ -27,92 +27,93 @@ their sources before the proof.
 The slack is the worst setup slack through the flop's outputs at the slow
 corner, in ns, on placed wires with ideal clocks. Before is at detailed
 placement, after is once the copies are placed and repaired, copies
-included. 81 flops got 200 copies. The sinks are counted after the repairs of
-the stage, source first, and the widest flop output of the final netlist
-drives 20.
+included. In run 011, 82 flops got 196 copies. The sinks are counted after
+the repairs of the stage, source first, and the widest flop output of the
+final netlist drives 20.
 
 ============================================== ====== ======================================================== ====== ======
 Driver                                         Copies Sinks per flop                                           Before After
 ============================================== ====== ======================================================== ====== ======
-``u_back.advanced``                            18     20/19/19/19/18/18/19/19/18/19/18/19/19/18/19/18/19/19/18 +1.010 +1.042
-``u_back.u_egress.advance``                    16     20/20/19/20/19/20/19/20/19/20/19/20/19/20/19/20/20       +1.695 +2.800
-``u_back.u_line_buffers.pair_phase``           6      20/19/19/20/19/19/19                                     +2.609 +3.974
-``u_back.u_interpolation.coil_weight[7]``      6      19/18/18/17/18/18/17                                     +2.086 +3.231
-``u_back.u_interpolation.line_weight[7]``      5      17/17/17/16/17/16                                        +2.429 +3.456
-``u_back.u_highpass.shift[1]``                 5      14/20/19/19/20/10                                        +2.478 +3.003
-``u_back.u_highpass.shift[2]``                 4      18/17/17/17/17                                           +2.710 +2.505
-``u_back.u_interpolation.coil_weight[5]``      4      18/17/17/17/16                                           +2.759 +2.803
-``u_back.u_interpolation.coil_weight[3]``      5      19/14/14/14/14/13                                        +2.653 +2.733
-``u_back.u_interpolation.coil_weight[2]``      5      19/13/14/13/13/13                                        +1.791 +2.768
-``u_back.u_highpass.shift[3]``                 4      20/15/15/15/15                                           +2.320 +3.096
-``u_back.u_interpolation.coil_weight[0]``      4      13/19/19/18/9                                            +2.306 +2.602
-``u_back.u_baseline.keep[2]``                  3      20/18/18/18                                              +1.905 +3.759
-``u_back.u_interpolation.coil_weight[4]``      5      18/12/13/12/12/12                                        +2.174 +3.025
-``u_back.u_interpolation.coil_weight[6]``      4      13/19/18/18/9                                            +1.922 +3.159
-``u_back.u_interpolation.coil_weight[1]``      3      19/18/18/17                                              +2.181 +2.665
-``u_front.u_reorder.fetch_beat[0]``            3      18/16/16/16                                              +3.004 +3.802
-``u_front.u_reorder.fetch_beat[1]``            4      13/16/16/16/8                                            +2.351 +3.800
-``u_front.u_reorder.fetch_beat[2]``            4      14/16/16/16/8                                            +2.801 +4.299
-``u_front.u_reorder.fetch_beat[3]``            3      18/16/16/16                                              +3.515 +4.112
-``u_front.u_reorder.fetch_beat[4]``            4      18/13/13/13/13                                           +3.346 +3.693
-``u_front.u_reorder.fetch_beat[5]``            3      18/16/16/16                                              +2.969 +3.759
-``u_back.u_line_buffers.write_base_from_data`` 3      17/16/16/16                                              +2.982 +3.751
-``u_back.u_line_buffers.write_high_from_data`` 3      17/16/16/16                                              +2.714 +3.681
-``u_back.u_interpolation.line_weight[0]``      2      20/19/19                                                 +1.989 +2.707
-``u_back.u_interpolation.line_weight[2]``      2      19/19/18                                                 +2.235 +2.819
-``u_back.u_interpolation.line_weight[5]``      2      19/19/18                                                 +2.578 +3.087
-``u_back.u_interpolation.line_weight[1]``      3      16/14/14/13                                              +1.788 +2.736
-``u_back.u_interpolation.line_weight[3]``      3      19/14/14/13                                              +2.073 +2.660
-``u_back.u_interpolation.line_weight[4]``      3      16/14/13/13                                              +2.069 +2.704
-``u_front.u_reorder.reordered_data[5]``        2      18/18/17                                                 +1.463 +2.097
-``u_back.u_interpolation.line_weight[6]``      2      18/17/17                                                 +1.445 +3.070
-``u_front.u_reorder.reordered_data[11]``       2      19/17/17                                                 +1.683 +2.026
-``u_front.u_reorder.reordered_data[7]``        2      18/17/17                                                 +1.575 +1.520
-``u_front.u_reorder.reordered_data[9]``        2      18/17/17                                                 +1.597 +1.549
-``u_front.u_reorder.reordered_data[13]``       2      18/16/16                                                 +1.424 +1.654
-``u_front.u_reorder.reordered_data[3]``        2      16/15/15                                                 +1.744 +1.848
-``u_front.u_reorder.reordered_data[15]``       2      14/13/13                                                 +1.545 +2.684
-``u_back.u_baseline.keep[0]``                  2      12/18/9                                                  +1.906 +3.836
-``u_back.u_baseline.keep[1]``                  1      20/18                                                    +1.740 +3.319
-``u_back.u_baseline.left``                     1      20/18                                                    +1.875 +3.617
-``u_back.u_baseline.right``                    1      20/18                                                    +1.839 +3.641
-``u_front.u_mixing.partner_before``            1      18/17                                                    +1.274 +1.348
-``u_front.u_reorder.reordered_data[23]``       1      13/11                                                    +1.575 +1.488
-``u_front.u_ingress.beat[0]``                  1      13/11                                                    +4.421 +5.169
-``u_front.u_ingress.beat[10]``                 1      13/11                                                    +4.666 +5.203
-``u_front.u_ingress.beat[11]``                 1      13/11                                                    +4.477 +5.169
-``u_front.u_ingress.beat[12]``                 1      13/11                                                    +4.594 +5.293
-``u_front.u_ingress.beat[13]``                 1      13/11                                                    +4.366 +5.059
-``u_front.u_ingress.beat[14]``                 1      13/11                                                    +4.665 +5.192
-``u_front.u_ingress.beat[15]``                 1      13/11                                                    +4.424 +5.233
-``u_front.u_ingress.beat[16]``                 1      13/11                                                    +4.383 +5.290
-``u_front.u_ingress.beat[17]``                 1      13/11                                                    +4.417 +5.165
-``u_front.u_ingress.beat[18]``                 1      13/11                                                    +4.205 +5.135
-``u_front.u_ingress.beat[19]``                 1      13/11                                                    +4.411 +5.033
-``u_front.u_ingress.beat[1]``                  1      13/11                                                    +4.605 +5.283
-``u_front.u_ingress.beat[20]``                 1      13/11                                                    +4.684 +5.145
-``u_front.u_ingress.beat[21]``                 1      13/11                                                    +4.096 +5.199
-``u_front.u_ingress.beat[22]``                 1      13/11                                                    +3.958 +4.956
-``u_front.u_ingress.beat[23]``                 1      11/12                                                    +1.682 +1.822
-``u_front.u_ingress.beat[24]``                 1      13/11                                                    +3.993 +5.113
-``u_front.u_ingress.beat[25]``                 1      13/11                                                    +4.577 +5.106
-``u_front.u_ingress.beat[26]``                 1      13/11                                                    +4.169 +5.175
-``u_front.u_ingress.beat[27]``                 1      12/11                                                    +4.112 +5.386
-``u_front.u_ingress.beat[28]``                 1      13/11                                                    +4.305 +5.036
-``u_front.u_ingress.beat[29]``                 1      13/11                                                    +4.305 +5.238
-``u_front.u_ingress.beat[2]``                  1      13/11                                                    +4.641 +5.255
-``u_front.u_ingress.beat[30]``                 1      13/11                                                    +4.253 +5.225
-``u_front.u_ingress.beat[31]``                 1      13/11                                                    +4.218 +5.214
-``u_front.u_ingress.beat[3]``                  1      13/11                                                    +4.554 +5.260
-``u_front.u_ingress.beat[4]``                  1      13/11                                                    +4.558 +5.166
-``u_front.u_ingress.beat[5]``                  1      13/11                                                    +4.410 +5.181
-``u_front.u_ingress.beat[6]``                  1      13/11                                                    +4.665 +5.279
-``u_front.u_ingress.beat[7]``                  1      13/11                                                    +4.647 +5.257
-``u_front.u_ingress.beat[8]``                  1      12/11                                                    +4.394 +5.374
-``u_front.u_ingress.beat[9]``                  1      13/11                                                    +4.371 +5.368
-``u_front.u_reorder.reordered_data[25]``       1      12/10                                                    +1.573 +1.640
-``u_front.u_reorder.reordered_data[21]``       1      13/10                                                    +1.869 +1.736
-``u_front.u_reorder.reordered_data[27]``       1      11/10                                                    +1.458 +1.814
-``u_front.u_reorder.streaming``                1      11/10                                                    +2.938 +2.906
-``u_back.u_highpass.step[0][21]``              2      20/1/1                                                   +3.212 +4.373
+``u_back.advanced``                            18     20/19/19/19/18/19/18/19/19/18/19/18/19/18/19/18/19/19/18 +0.748 +0.653
+``u_back.u_egress.advance``                    16     20/20/19/20/19/20/19/19/19/20/19/20/19/20/19/19/20       +1.687 +2.130
+``u_back.u_line_buffers.pair_phase``           6      20/19/19/19/19/19/19                                     +2.194 +3.411
+``u_back.u_interpolation.coil_weight[7]``      7      13/18/18/18/18/18/17/9                                   +2.487 +2.965
+``u_back.u_interpolation.line_weight[7]``      5      17/17/17/17/17/16                                        +1.878 +2.148
+``u_back.u_highpass.shift[1]``                 5      17/16/17/16/16/16                                        +2.211 +4.081
+``u_back.u_highpass.shift[2]``                 5      12/18/17/17/18/9                                         +1.823 +1.830
+``u_back.u_interpolation.coil_weight[2]``      4      17/16/16/16/16                                           +1.108 +1.494
+``u_back.u_highpass.shift[3]``                 3      20/20/20/20                                              +2.620 +2.985
+``u_back.u_interpolation.coil_weight[3]``      3      19/19/19/18                                              +1.316 +2.401
+``u_back.u_baseline.keep[2]``                  3      19/19/18/18                                              +2.983 +3.879
+``u_back.u_interpolation.coil_weight[0]``      4      13/19/18/18/9                                            +1.343 +2.318
+``u_back.u_interpolation.coil_weight[4]``      4      18/15/15/15/14                                           +1.357 +1.838
+``u_back.u_interpolation.coil_weight[1]``      3      19/18/18/18                                              +1.314 +2.412
+``u_back.u_interpolation.coil_weight[5]``      3      19/18/18/18                                              +1.613 +2.363
+``u_back.u_interpolation.coil_weight[6]``      3      19/18/18/18                                              +1.638 +3.029
+``u_front.u_reorder.fetch_beat[0]``            3      18/16/16/16                                              +1.732 +4.311
+``u_front.u_reorder.fetch_beat[1]``            3      18/16/16/16                                              +3.239 +3.964
+``u_front.u_reorder.fetch_beat[2]``            3      18/16/16/16                                              +2.697 +4.492
+``u_front.u_reorder.fetch_beat[3]``            3      18/16/16/16                                              +2.805 +3.916
+``u_front.u_reorder.fetch_beat[4]``            3      18/16/16/16                                              +3.827 +3.862
+``u_front.u_reorder.fetch_beat[5]``            3      18/16/16/16                                              +3.808 +4.390
+``u_back.u_line_buffers.write_base_from_data`` 3      17/16/16/16                                              +2.486 +3.589
+``u_back.u_line_buffers.write_high_from_data`` 3      17/16/16/16                                              +2.315 +3.526
+``u_back.u_interpolation.line_weight[0]``      3      18/15/14/14                                              +1.267 +1.755
+``u_back.u_interpolation.line_weight[3]``      3      18/15/14/14                                              +1.999 +1.753
+``u_back.u_interpolation.line_weight[2]``      2      20/19/18                                                 +1.199 +1.683
+``u_back.u_interpolation.line_weight[1]``      2      19/18/18                                                 +1.216 +1.896
+``u_back.u_interpolation.line_weight[5]``      2      19/18/18                                                 +1.673 +1.823
+``u_back.u_interpolation.line_weight[4]``      3      12/18/17/9                                               +1.971 +1.945
+``u_front.u_reorder.reordered_data[5]``        2      18/18/17                                                 +1.309 +1.003
+``u_back.u_interpolation.line_weight[6]``      2      18/17/17                                                 +1.626 +2.183
+``u_front.u_reorder.reordered_data[7]``        2      18/17/17                                                 +1.410 +1.495
+``u_front.u_reorder.reordered_data[3]``        2      18/17/16                                                 +1.080 +1.910
+``u_front.u_reorder.reordered_data[9]``        2      18/17/16                                                 +1.352 +1.744
+``u_front.u_reorder.reordered_data[11]``       2      17/16/15                                                 +1.508 +1.898
+``u_front.u_reorder.reordered_data[13]``       2      16/15/14                                                 +1.404 +2.050
+``u_front.u_reorder.reordered_data[15]``       2      14/13/13                                                 +1.545 +1.537
+``u_back.u_baseline.keep[0]``                  2      11/18/10                                                 +2.716 +3.090
+``u_back.u_baseline.keep[1]``                  2      15/13/12                                                 +2.762 +2.781
+``u_back.u_baseline.left``                     2      15/13/12                                                 +2.456 +3.212
+``u_back.u_baseline.right``                    1      20/18                                                    +2.185 +3.331
+``u_front.u_mixing.partner_before``            1      18/18                                                    +0.883 +0.821
+``u_front.u_reorder.reordered_data[25]``       1      15/11                                                    +1.209 +1.646
+``u_front.u_ingress.push_beat[0]``             1      13/11                                                    +5.223 +5.291
+``u_front.u_ingress.push_beat[10]``            1      13/11                                                    +4.542 +4.874
+``u_front.u_ingress.push_beat[11]``            1      13/11                                                    +5.146 +5.526
+``u_front.u_ingress.push_beat[12]``            1      13/11                                                    +4.725 +5.522
+``u_front.u_ingress.push_beat[13]``            1      13/11                                                    +5.064 +5.036
+``u_front.u_ingress.push_beat[14]``            1      13/11                                                    +5.149 +5.460
+``u_front.u_ingress.push_beat[15]``            1      13/11                                                    +4.587 +5.473
+``u_front.u_ingress.push_beat[16]``            1      13/11                                                    +4.935 +5.367
+``u_front.u_ingress.push_beat[17]``            1      13/11                                                    +4.661 +4.935
+``u_front.u_ingress.push_beat[18]``            1      13/11                                                    +4.209 +5.014
+``u_front.u_ingress.push_beat[19]``            1      13/11                                                    +4.630 +5.296
+``u_front.u_ingress.push_beat[1]``             1      13/11                                                    +4.800 +5.332
+``u_front.u_ingress.push_beat[20]``            1      13/11                                                    +4.611 +4.971
+``u_front.u_ingress.push_beat[21]``            1      13/11                                                    +4.665 +4.817
+``u_front.u_ingress.push_beat[22]``            1      13/11                                                    +4.557 +5.318
+``u_front.u_ingress.push_beat[23]``            1      13/11                                                    +4.467 +4.896
+``u_front.u_ingress.push_beat[24]``            1      12/11                                                    +4.456 +5.066
+``u_front.u_ingress.push_beat[25]``            1      13/11                                                    +4.545 +4.995
+``u_front.u_ingress.push_beat[26]``            1      13/11                                                    +4.116 +5.040
+``u_front.u_ingress.push_beat[27]``            1      13/11                                                    +3.944 +4.985
+``u_front.u_ingress.push_beat[28]``            1      13/11                                                    +4.351 +5.206
+``u_front.u_ingress.push_beat[29]``            1      12/11                                                    +4.551 +5.358
+``u_front.u_ingress.push_beat[2]``             1      13/11                                                    +4.733 +5.333
+``u_front.u_ingress.push_beat[30]``            1      13/11                                                    +4.558 +5.244
+``u_front.u_ingress.push_beat[31]``            1      13/11                                                    +4.557 +4.976
+``u_front.u_ingress.push_beat[3]``             1      13/11                                                    +4.900 +5.420
+``u_front.u_ingress.push_beat[4]``             1      13/11                                                    +5.016 +5.465
+``u_front.u_ingress.push_beat[5]``             1      13/11                                                    +5.034 +5.550
+``u_front.u_ingress.push_beat[6]``             1      13/11                                                    +4.444 +5.317
+``u_front.u_ingress.push_beat[7]``             1      13/11                                                    +5.067 +5.365
+``u_front.u_ingress.push_beat[8]``             1      13/11                                                    +5.088 +5.382
+``u_front.u_ingress.push_beat[9]``             1      12/11                                                    +4.576 +5.410
+``u_front.u_reorder.reordered_data[19]``       1      12/11                                                    +1.380 +1.547
+``u_front.u_reorder.reordered_data[23]``       1      12/11                                                    +1.221 +1.301
+``u_front.u_reorder.streaming``                1      11/10                                                    +3.048 +2.707
+``u_back.stage_kind[21]``                      3      20/1/1/1                                                 +2.189 +4.138
+``u_front.u_reorder.reordered_data[21]``       1      12/9                                                     +0.825 +1.071
+``u_front.u_reorder.reordered_data[27]``       1      12/9                                                     +1.340 +1.393
 ============================================== ====== ======================================================== ====== ======

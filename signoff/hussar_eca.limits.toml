@@ -1,4 +1,4 @@
-# Hussar-ECA targets from the specification. The outline joins at RTL freeze.
+# Hussar-ECA targets from the specification
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 64000
@@ -57,3 +57,15 @@ max = 0
 figure = "latency_spread"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline, fixed at RTL freeze: twice as wide as tall, from 53% starting utilization at W = 3
+[[goal]]
+figure = "die_area_um2"
+min = 2530000
+max = 2595000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.999
+max = 2.001

@@ -47,30 +47,24 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer, so the tester drives the reset directly while shifting"
 
-# The outline is frozen with the RTL (the plan, section RTL freeze), and the layout keeps it exactly.
+# The outline is fixed at RTL freeze (the plan, section Floorplan), and the layout keeps it exactly: the die is 4725
+# sites by 300 rows, twice as wide as tall, and the core leaves 28 sites and 3 rows free on each side.
 [[goal]]
 figure = "core_width_um"
-min = 2232.48
-max = 2232.48
+min = 2241.12
+max = 2241.12
 
 [[goal]]
 figure = "core_height_um"
-min = 1115.1
-max = 1115.1
+min = 1111.32
+max = 1111.32
 
 [[goal]]
 figure = "die_width_um"
-min = 2252.64
-max = 2252.64
+min = 2268.0
+max = 2268.0
 
 [[goal]]
 figure = "die_height_um"
-min = 1137.78
-max = 1137.78
-
-# Synthesis recodes some control registers, and the layout copies the flops with the widest fanout (runs/clones.rst),
-# so these registers have no partner by name. The equivalence check of the flow proves the final netlist equal to
-# the RTL, with every copy checked against its source, and the random cycles cover what they feed.
-[[retimed]]
-registers = ["u_back.*", "u_front.u_reorder.*", "u_front.u_queue.*", "u_front.u_ingress.*", "u_front.u_mixing.*", "u_front.sequence_line", "u_front.bank_read_address"]
-reason = "recoded by synthesis or copied by the layout; proved by the flow's equivalence check on the final netlist"
+min = 1134.0
+max = 1134.0

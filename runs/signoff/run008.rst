@@ -1,4 +1,4 @@
-Sign-off report, run 010
+Sign-off report, run 008
 ========================
 
 Lines from the report of ``make signoff SIGNOFF_FULL=build/signoff/run010-full
