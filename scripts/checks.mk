@@ -68,3 +68,16 @@ layout-checks-fail:
 	python3 tests/cases/layout_faults.py --work $(CHECKS_BUILD)/faults --make "$(MAKE) --no-print-directory" \
 	    --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --gds $(CHECK_GDS) --spef-slow $(CHECK_SPEF_SLOW) \
 	    --spef-fast $(CHECK_SPEF_FAST) --currents $(CHECK_CURRENTS) --sdcs $(CHECK_SDCS)
+
+# pin table of the final layout, included by the integration notes
+.PHONY: pin-table
+pin-table:
+	python3 -B scripts/pin_table.py $(CHECK_DEF) --lef $(CHECK_TECH_LEF) --out doc/integration_pins.rst
+
+# one fault of layout-checks-fail planted over the check's own inputs, for the check to run on a copy of the build
+.PHONY: layout-fault-plant
+layout-fault-plant:
+	@test -n "$(LAYOUT_FAULT)" || { echo "usage: make layout-fault-plant LAYOUT_FAULT=name"; exit 1; }
+	$(PYTHON_EXE) -B tests/cases/layout_faults.py --plant $(LAYOUT_FAULT) \
+	    --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --gds $(CHECK_GDS) --spef-slow $(CHECK_SPEF_SLOW) \
+	    --spef-fast $(CHECK_SPEF_FAST) --currents $(CHECK_CURRENTS) --sdcs $(CHECK_SDCS)
