@@ -68,3 +68,113 @@ max = 2268.0
 figure = "die_height_um"
 min = 1134.0
 max = 1134.0
+
+# Faults of our own checks, each planted over a file of the build as `make gds` leaves it. The commands call make
+# targets that rebuild nothing, and every planting script replaces the file it damages.
+
+# floorplan
+[[fault]]
+name = "floorplan_flip_memory"
+build = "python3 tests/cases/bad_floorplan.py --plant flip_memory build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+says = "memories: u_cal_ram is in FS"
+needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+
+[[fault]]
+name = "floorplan_memory_into_halo"
+build = "python3 tests/cases/bad_floorplan.py --plant memory_into_halo build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+says = "between u_lb0_ram and u_mix_ram, under 40.0"
+needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+
+[[fault]]
+name = "floorplan_pin_on_wrong_edge"
+build = "python3 tests/cases/bad_floorplan.py --plant pin_on_wrong_edge build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+says = "pins: off the west edge"
+needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+
+[[fault]]
+name = "floorplan_broken_chain"
+build = "python3 tests/cases/bad_floorplan.py --plant broken_chain build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+says = "does not reach scan_out"
+needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+
+[[fault]]
+name = "floorplan_top_metal2"
+build = "python3 tests/cases/bad_floorplan.py --plant top_metal2 build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+says = "layers: supply wires on TopMetal2"
+needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+
+[[fault]]
+name = "floorplan_square_outline"
+build = "python3 tests/cases/bad_floorplan.py --plant square_outline build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+says = "not 2:1"
+needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+
+# fanout
+[[fault]]
+name = "fanout_thirty_sinks"
+build = "make layout-fault-plant LAYOUT_FAULT=thirty_sinks"
+command = "make layout-check-fanout"
+says = "drive more than 24 sinks, the worst 30 (fault_flop/Q)"
+needs = ["build/flow/final.v"]
+
+# TopMetal2
+[[fault]]
+name = "top_metal2_box"
+build = "make layout-fault-plant LAYOUT_FAULT=top_metal2_box"
+command = "make layout-check-top-metal2"
+says = "TopMetal2: 1 shapes in the GDS"
+needs = ["build/flow/final.gds", "build/flow/final.def"]
+
+[[fault]]
+name = "top_metal2_strap"
+build = "make layout-fault-plant LAYOUT_FAULT=top_metal2_strap"
+command = "make layout-check-top-metal2"
+says = "TopMetal2: 1 statements in the DEF"
+needs = ["build/flow/final.gds", "build/flow/final.def"]
+
+# clock offset
+# The copy has no parasitics of the sign-off run, so the flow's own extraction stands in at slow and at fast.
+[[fault]]
+name = "clock_offset_late_memory_clocks"
+build = "make layout-fault-plant LAYOUT_FAULT=late_memory_clocks CHECK_SPEF_SLOW=build/flow/final.spef CHECK_SPEF_FAST=build/flow/final.spef"
+command = "make layout-check-clocks CHECK_SPEF_SLOW=build/flow/final.spef CHECK_SPEF_FAST=build/flow/final.spef"
+says = "after the registers at slow"
+needs = ["build/flow/final.def", "build/flow/2_floorplan.def", "build/flow/final.spef"]
+
+# The current-density check has no fault here, since it reads the sign-off run's own ir folder, which the copy lacks.
+
+# clock slew
+[[fault]]
+name = "clock_slew_unreadable_limit"
+build = "make layout-fault-plant LAYOUT_FAULT=unreadable_limit"
+command = "make layout-check-clock-slew"
+says = "cannot read the value of 'set_max_transition -clock_path"
+
+# scan chains
+[[fault]]
+name = "scan_cut"
+build = "python3 tb/scan/scan_chains.py --netlist build/flow/final.v --plant cut"
+command = "make scan-check"
+says = "SCAN FAIL: chain 4:"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "scan_shift"
+build = "python3 tb/scan/scan_chains.py --netlist build/flow/final.v --plant shift"
+command = "make scan-check"
+says = "chain 4: bit"
+needs = ["build/flow/final.v"]
+
+# four-state reset
+[[fault]]
+name = "xcheck_no_reset"
+build = "python3 tb/xcheck/remove_reset.py build/flow/final.v build/flow/final.v"
+command = "make xcheck"
+says = "err_frame x"
+needs = ["build/flow/final.v"]

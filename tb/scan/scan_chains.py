@@ -215,16 +215,21 @@ def simulate(netlist, chains, options, name):
 def main():
     parser = argparse.ArgumentParser(description="trace and shift the scan chains of a netlist")
     parser.add_argument("--netlist", type=Path, required=True)
-    parser.add_argument("--out", type=Path, required=True, help="build folder")
+    parser.add_argument("--out", type=Path, help="build folder")
     parser.add_argument("--bench", type=Path, default=Path(__file__).with_name("scan_shift_tb.sv"))
     parser.add_argument("--models", type=Path, nargs="+", default=[],
                         help="Verilog of the cells and macros")
     parser.add_argument("--fault", choices=["cut", "shift"],
                         help="check a copy instead, with a flop of chain 4 cut off its chain "
                              "or held out of shift")
+    parser.add_argument("--plant", choices=["cut", "shift"],
+                        help="plant the same fault in the netlist itself and stop, for a check on a copy "
+                             "of the build")
     parser.add_argument("--trace-only", action="store_true")
     parser.add_argument("--seed", type=int, default=1)
     options = parser.parse_args()
+    if options.out is None and not options.plant:
+        parser.error("--out is needed to check the chains")
 
     try:
         if not options.netlist.is_file():
@@ -232,12 +237,22 @@ def main():
         for model in options.models:
             if not model.is_file():
                 raise ChainError(f"no model at {model}")
-        options.out.mkdir(parents=True, exist_ok=True)
         netlist = options.netlist
         instances, ports = read_netlist(netlist)
         for port in ("scan_in", "scan_out", "scan_en", "test_mode"):
             if port not in ports:
                 raise ChainError(f"the netlist has no port {port}")
+
+        # The netlist is replaced, not rewritten, so that a copy of the build made with hard links
+        # leaves the original alone.
+        if options.plant:
+            planted = netlist.with_name(netlist.name + ".planted")
+            victim, pin = plant_fault(netlist, planted, options.plant, trace(instances)[0])
+            planted.replace(netlist)
+            print(f"fault: {pin} of {victim} tied low in {netlist}")
+            return
+
+        options.out.mkdir(parents=True, exist_ok=True)
         name = "shift"
         if options.fault:
             name = f"fault_{options.fault}"

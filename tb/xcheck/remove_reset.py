@@ -28,7 +28,12 @@ def main():
     if count != 1:
         sys.exit(f"error: {options.flop} has no RESET_B pin")
     options.copy.parent.mkdir(parents=True, exist_ok=True)
-    options.copy.write_text(text[:instance.start()] + body + text[instance.end():])
+
+    # The copy may be the netlist itself. It is replaced, not rewritten, so that a copy of the build made
+    # with hard links leaves the original alone.
+    written = options.copy.with_name(options.copy.name + ".new")
+    written.write_text(text[:instance.start()] + body + text[instance.end():])
+    written.replace(options.copy)
     print(f"{options.flop}: RESET_B tied high in {options.copy}")
 
 

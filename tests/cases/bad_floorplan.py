@@ -57,9 +57,28 @@ FAULTS = [
 ]
 
 
+def plant(name, path):
+    """Plants one fault in the DEF itself, for a check on a copy of the build."""
+    faults = {fault.__name__: fault for fault, _ in FAULTS}
+    if name not in faults:
+        sys.exit(f"no fault {name}, only {', '.join(faults)}")
+    text = open(path).read()
+    changed = faults[name](text)
+    if changed == text:
+        sys.exit(f"{name} could not be planted in {path}")
+    # The DEF is replaced, not rewritten, so that a copy of the build made with hard links leaves the original alone.
+    with open(f"{path}.planted", "w") as stream:
+        stream.write(changed)
+    os.replace(f"{path}.planted", path)
+    print(f"planted {name} in {path}")
+    return 0
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--plant":
+        return plant(sys.argv[2], sys.argv[3])
     if len(sys.argv) != 3:
-        sys.exit("usage: bad_floorplan.py PLACED_DEF WORK_FOLDER")
+        sys.exit("usage: bad_floorplan.py PLACED_DEF WORK_FOLDER\n       bad_floorplan.py --plant FAULT PLACED_DEF")
     good, work = sys.argv[1], sys.argv[2]
     os.makedirs(work, exist_ok=True)
     text = open(good).read()

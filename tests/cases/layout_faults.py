@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tempfile
 
 MEMORIES = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
 MEMORY_CLOCKS = ("A_CLK", "B_CLK")
@@ -207,10 +208,48 @@ FAULTS = [
 ]
 
 
+# input that each make variable of a check names
+PLANTED_INPUTS = {"CHECK_NETLIST": "netlist", "CHECK_DEF": "layout", "CHECK_GDS": "gds", "CHECK_SPEF_SLOW": "spef_slow",
+                  "CHECK_SPEF_FAST": "spef_fast", "CHECK_CURRENTS": "currents", "CHECK_SDCS": "sdcs"}
+
+
+def plant_in_place(inputs, name):
+    """Plants one fault over the check's own inputs, for a run of the check on a copy of the build."""
+    plants = {plant.__name__: plant for plant, *_ in FAULTS}
+    if name not in plants:
+        print(f"no fault {name}, only {', '.join(plants)}")
+        return 1
+    with tempfile.TemporaryDirectory() as folder:
+        try:
+            planted = plants[name](inputs, folder)
+        except (OSError, CannotPlant) as error:
+            print(f"{name} could not be planted: {error}")
+            return 1
+        for key, value in planted.items():
+            source = value.split()[0]
+            target = getattr(inputs, PLANTED_INPUTS[key])
+            if isinstance(target, list):
+                target = target[0]
+
+            # Each input is replaced, not rewritten, so that a copy of the build made with hard links leaves the
+            # original alone. A fault that leaves an input out removes it.
+            if os.path.isdir(target):
+                shutil.rmtree(target)
+            elif os.path.exists(target):
+                os.remove(target)
+            if os.path.isdir(source):
+                shutil.copytree(source, target)
+            elif os.path.isfile(source):
+                shutil.copyfile(source, target)
+            print(f"planted {name} in {target}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--make", required=True, help="make command that runs one check")
+    parser.add_argument("--work")
+    parser.add_argument("--make", help="make command that runs one check")
+    parser.add_argument("--plant", metavar="FAULT", help="plant one fault over the inputs themselves and stop")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--gds", required=True)
@@ -219,6 +258,10 @@ def main():
     parser.add_argument("--currents", required=True)
     parser.add_argument("--sdcs", nargs="+", required=True)
     inputs = parser.parse_args()
+    if inputs.plant:
+        return plant_in_place(inputs, inputs.plant)
+    if not inputs.work or not inputs.make:
+        parser.error("--work and --make are needed to check the faults")
 
     caught = missed = 0
     for plant, target, message, in_file in FAULTS:
