@@ -28,15 +28,17 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_BUILD)/function
 
-# whole sign-off from synthesis to GDS, then the layout, scan and four-state checks of the project
-# SIGNOFF_FULL names the run's own folder, and SIGNOFF_FLAGS=--record renews runs/signoff.csv. Every part runs,
-# and the target fails if any of them does.
+# whole sign-off from synthesis to GDS, then the hand-off views and their plain timing, and the layout, scan and
+# four-state checks of the project
+# SIGNOFF_FULL names the run's own folder, and SIGNOFF_FLAGS=--record renews runs/signoff.csv (--release for a release).
+# Every part runs, and the target fails if any of them does.
 .PHONY: signoff
 SIGNOFF_FULL ?= $(SIGNOFF_BUILD)/full
 SIGNOFF_FLAGS ?=
-signoff: gds handoff equivalence-final
+signoff: gds equivalence-final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-timing HANDOFF_RUN=$(SIGNOFF_FULL) || status=1; \
 	$(MAKE) --no-print-directory layout-checks CHECK_SIGNOFF=$(SIGNOFF_FULL) || status=1; \
 	$(MAKE) --no-print-directory scan-check xcheck || status=1; \
 	exit $$status

@@ -31,7 +31,7 @@ FINAL_GDS := $(FLOW_BUILD)/final.gds
 HANDOFF := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place clone cts route eco final gds handoff picture-final check-layout-fails equivalence-final equivalence early check-floorplan check-floorplan-fails check-flow-fails check-equivalence-fails picture ci-flow ci-faults clean-flow FORCE
+.PHONY: synth floorplan place clone cts route eco final gds handoff picture-final picture-plan check-layout-fails equivalence-final equivalence early check-floorplan check-floorplan-fails check-flow-fails check-equivalence-fails picture ci-flow ci-faults clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(SWAP_DB)
@@ -154,18 +154,120 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds.py
 	@tail -1 $(FLOW_BUILD)/logs/gds.log
 
 # hand-off views, one corner a session
-# The timing views are written from constraints without the port drivers, whose cell would enter every arc.
-handoff: $(FINAL_DB) flow/handoff.tcl
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(FLOW_BUILD)/handoff
-	@grep -v '^set_driving_cell' constraints/func.sdc > $(FLOW_BUILD)/handoff/func_views.sdc
-	@for view in lef spef slow fast; do \
-	  echo "hand-off: $$view"; \
-	  FLOW_INPUT=$(FINAL_DB) FLOW_SDC=$(FLOW_BUILD)/handoff/func_views.sdc FLOW_CLOCK_TREE=1 FLOW_VIEW=$$view FLOW_HANDOFF=$(HANDOFF) \
-	      $(LAYOUT_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$$view.log 2>&1 \
-	      || { tail -25 $(FLOW_BUILD)/logs/handoff_$$view.log; exit 1; }; \
-	done
-	@cp constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/final.v $(HANDOFF)/
-	@ls $(HANDOFF)
+# Every view and the timing sessions write below $(HANDOFF). HANDOFF_RUN names the sign-off run that judged the layout.
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_TIMING := $(HANDOFF)/timing
+HANDOFF_RUN ?=
+HANDOFF_MODES := func shift
+HANDOFF_SLOW := slow_1p08V_125C
+HANDOFF_FAST := fast_1p32V_m40C
+HANDOFF_SPEF_SLOW := $(HANDOFF)/$(TOP)_$(HANDOFF_SLOW)_max_rc.spef
+HANDOFF_SPEF_FAST := $(HANDOFF)/$(TOP)_$(HANDOFF_FAST)_min_rc.spef
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SLOW) $(HANDOFF_FAST),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v \
+    $(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/latency.txt $(HANDOFF)/clones.rst
+HANDOFF_STA = sta -no_init -no_splash -threads 4 -exit
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: handoff-timing handoff-fails
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode).measure.sdc $(HANDOFF_WORK)/$(mode).views.sdc \
+    $(HANDOFF_WORK)/$(mode)/slow.arrivals $(HANDOFF_WORK)/$(mode)/fast.arrivals)
+
+# $(call handoff_view,VIEW,LOG,TOOL[,VARIABLES]) writes one view with flow/handoff.tcl.
+define handoff_view
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "hand-off: $(2)"
+	@$(4) FLOW_VIEW=$(1) FLOW_HANDOFF=$(HANDOFF) FLOW_WORK=$(HANDOFF_WORK) FLOW_INPUT=$(FINAL_DB) \
+	    FLOW_DEF=$(FLOW_BUILD)/final.def $(3) flow/handoff.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
+	    || { tail -25 $(HANDOFF_WORK)/$(2).log; exit 1; }
+endef
+
+# $(call handoff_sta,LOG,CORNER,SDC,VARIABLES) runs one plain timing session on the hand-off netlist.
+define handoff_sta
+	@mkdir -p $(@D)
+	@HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v HANDOFF_SDC=$(3) \
+	    HANDOFF_SPEF=$(if $(filter slow,$(2)),$(HANDOFF_SPEF_SLOW),$(HANDOFF_SPEF_FAST)) $(4) \
+	    $(HANDOFF_STA) scripts/handoff_timing.tcl > $(1) 2>&1 || { rm -f $@; tail -25 $(1); exit 1; }
+endef
+
+handoff: $(HANDOFF)/manifest.txt
+
+$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(FLOW_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).pg.v: $(FINAL_DB) flow/handoff.tcl
+	$(call handoff_view,netlist,netlist,$(LAYOUT_RUN))
+
+$(HANDOFF)/$(TOP).lef: $(FINAL_DB) flow/handoff.tcl
+	$(call handoff_view,lef,lef,$(LAYOUT_RUN))
+
+$(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST) &: $(FLOW_BUILD)/final.def flow/handoff.tcl
+	$(call handoff_view,spef,spef,$(HANDOFF_OPENROAD))
+
+# Port budgets are first taken from the clock edge to measure the tree, and then from the register nearest its mean.
+$(HANDOFF_WORK)/%.measure.sdc: constraints/%.sdc scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	@HANDOFF_MODE_SDC=$< HANDOFF_OUTPUT=$@ $(HANDOFF_STA) scripts/handoff_sdc.tcl
+
+$(HANDOFF_WORK)/%/slow.arrivals: $(HANDOFF_WORK)/%.measure.sdc $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF_SLOW) scripts/handoff_timing.tcl
+	$(call handoff_sta,$(@D)/slow.log,slow,$<,HANDOFF_ARRIVALS=$@)
+
+$(HANDOFF_WORK)/%/fast.arrivals: $(HANDOFF_WORK)/%.measure.sdc $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF_FAST) scripts/handoff_timing.tcl
+	$(call handoff_sta,$(@D)/fast.log,fast,$<,HANDOFF_ARRIVALS=$@)
+
+$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_WORK)/%/slow.arrivals $(HANDOFF_WORK)/%/fast.arrivals scripts/handoff_sdc.tcl
+	@HANDOFF_MODE_SDC=$< HANDOFF_OUTPUT=$@ HANDOFF_ARRIVALS="$(word 2,$^) $(word 3,$^)" \
+	    $(HANDOFF_STA) scripts/handoff_sdc.tcl
+
+# The timing models are written without the port drivers, whose cell would enter every arc.
+$(HANDOFF_WORK)/%.views.sdc: $(HANDOFF)/$(TOP)_%.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(TOP)_%_$(HANDOFF_SLOW).lib: $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_SPEF_SLOW) $(FINAL_DB) flow/handoff.tcl
+	$(call handoff_view,model,$*_slow,$(LAYOUT_RUN),FLOW_MODE=$* FLOW_CORNER=slow FLOW_SDC=$< FLOW_SPEF=$(HANDOFF_SPEF_SLOW))
+
+$(HANDOFF)/$(TOP)_%_$(HANDOFF_FAST).lib: $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_SPEF_FAST) $(FINAL_DB) flow/handoff.tcl
+	$(call handoff_view,model,$*_fast,$(LAYOUT_RUN),FLOW_MODE=$* FLOW_CORNER=fast FLOW_SDC=$< FLOW_SPEF=$(HANDOFF_SPEF_FAST))
+
+# The testbench runs again, so that the record follows the RTL as it stands.
+$(HANDOFF)/latency.txt: bench scripts/handoff_latency.py
+	@mkdir -p $(@D)
+	python3 -B scripts/handoff_latency.py --logs $(TB_BUILD) --tests $(TB_TESTS) --out $@
+
+$(HANDOFF)/clones.rst: runs/clones.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Files that are no view of this hand-off, from an earlier one, are removed before the manifest lists the folder.
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
+	@find $(HANDOFF) -maxdepth 1 -type f $(foreach view,$(HANDOFF_VIEWS) $@,! -name $(notdir $(view))) -print -delete
+	python3 -B scripts/handoff_manifest.py --views $(HANDOFF_VIEWS) --def $(FLOW_BUILD)/final.def \
+	    $(if $(HANDOFF_RUN),--run $(HANDOFF_RUN)) --out $@
+	@cat $@
+
+# plain timing of the hand-off views against the sign-off run
+$(HANDOFF_TIMING)/%_slow.slack: $(HANDOFF)/$(TOP)_%.sdc $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF_SLOW) scripts/handoff_timing.tcl
+	$(call handoff_sta,$(HANDOFF_TIMING)/$*_slow.log,slow,$<,HANDOFF_REPORTS=$(HANDOFF_TIMING)/$*_slow)
+
+$(HANDOFF_TIMING)/%_fast.slack: $(HANDOFF)/$(TOP)_%.sdc $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF_FAST) scripts/handoff_timing.tcl
+	$(call handoff_sta,$(HANDOFF_TIMING)/$*_fast.log,fast,$<,HANDOFF_REPORTS=$(HANDOFF_TIMING)/$*_fast)
+
+handoff-timing: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TIMING)/$(mode)_slow.slack $(HANDOFF_TIMING)/$(mode)_fast.slack)
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff-timing: name the sign-off run, HANDOFF_RUN=build/signoff/RUN"; exit 1; }
+	python3 -B scripts/handoff_timing.py --slacks $(HANDOFF_TIMING) --modes $(HANDOFF_MODES) \
+	    --corners slow=$(HANDOFF_SLOW) fast=$(HANDOFF_FAST) --report $(HANDOFF_RUN)/report.json --out $(HANDOFF_TIMING)/slack.txt
+	@cat $(HANDOFF_TIMING)/slack.txt
+
+# faults in copies of their inputs that the hand-off scripts must stop on
+handoff-fails: $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF_SLOW) $(HANDOFF)/$(TOP)_func.sdc
+	python3 -B scripts/handoff_faults.py --handoff $(HANDOFF) --mode-sdc constraints/func.sdc --work $(HANDOFF_WORK)/faults \
+	    --sta "$(HANDOFF_STA)"
 
 # equivalence of the routed netlist
 # Register copies are checked against their sources pin by pin and then folded into them, because the equivalence
@@ -239,6 +341,13 @@ $(FLOW_BUILD)/$(TOP)_final.png: $(FINAL_DB) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=600 \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture_final.log 2>&1 \
 	    || { tail -25 $(FLOW_BUILD)/logs/picture_final.log; exit 1; }
+
+# plan view of the routed design: memories, cell area, TopMetal1 straps and signal pins
+picture-plan: $(FLOW_BUILD)/$(TOP)_plan.png
+$(FLOW_BUILD)/$(TOP)_plan.png: $(FINAL_DB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=900 FLOW_PICTURE_PLAN=1 \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture_plan.log 2>&1 \
+	    || { tail -25 $(FLOW_BUILD)/logs/picture_plan.log; exit 1; }
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(EARLY_BUILD)

@@ -7,4 +7,43 @@ foreach memory {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 }
 read_def $::env(FLOW_DEF)
 set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 1200}]
-save_image -width $width $::env(FLOW_PICTURE)
+
+if {![info exists ::env(FLOW_PICTURE_PLAN)]} {
+    save_image -width $width $::env(FLOW_PICTURE)
+    exit
+}
+
+# plan view: memories by wrapper name, cells, TopMetal1 straps and the signal pins
+# The pins are a fraction of a pixel wide at this scale, so each gets a mark on TopMetal2 that is drawn in the
+# picture only; the database is not written.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {(u_[a-z0-9_]+_ram)} [$inst getName] -> wrapper]} {
+        $inst rename $wrapper
+    }
+}
+
+set marks [odb::dbNet_create $block picture_pin_marks]
+$marks setSpecial
+$marks setSigType POWER
+set wire [odb::dbSWire_create $marks ROUTED]
+set layer [[ord::get_db_tech] findLayer TopMetal2]
+set size [expr {9 * [$block getDbUnitsPerMicron]}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        odb::dbSBox_create $wire $layer [expr {$x - $size}] [expr {$y - $size / 3}] [expr {$x + $size}] [expr {$y + $size / 3}] STRIPE
+    }
+}
+
+save_image -width $width \
+    -display_option {Layers/* false} \
+    -display_option {Layers/TopMetal1 true} \
+    -display_option {Layers/TopMetal2 true} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {Misc/Instances/Names true} \
+    $::env(FLOW_PICTURE)
