@@ -6,7 +6,9 @@ mode ``func``, in ns. A dash means the run did not reach that stage. From run
 003 on, hold is the worst of both corners, overflow is in tracks over the
 held-back capacity of global routing, the area is that of the cells and the
 memories, and a commit with ``+`` ran with the changes of its record on top,
-before they were committed.
+before they were committed. There is no run 010: the sign-off folder of run
+008 was ``build/signoff/run010-full``, and from run 011 on each run's
+sign-off folder carries its number.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
@@ -20,4 +22,6 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 007 make signoff PASS            977193d+ +0.722      0       +0.113   0        0      1,496,504
 008 make signoff PASS, record    66c661a  +0.722      0       +0.113   0        0      1,496,504
 009 make signoff PASS, clean     66c661a  +0.722      0       +0.113   0        0      1,496,504
+011 2:1 die, sign-off FAIL       b6e5915+ +0.708      0       +0.105   0        0      1,496,485
+012 sign-off OPEN, record        b6e5915+ +0.708      0       +0.105   0        0      1,496,485
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -8,38 +8,50 @@ circumferential baselines and interpolates the helical scan onto a regular
 grid. It is one flat block (`hussar_eca`) on IHP SG13G2 with a 140 MHz core
 clock, about 33,000 standard cells and eight SRAMs.
 
-![Routed layout](runs/hussar_eca.png)
+![Plan view of the routed block](runs/hussar_eca.png)
 
-The block is signed off. `make signoff` on commit `66c661a` gave SIGNOFF
-PASS in both modes at every corner, and the project's own layout, scan and
-four-state checks passed, first on the working tree (run 008, which recorded
-`runs/signoff.csv`) and then from a clean checkout (run 009), with the same
-figures. The RTL is frozen at a window of three coils.
+The picture shows the routed block of run 012 from above: the eight SRAMs in
+black with their names, the standard-cell area in grey, the TopMetal1 supply
+straps in blue and the signal pins as pink marks on the west, north and east
+edges. `runs/hussar_eca_routed.png` shows every layer.
+
+This commit is release 1.0. Run 012 ran the whole sign-off on its final
+layout and gave SIGNOFF OPEN, with every check passed but one item of the RTL
+comparison, whose random runs start the layout's register copies from other
+values than their sources. That item is a fault of the sign-off command. It
+stands in `signoff/pending` with a reason starting `tool:` and its evidence
+(`runs/011-die-outline.rst`), and the flow's own equivalence proof of the
+final netlist, which checks every copy against its source, stands in for it.
+The hand-off views, their plain timing and the project's layout, scan and
+four-state checks passed on the same build. The release run from a clean
+checkout of this commit is recorded in `runs/runs.rst`. The RTL is frozen at
+a window of three coils.
 
 ## Targets and results
 
-Figures are from the sign-off run of run 008 (`runs/signoff/run010.rst`)
-unless the last column says otherwise.
+Figures are from run 012 (`runs/012-record-and-handoff.rst`, recorded in
+`runs/signoff.csv`) on the tree of this release, unless the last column says
+otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.722 ns, TNS 0 | run 008, `66c661a` |
-| Hold | met at slow and fast, 0.05 ns uncertainty | +0.343 ns at slow, +0.113 ns at fast | run 008, `66c661a` |
-| Shift mode | 25 MHz on eight chains | setup +13.77 ns, hold +0.113 ns; eight chains of 806 or 807 flops, each shifted end to end | run 008, `66c661a` |
-| I/O | input delay 2.9 ns west, output delay 3.6 ns east | met, port skew 0.061 ns | run 008, `66c661a` |
-| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | run 008, `66c661a` |
-| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run and configuration | run 008, `66c661a` |
+| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.708 ns, TNS 0 | run 012, `2493606` |
+| Hold | met at slow and fast, 0.05 ns uncertainty | +0.327 ns at slow, +0.105 ns at fast | run 012, `2493606` |
+| Shift mode | 25 MHz on eight chains | setup +14.08 ns, hold +0.105 ns; eight chains of 806 or 807 flops, each shifted end to end | run 012, `2493606` |
+| I/O | input delay 2.9 ns west, output delay 3.6 ns east | met, port registers within 0.052 ns of the mean clock arrival | run 012, `2493606` |
+| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | run 012, `2493606` |
+| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run and configuration | run 012, `2493606` |
 | Window | 3 to 9 coils, nearest 32,000 cells | W = 3 | run 001, `ee428ec` |
-| Size | about 32,000 cells, ceiling 64,000 | 33,072 after synthesis, 40,817 placed with buffers, clock tree and fill | run 008, `66c661a` |
-| Fanout | at most 24 sinks per flop output | at most 20 after cloning (`runs/clones.rst`) | run 008, `66c661a` |
-| Outline | 2:1 at 53% starting utilization, fixed at RTL freeze | core 2232.48 x 1115.10 um, die 2252.64 x 1137.78 um, 53.0% at start, 60.1% final | run 008, `66c661a` |
-| SRAM clock offset | about 0.8 ns at slow, 0.4 ns at fast | 0.84 ns at slow, 0.36 ns at fast | run 008, `66c661a` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | no net above Metal5, no shape on TopMetal2 | run 008, `66c661a` |
-| IR drop | at most 3% per rail | 0.068% VDD, 0.069% VSS | run 008, `66c661a` |
-| DC current | within the technology LEF's limits | worst 21.7% of the Metal1 limit (VSS) | run 008, `66c661a` |
-| DRC, LVS, antennas | no waiver | 0, clean, 0 | run 008, `66c661a` |
-| Power | | 85.3 mW on the workload at typical | run 008, `66c661a` |
-| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | run 008, `66c661a` |
+| Size | about 32,000 cells, ceiling 64,000 | 33,052 after synthesis, 40,589 placed with buffers, clock tree and fill | run 012, `2493606` |
+| Fanout | at most 24 sinks per flop output | at most 20 after 196 register copies of 82 flops (`runs/clones.rst`) | run 012, `2493606` |
+| Outline | die twice as wide as tall at 53% starting utilization, fixed at RTL freeze | die 2268.00 x 1134.00 um (2.000:1), core 2241.12 x 1111.32 um, 53.0% at start, 60.1% final | run 012, `2493606` |
+| SRAM clock offset | about 0.8 ns at slow, 0.4 ns at fast | 0.81 ns at slow, 0.35 ns at fast | run 012, `2493606` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | no net above Metal5, no shape on TopMetal2 | run 012, `2493606` |
+| IR drop | at most 3% per rail | 0.103% VDD, 0.197% VSS | run 012, `2493606` |
+| DC current | within the technology LEF's limits | worst 36.7% of the Metal1 limit (VSS) | run 012, `2493606` |
+| DRC, LVS, antennas | no waiver | 0, clean, 0 | run 012, `2493606` |
+| Power | | 85.1 mW on the workload at typical | run 012, `2493606` |
+| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | run 012, `2493606` |
 
 ## Running
 
@@ -54,11 +66,24 @@ takes a few minutes on 8 threads.
 | `make ci` | the landing checks, ending with a count of passed and failed steps |
 | `make bench` | the nine testbench runs against the reference model |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `make floorplan`, `make place` | the flow stages under `build/flow/` |
-| `make picture` | a picture of the placed design |
+| `make synth`, `make floorplan`, `make place`, `make gds` | the flow stages under `build/flow/` |
+| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, scan and four-state checks; about 25 minutes |
+| `make handoff`, `make handoff-timing` | the hand-off views, and their timing in plain sta beside a sign-off run |
+| `make picture-plan`, `make picture-final` | the pictures of the routed block |
 
 Make `build/` a link to a folder outside the checkout if you want the results
 to live elsewhere.
+
+## Hand-off
+
+`make handoff HANDOFF_RUN=build/signoff/NAME` writes the views for chip
+integration into `build/handoff/`: the GDS, the abstract LEF, the netlist and
+a supply-connected netlist for LVS, SPEF at maximum RC (slow) and minimum RC
+(fast), a Liberty model for each mode and corner, a stand-alone SDC for each
+mode, the latency and clone records, and `manifest.txt`, which lists every
+file with its size, the commit and the sign-off run. `doc/integration.rst`
+tells the chip team how to place, supply, clock, reset and test the block and
+what each view leaves out. None of the views is committed.
 
 ## Tools
 
@@ -66,22 +91,26 @@ The project needs the `signoff` command, which is the sign-off of this block
 (`signoff/hussar_eca.toml`, with the specification's limits in
 `signoff/hussar_eca.limits.toml`). Synthesis, placement and routing,
 simulation and equivalence use the team's tools, whose versions and steps are
-in `tools/README.rst`. OpenROAD draws the pictures, Verilator runs the
-testbench, and Python 3 runs the reference model and the checks.
+in `tools/README.rst`. OpenROAD extracts the hand-off parasitics and draws the
+pictures, OpenSTA times the hand-off views, KLayout merges the GDS, Verilator
+runs the testbench, and Python 3 runs the reference model and the checks.
 
 ## Documents
 
 - `doc/plan.rst`: the design, its latency budget, clocking, floorplan and power.
 - `doc/interface.rst`: the ports, beats, configuration and every formula.
+- `doc/integration.rst`: what the chip team needs to integrate the block.
 - `doc/verification.rst`: the testbench runs and what each covers.
 - `doc/design_review.rst`: the findings of the plan's review and how each is covered.
 - `runs/runs.rst`: the table of runs, with a record of each.
 
 ## Open items
 
+- The sign-off command's RTL comparison starts the layout's register copies from other values than their sources in its random runs and reports differences from cycle 0 on, although its proof pairs every copy. With the copies folded into their sources it passes in full. The item is listed in `signoff/pending` as a fault of the command, and the flow's equivalence proof of the final netlist stands in. 80 of its 22,306 compare points, all in the product sums, rest on random cycles rather than proof.
+- The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 120 ps less setup slack at slow (+0.588 ns) and 42 ps less hold slack at fast (+0.063 ns), both still met.
 - Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
 - The memory wrappers reload their read register after every read, so each stalled read stream keeps a copy of its word (about 440 flops, design review DR12). A wrapper that holds its read data during a stall would remove them.
-- Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck.
-- The sign-off command's RTL comparison lists the recoded control registers and the product-sum units as retimed, and 59 of its 22,414 compare points rest on random cycles rather than proof. The equivalence check of the flow proves the final netlist, with the register copies folded into their sources.
+- Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as `doc/integration.rst` says.
 - The ECO stage on the routed database found nothing to repair, so its repair path has only run on a test with a forced hold margin.
-- The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget.
+- The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments east of `u_mix_ram` are fed from one side only, which gives the worst drop (0.197%) and the worst Metal1 current (36.7% of its limit).
+- The current-density check has no planted fault in the sign-off run, because it reads the sign-off run's own supply currents, which the copy that plants the faults lacks. `make layout-checks-fail` plants them instead.
