@@ -300,6 +300,12 @@ SDC                      one per mode that reads on its own, with the clock,
                          reset exception
 ======================== ======================================================= ===========================================
 
+The timing models and the plain timing of the hand-off views use the kit's
+cell Liberty (revision 0.1.4), whose input pins carry capacitance ranges. The
+sign-off run times with the flow platform's copy (revision 0.1.3), so the
+hand-off views show less slack than the tables above: +0.588 ns of setup at
+slow and +0.063 ns of hold at fast in mode ``func`` (the record of run 012).
+
 The timing models hold only what the ports see. The block's internal paths
 were timed in its own sign-off run, so a chip timed with the models relies on
 that run for them. The hand-off also holds the testbench's latency figure and

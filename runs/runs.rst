@@ -24,4 +24,5 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 009 make signoff PASS, clean     66c661a  +0.722      0       +0.113   0        0      1,496,504
 011 2:1 die, sign-off FAIL       b6e5915+ +0.708      0       +0.105   0        0      1,496,485
 012 sign-off OPEN, record        b6e5915+ +0.708      0       +0.105   0        0      1,496,485
+013 release run, clean checkout  ff9fd3d  +0.708      0       +0.105   0        0      1,496,485
 === ============================ ======== =========== ======= ======== ======== ====== ===========

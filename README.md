@@ -15,23 +15,24 @@ black with their names, the standard-cell area in grey, the TopMetal1 supply
 straps in blue and the signal pins as pink marks on the west, north and east
 edges. `runs/hussar_eca_routed.png` shows every layer.
 
-This commit is release 1.0. Run 012 ran the whole sign-off on its final
-layout and gave SIGNOFF OPEN, with every check passed but one item of the RTL
-comparison, whose random runs start the layout's register copies from other
-values than their sources. That item is a fault of the sign-off command. It
-stands in `signoff/pending` with a reason starting `tool:` and its evidence
-(`runs/011-die-outline.rst`), and the flow's own equivalence proof of the
-final netlist, which checks every copy against its source, stands in for it.
-The hand-off views, their plain timing and the project's layout, scan and
-four-state checks passed on the same build. The release run from a clean
-checkout of this commit is recorded in `runs/runs.rst`. The RTL is frozen at
-a window of three coils.
+Release 1.0 is commit `ff9fd3d`. Its release run from a clean checkout
+(run 013, `runs/013-release.rst`) passed every check of the sign-off command
+but one item of the RTL comparison, whose random runs start the layout's
+register copies from other values than their sources, so its verdict is
+SIGNOFF FAIL. That item is a fault of the sign-off command. It stands in
+`signoff/pending` with a reason starting `tool:` and its evidence
+(`runs/011-die-outline.rst`), which makes the whole run of the working tree
+SIGNOFF OPEN (run 012), while a release run takes no pending row. The flow's
+own equivalence proof of the final netlist, which checks every copy against
+its source, stands in for it. The hand-off views, their plain timing and the
+project's layout, scan and four-state checks passed on the same build. The
+RTL is frozen at a window of three coils.
 
 ## Targets and results
 
 Figures are from run 012 (`runs/012-record-and-handoff.rst`, recorded in
-`runs/signoff.csv`) on the tree of this release, unless the last column says
-otherwise.
+`runs/signoff.csv`), which run 013 repeated from a clean checkout of the
+release, unless the last column says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
