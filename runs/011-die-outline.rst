@@ -66,20 +66,25 @@ recoded and no register name was lost.
 
 The layout's copies (``X$_DFF_P__clone1``) are paired with their sources by
 the check's proof without a change of name. Its random runs, however, start
-copies from other values than their sources, and report differences from
-cycle 0 on. Folding all 196 copies into their sources makes the check pass in
-full. With only the three copies of ``stage_kind[21]`` left in, it reports one
-difference, at ``stage_kind[19]`` in cycle 2, and the third of those copies
-drives the data input of ``stage_kind[19]``. Whether a copy shows depends on
-whether its first wrong value reaches a compared point before it reloads: the
-six copies of ``pair_phase`` alone, or the copy of ``baseline.right`` alone,
-pass. Renaming the copies as synthesis names its own (``X_copy1$_DFF_P_``)
-changed nothing. A copy and its source are reset together and load the same
-data, so they cannot differ after a reset, and ``gatesim`` (the testbench on
-the final netlist) passed. The item stays in ``signoff/pending`` with a reason
-starting ``tool:``, and the flow's own equivalence proof of the final netlist,
-which checks every copy against its source pin by pin and then folds it,
-stands in.
+the copies of registers without a reset from random values of their own,
+apart from their sources, and report differences from cycle 0 on. Of the 82
+copied registers, 54 have no reset (``push_beat``, ``fetch_beat``,
+``reordered_data``, ``stage_kind[21]`` and others) and carry 79 of the 196
+copies. Folding those 79 copies into their sources makes the check pass in
+full with the other 117 copies in place, while keeping only those 79 gives
+491 differences. On the synthesized netlist, a single copy of
+``stage_kind[21]`` that drives the data input of ``stage_kind[19]`` is enough
+for one difference, at ``stage_kind[19]`` in cycle 2. Renaming the copies as
+synthesis names its own (``X_copy1$_DFF_P_``) changed nothing.
+
+A copy and its source load the same data at every clock edge, so they can
+differ only before the first edge after power-up, and the reset runs the
+clock for at least two edges. The check's own notes leave power-up state
+unjudged, and its proof pairs every copy, so the item stays in
+``signoff/pending`` with a reason starting ``tool:``. The flow's own
+equivalence proof of the final netlist, which checks every copy against its
+source pin by pin and then folds it, stands in, and ``gatesim`` (the
+testbench on the final netlist) passed.
 
 ============================== ================= ================= ================= =================
 ``rtl`` check                  Run 008 with list Run 008, no list  Run 011, no list  Run 011, copies

@@ -18,8 +18,8 @@ edges. `runs/hussar_eca_routed.png` shows every layer.
 Release 1.0 is commit `ff9fd3d`. Its release run from a clean checkout
 (run 013, `runs/013-release.rst`) passed every check of the sign-off command
 but one item of the RTL comparison, whose random runs start the layout's
-register copies from other values than their sources, so its verdict is
-SIGNOFF FAIL. That item is a fault of the sign-off command. It stands in
+copies of registers without a reset from other values than their sources, so
+its verdict is SIGNOFF FAIL. That item is a fault of the sign-off command. It stands in
 `signoff/pending` with a reason starting `tool:` and its evidence
 (`runs/011-die-outline.rst`), which makes the whole run of the working tree
 SIGNOFF OPEN (run 012), while a release run takes no pending row. The flow's
@@ -107,7 +107,7 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 
 ## Open items
 
-- The sign-off command's RTL comparison starts the layout's register copies from other values than their sources in its random runs and reports differences from cycle 0 on, although its proof pairs every copy. With the copies folded into their sources it passes in full. The item is listed in `signoff/pending` as a fault of the command, and the flow's equivalence proof of the final netlist stands in. 80 of its 22,306 compare points, all in the product sums, rest on random cycles rather than proof.
+- The sign-off command's RTL comparison starts the layout's copies of registers without a reset (79 copies of 54 registers) from other values than their sources in its random runs and reports differences from cycle 0 on, although its proof pairs every copy and its notes leave power-up state unjudged. With those copies folded into their sources it passes in full. The item is listed in `signoff/pending` as a fault of the command, and the flow's equivalence proof of the final netlist stands in. 80 of its 22,306 compare points, all in the product sums, rest on random cycles rather than proof.
 - The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 120 ps less setup slack at slow (+0.588 ns) and 42 ps less hold slack at fast (+0.063 ns), both still met.
 - Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
 - The memory wrappers reload their read register after every read, so each stalled read stream keeps a copy of its word (about 440 flops, design review DR12). A wrapper that holds its read data during a stall would remove them.
