@@ -10,8 +10,9 @@ power grid uses Metal1 rails with Metal5 and TopMetal1 straps, and TopMetal2
 is left to the chip.
 
 Every figure here comes from run 011, which built the delivered layout and ran
-the sign-off and our own layout, clock and scan checks on it. Each table names
-the report that its figures were read from.
+the sign-off and our own layout, clock and scan checks on it. Runs 012 and 013
+repeated them on the same layout, 013 from a clean checkout of release 1.0.
+Each table names the report that its figures were read from.
 
 Outline
 -------

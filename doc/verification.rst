@@ -273,6 +273,15 @@ variable it reads before use, reads no memory that a case has not written,
 and judges no output before the first rising edge with ``rst_n`` low, which
 is after the asynchronous reset has acted.
 
+The sign-off command's RTL comparison proves every register, output and
+memory input of the final netlist equal to the RTL, apart from 80 points in
+the product sums, which rest on its random runs. Those random runs start the
+layout's copies of registers without a reset from values of their own, so
+they report differences in the first cycles, although a copy and its source
+load the same data at every clock edge. That item is listed as a fault of the
+command, and the flow's equivalence proof of the final netlist, which checks
+each copy against its source and then folds it, stands in for it.
+
 Mutants and coverage
 --------------------
 

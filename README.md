@@ -68,7 +68,7 @@ takes a few minutes on 8 threads.
 | `make bench` | the nine testbench runs against the reference model |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make gds` | the flow stages under `build/flow/` |
-| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, scan and four-state checks; about 25 minutes |
+| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, scan and four-state checks; 15 to 25 minutes |
 | `make handoff`, `make handoff-timing` | the hand-off views, and their timing in plain sta beside a sign-off run |
 | `make picture-plan`, `make picture-final` | the pictures of the routed block |
 
