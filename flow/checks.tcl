@@ -106,6 +106,49 @@ proc flop_outputs {flop} {
     lmap iterm [$flop getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }
 }
 
+# A flop has a reset when its RESET_B pin is driven, behind any buffers, delay cells and inverters, by anything but a
+# tie cell. Repairs buffer the tie-off of the registers without a reset too, so the driver is traced to its root.
+proc has_reset {flop} {
+    set iterm [$flop findITerm RESET_B]
+    if {$iterm eq "NULL"} { return 0 }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set cell [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $cell]} { return 0 }
+        if {![regexp {^sg13g2_(buf_|inv_|dlygate)} $cell]} { return 1 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Sinks of a flop's outputs through buffers and inverters, leaving out scan inputs.
+proc functional_sinks {flop} {
+    set total 0
+    foreach output [flop_outputs $flop] {
+        foreach sink [lindex [sinks_behind [$output getNet]] 0] {
+            set object [lindex $sink 0]
+            if {[$object getObjectType] eq "dbITermObj" && [[$object getMTerm] getName] eq "SCD"} continue
+            incr total
+        }
+    }
+    return $total
+}
+
+# Copies that the clone stage makes of a flop with the given free sinks and the scan inputs and ports that it keeps
+# itself: none within the group limit, else enough that the flop's own share fits beside what it keeps.
+proc expected_copies {free fixed group_limit} {
+    if {$free + $fixed <= $group_limit} { return 0 }
+    set room [expr {$group_limit - $fixed}]
+    if {$room <= 0} { return [expr {int(ceil(double($free) / $group_limit))}] }
+    expr {int(ceil(double($free) / $room))}
+}
+
 proc check_flop_fanout {block limit} {
     set over {}
     set worst 0

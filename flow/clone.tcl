@@ -175,20 +175,27 @@ proc clone_flop {flop group_limit sink_limit} {
 # clones
 # Flops over 20 sinks are cloned, and each copy gets 20 at most. A copy also loads the scan predecessor of its
 # source, so a predecessor that ends up over 20 is cloned in a further pass, keeping those scan inputs itself.
-set sink_limit 24
-set group_limit 20
+# A copy agrees with its source from the reset on only if both are reset, so a flop without a reset is never copied:
+# the stage stops and names it (the plan, section Registers that the layout copies).
+set sink_limit $fanout_limit
+set group_limit $clone_group_limit
 estimate_parasitics -placement
 set records {}
 for {set pass 1} {$pass <= 4} {incr pass} {
     set candidates {}
+    set unreset {}
     foreach inst [$block getInsts] {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
         set total [sink_count $inst]
         if {$total > $group_limit} {
             lappend candidates [list $total $inst [worst_slack $inst]]
+            if {![has_reset $inst]} { lappend unreset "[$inst getName] ($total)" }
         }
     }
     puts "clone: pass $pass, [llength $candidates] flops drive more than $group_limit sinks"
+    if {[llength $unreset]} {
+        error "clone: [llength $unreset] flops without a reset would be copied: [join $unreset {, }]"
+    }
     if {![llength $candidates]} break
     foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
         lassign $candidate total flop before

@@ -13,7 +13,7 @@ global_connect
 check_placement -verbose
 check_supply_pins $block
 check_macros $block
-check_flop_fanout $block 24
+check_flop_fanout $block $fanout_limit
 
 write_verilog $::env(FLOW_OUTPUT).v
 save_stage final

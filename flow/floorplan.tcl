@@ -6,7 +6,7 @@ proc microns {value} { expr {$value / double($::dbu)} }
 proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
-# outline from area
+# outline, fixed at RTL freeze, and the utilization that the cells give it
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,17 +28,16 @@ if {$die_sites * [$site getWidth] != 2 * $die_rows * [$site getHeight]} {
 }
 set core_margin_y [microns [expr {$core_margin_rows * [$site getHeight]}]]
 set core_height [expr {$die_height - 2 * $core_margin_y}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set margin_sites [expr {round(($die_sites - $core_area / $core_height / $site_width) / 2.0)}]
-if {$margin_sites < 1} {
-    error [format "outline: %.0f um2 at %.0f%% does not fit the die of %.2f x %.2f um" \
-        $core_area [expr {100 * $core_utilization}] $die_width $die_height]
-}
-set core_margin_x [microns [expr {$margin_sites * [$site getWidth]}]]
+set core_margin_x [microns [expr {$core_margin_sites * [$site getWidth]}]]
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um at %.2f%%, margins %.2f and %.2f um" \
     $cell_area $macro_area $die_width $die_height $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_margin_x $core_margin_y]
+
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $core_utilization) > 0.0005} {
+    error [format "outline: %.2f%% used at the start, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -29,6 +29,8 @@ ECO_DB := $(FLOW_BUILD)/13_eco.odb
 FINAL_DB := $(FLOW_BUILD)/final.odb
 FINAL_GDS := $(FLOW_BUILD)/final.gds
 HANDOFF := build/handoff
+# release that the hand-off views are named as in their manifest
+RELEASE ?= 1.1
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place clone cts route eco final gds handoff picture-final picture-plan check-layout-fails equivalence-final equivalence early check-floorplan check-floorplan-fails check-flow-fails check-equivalence-fails picture ci-flow ci-faults clean-flow FORCE
@@ -73,9 +75,20 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.key
 	    || { tail -25 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
 	@grep -E 'FLOW-040|Chip area' $(FLOW_BUILD)/logs/1_synth.log
 
+# registers that the layout may copy, each of which must have a reset
+RESET_SET := $(FLOW_BUILD)/reports/reset_set.rst
+$(FLOW_BUILD)/1_reset_set.key: $(SYNTH_NETLIST) FORCE
+	$(call key,flow/reset_set.tcl $(FLOW_COMMON) $<)
+$(RESET_SET): $(FLOW_BUILD)/1_reset_set.key
+	@mkdir -p $(@D) $(FLOW_BUILD)/logs
+	@echo "layout: reset set"
+	@FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_OUTPUT=$@ $(LAYOUT_RUN) flow/reset_set.tcl \
+	    > $(FLOW_BUILD)/logs/1_reset_set.log 2>&1 || { rm -f $@; tail -25 $(FLOW_BUILD)/logs/1_reset_set.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/logs/1_reset_set.log
+
 # floorplan, power grid and scan flops
-$(FLOW_BUILD)/2_floorplan.key: $(SYNTH_NETLIST) FORCE
-	$(call key,flow/floorplan.tcl $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/2_floorplan.key: $(SYNTH_NETLIST) $(RESET_SET) FORCE
+	$(call key,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST))
 $(FLOOR_DB): $(FLOW_BUILD)/2_floorplan.key
 	$(call layout,2_floorplan,$(SYNTH_NETLIST),flow/floorplan.tcl)
 
@@ -248,7 +261,7 @@ $(HANDOFF)/clones.rst: runs/clones.rst
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 	@find $(HANDOFF) -maxdepth 1 -type f $(foreach view,$(HANDOFF_VIEWS) $@,! -name $(notdir $(view))) -print -delete
 	python3 -B scripts/handoff_manifest.py --views $(HANDOFF_VIEWS) --def $(FLOW_BUILD)/final.def \
-	    $(if $(HANDOFF_RUN),--run $(HANDOFF_RUN)) --out $@
+	    --release $(RELEASE) $(if $(HANDOFF_RUN),--run $(HANDOFF_RUN)) --out $@
 	@cat $@
 
 # plain timing of the hand-off views against the sign-off run
@@ -351,3 +364,56 @@ $(FLOW_BUILD)/$(TOP)_plan.png: $(FINAL_DB) flow/picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(EARLY_BUILD)
+
+# The rule that the layout copies only registers with a reset, held by the reset set, the scan stitch and the clone
+# stage. Each target runs that stage again on its built input into a scratch folder and rebuilds nothing, so that a
+# fault planted over the input (reset-fault-plant) shows; the sign-off configuration's faults use them.
+RESET_CHECKS := $(FLOW_BUILD)/checks/reset
+RESET_FAULT_FLOP := u_back.advanced$$_DFF_PP0_
+.PHONY: check-reset-set check-reset-stitch check-reset-clone reset-fault-plant
+
+# $(call reset_check,NAME,INPUT VARIABLE,SCRIPT,LINES) keeps the stage's log and prints its lines of interest.
+define reset_check
+	@mkdir -p $(RESET_CHECKS)
+	@$(2) FLOW_SDC=$(FLOW_SDC) FLOW_OUTPUT=$(RESET_CHECKS)/$(1) $(LAYOUT_RUN) $(3) > $(RESET_CHECKS)/$(1).log 2>&1; \
+	status=$$?; grep -E '^($(4)|Error)' $(RESET_CHECKS)/$(1).log; exit $$status
+endef
+
+check-reset-set:
+	$(call reset_check,reset_set.rst,FLOW_NETLIST=$(SYNTH_NETLIST),flow/reset_set.tcl,reset set)
+
+check-reset-stitch:
+	$(call reset_check,6_scan_stitch,FLOW_INPUT=$(FIRST_DB),flow/scan_stitch.tcl,scan: [0-9]+ flops moved)
+
+check-reset-clone:
+	$(call reset_check,9_clone,FLOW_INPUT=$(DETAIL_DB),flow/clone.tcl,clone: pass)
+
+# RESET_FAULT=synth, stitch or clone ties the reset of the widest flop high in that stage's input, in place.
+reset-fault-plant:
+	@case "$(RESET_FAULT)" in \
+	  synth) python3 -B tests/cases/plant_reset_fault.py $(SYNTH_NETLIST) '\$(RESET_FAULT_FLOP)' ;; \
+	  stitch) FAULT_DB=$(FIRST_DB) FAULT_FLOP='$(RESET_FAULT_FLOP)' $(LAYOUT_RUN) tests/cases/plant_reset_fault.tcl | grep '^fault' ;; \
+	  clone) FAULT_DB=$(DETAIL_DB) FAULT_FLOP='$(RESET_FAULT_FLOP)' $(LAYOUT_RUN) tests/cases/plant_reset_fault.tcl | grep '^fault' ;; \
+	  *) echo "usage: make reset-fault-plant RESET_FAULT=synth|stitch|clone"; exit 1 ;; \
+	esac
+
+# Start view of the sign-off's [frozen] check: release 1.0 rebuilt from its commit in a folder of its own, and its
+# final layout cut down to the die, rows, memories, pins and TopMetal1 supply straps.
+FROZEN_RELEASE := 1.0
+FROZEN_COMMIT := ff9fd3d
+FROZEN_START := signoff/hussar_eca_$(FROZEN_RELEASE)_start.def
+FROZEN_WORK := build/release-$(FROZEN_RELEASE)
+.PHONY: frozen-start
+frozen-start:
+	rm -rf $(FROZEN_WORK)
+	mkdir -p $(FROZEN_WORK)
+	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_WORK)
+	$(MAKE) -C $(FROZEN_WORK) gds > $(FROZEN_WORK).log 2>&1 || { tail -25 $(FROZEN_WORK).log; exit 1; }
+	python3 -B scripts/frozen_start.py --release $(FROZEN_RELEASE) --commit $(FROZEN_COMMIT) \
+	    $(FROZEN_WORK)/build/flow/final.def $(FROZEN_START)
+
+# The reset net of a layout: its sinks, buffers and the flops with a reset (RESET_DB, the final layout by default)
+RESET_DB ?= $(FINAL_DB)
+.PHONY: reset-net
+reset-net:
+	@RESET_DB=$(RESET_DB) $(LAYOUT_RUN) scripts/reset_net.tcl 2>&1 | grep -E '^(reset net|Error)'

@@ -59,6 +59,79 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set start $end
 }
 
+# predecessors of copied flops Each copy of a flop loads its source's scan predecessor too, so a predecessor can
+# pass the group limit only because its successor is copied, and the clone stage would then copy it. Only flops with
+# a reset may be copied (the plan, section Registers that the layout copies). The sinks of every flop, its
+# successor's copies included, are worked out from the end of each chain, and a flop whose predecessor has no reset
+# and would pass the limit moves to follow the nearest flop of its chain after which nothing without a reset passes
+# it.
+source [file dirname [info script]]/checks.tcl
+foreach flop $order {
+    set free($flop) [functional_sinks $flop]
+    set reset($flop) [has_reset $flop]
+}
+
+# Flops of a chain without a reset that would be copied, as positions.
+proc misplaced {members} {
+    upvar #0 free free reset reset
+    set copies 0
+    set found {}
+    for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
+        set flop [lindex $members $i]
+        set copies [expected_copies $free($flop) [expr {1 + $copies}] $::clone_group_limit]
+        if {$copies && !$reset($flop)} { lappend found $i }
+    }
+    return $found
+}
+
+proc distance {a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+set moved 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $chains $chain]
+    set found [misplaced $members]
+    while {[llength $found]} {
+        set position [lindex $found 0]
+        set flop [lindex $members $position]
+        set copies [expected_copies $free($flop) 1 $clone_group_limit]
+        if {$copies} {
+            error "scan: [$flop getName] has no reset and drives $free($flop) sinks, so the clone stage would copy it"
+        }
+        # The successor's copies push this flop over, so the successor moves.
+        set successor [lindex $members $position+1]
+        set rest [lreplace $members $position+1 $position+1]
+        set choices {}
+        for {set i 0} {$i < [llength $rest]} {incr i} {
+            set after [lindex $rest $i]
+            if {$after eq $first_stage} continue
+            lappend choices [list [distance $after $successor] $i]
+        }
+        set placed 0
+        foreach choice [lsort -integer -index 0 $choices] {
+            set i [lindex $choice 1]
+            set trial [linsert $rest $i+1 $successor]
+            set left [misplaced $trial]
+            if {[llength $left] < [llength $found]} {
+                set members $trial
+                set found $left
+                set placed 1
+                incr moved
+                puts "scan: [$successor getName] follows [[lindex $rest $i] getName], [expr {[lindex $choice 0] / $dbu}] um away"
+                break
+            }
+        }
+        if {!$placed} {
+            error "scan: no place in chain $chain keeps the predecessor of [$successor getName] from being copied"
+        }
+    }
+    lset chains $chain $members
+}
+puts "scan: $moved flops moved so that no flop without a reset is copied"
+
 # stitching
 set buffer [$db findMaster sg13g2_buf_1]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

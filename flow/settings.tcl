@@ -2,11 +2,13 @@
 
 # outline
 # The die is twice as wide as tall and a whole number of sites (0.48 um) and rows (3.78 um) on each side: 4725 sites
-# by 300 rows, 2268.00 x 1134.00 um. The core keeps three rows free to the north and south, and takes the width in
-# whole sites, equal on both sides, that gives 53% starting utilization (the plan, section Floorplan).
+# by 300 rows, 2268.00 x 1134.00 um. The core keeps three rows free to the north and south, and 28 sites to the east
+# and west, the whole sites that gave 53% starting utilization at RTL freeze (the plan, section Floorplan). The outline
+# is fixed from then on, and the floorplan check holds the starting utilization within 0.05 points of 53%.
 set die_sites 4725
 set die_rows 300
 set core_margin_rows 3
+set core_margin_sites 28
 set core_utilization 0.53
 
 # macros
@@ -27,3 +29,9 @@ set signal_layers Metal2-Metal5
 
 # scan
 set scan_chains 8
+
+# register copies A flop output may drive 24 sinks, counted through buffers, delay cells and inverters. The clone
+# stage copies every flop over 20 and gives each copy 20 at most, and it copies only flops with a reset (the plan,
+# section Registers that the layout copies).
+set fanout_limit 24
+set clone_group_limit 20

@@ -237,8 +237,17 @@ module eca_ingress
     .gated_clk (beat_clk)
   );
 
+  // The beat reaches the queue and both halves of the bank word, so the layout copies its register, and it is reset
+  // so that a copy agrees with its source from the reset on (the plan, section Registers that the layout copies).
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat <= '0;
+    end else begin
+      beat <= in_data[31:0];
+    end
+  end
+
   always_ff @(posedge beat_clk) begin
-    beat <= in_data[31:0];
     pack_address <= {line_number[0], sample_count[7:1]};
     capture_record <= open_line[1:0];
     push_line <= line_number;

@@ -306,8 +306,19 @@ module eca_line_buffers (
     bank_address[0] <= bank_address_next[0];
     bank_address[1] <= bank_address_next[1];
     spare_bank_address <= bank_address_next[2][6:0];
-    write_high_from_data <= ~high_position[0];
-    write_base_from_data <= ~base_position[0];
+  end
+
+  // The write selects reach every bit of the written words, so the layout copies their registers, and they are
+  // reset so that a copy agrees with its source from the reset on (the plan, section Registers that the layout
+  // copies).
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_high_from_data <= 1'b0;
+      write_base_from_data <= 1'b0;
+    end else begin
+      write_high_from_data <= ~high_position[0];
+      write_base_from_data <= ~base_position[0];
+    end
   end
 
   // halves of the written words

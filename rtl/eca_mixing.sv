@@ -134,9 +134,18 @@ module eca_mixing
     aligned_kind <= calibrated_kind;
     aligned_data <= calibrated_data;
     previous_data <= aligned_data;
-    partner_before <= calibrated_kind == BEAT_SAMPLE && calibrated_odd;
     partner_after <= calibrated_kind == BEAT_SAMPLE && !calibrated_odd;
     use_table <= calibrated_kind == BEAT_SAMPLE && enable_next;
+  end
+
+  // The select reaches every bit of the partner, so the layout copies its register, and it is reset so that a copy
+  // agrees with its source from the reset on (the plan, section Registers that the layout copies).
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partner_before <= 1'b0;
+    end else begin
+      partner_before <= calibrated_kind == BEAT_SAMPLE && calibrated_odd;
+    end
   end
 
   always_comb begin

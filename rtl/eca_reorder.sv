@@ -158,7 +158,6 @@ module eca_reorder
     fetch_odd <= streaming & position[0];
     fetch_zero <= {1'b0, channel} >= samples;
     fetch_channel <= streaming ? channel : head_beat[27:20];
-    fetch_beat <= take_echo ? head_beat : line_header[sequence_line[1:0]];
 
     lookup_kind <= fetch_kind;
     lookup_odd <= fetch_odd;
@@ -175,18 +174,29 @@ module eca_reorder
     reordered_kind <= pending_kind;
     reordered_odd <= pending_odd;
     reordered_channel <= pending_channel;
-    if (pending_kind != BEAT_SAMPLE) begin
-      reordered_data <= pending_beat;
-    end else if (pending_zero) begin
-      reordered_data <= '0;
-    end else if (pending_odd) begin
-      reordered_data <= odd_half;
-    end else begin
-      reordered_data <= bank_read_data[31:0];
-    end
     // The odd position takes the upper half loaded with the even one. The reload at the edge where
     // the odd position moves on does no harm, because that edge still takes the old half.
     odd_half <= bank_read_data[63:32];
+  end
+
+  // The two words that reach the most gates are reset, because the layout copies their registers and a copy
+  // must agree with its source from the reset on (the plan, section Registers that the layout copies).
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_beat <= '0;
+      reordered_data <= '0;
+    end else begin
+      fetch_beat <= take_echo ? head_beat : line_header[sequence_line[1:0]];
+      if (pending_kind != BEAT_SAMPLE) begin
+        reordered_data <= pending_beat;
+      end else if (pending_zero) begin
+        reordered_data <= '0;
+      end else if (pending_odd) begin
+        reordered_data <= odd_half;
+      end else begin
+        reordered_data <= bank_read_data[31:0];
+      end
+    end
   end
 
   assign lookup_target = lookup_beat[31:28];

@@ -52,7 +52,8 @@ def manifest(folder):
     layout_def = write(os.path.join(folder, "final.def"), "DESIGN hussar_eca ;\n")
     report = {"verdict": "PASS", "inputs": {"build/flow/final.def": "0" * 64, "build/flow/final.gds": "1" * 64}}
     write(os.path.join(folder, "run", "report.json"), json.dumps(report))
-    return ["--views", gds, "--def", layout_def, "--run", os.path.join(folder, "run"), "--out", os.path.join(folder, "manifest.txt")]
+    return ["--views", gds, "--def", layout_def, "--release", "test", "--run", os.path.join(folder, "run"),
+            "--out", os.path.join(folder, "manifest.txt")]
 
 
 def main():

@@ -47,6 +47,16 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer, so the tester drives the reset directly while shifting"
 
+# The chip's floorplan and grid take each release without a change: the outline, the ports and the pins (edge, layer,
+# position and order, the TopMetal1 supply pins included) and the TopMetal1 straps stay as release 1.0 has them. The
+# start view holds only those parts of release 1.0's final layout; scripts/frozen_start.py wrote it (make
+# frozen-start rebuilds release 1.0 and writes it again).
+[frozen]
+start = "signoff/hussar_eca_1.0_start.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
+reason = "the chip's floorplan and supply grid are built on release 1.0's outline, pins and TopMetal1 straps"
+
 # The outline is fixed at RTL freeze (the plan, section Floorplan), and the layout keeps it exactly: the die is 4725
 # sites by 300 rows, twice as wide as tall, and the core leaves 28 sites and 3 rows free on each side.
 [[goal]]
@@ -146,6 +156,29 @@ build = "make layout-fault-plant LAYOUT_FAULT=late_memory_clocks CHECK_SPEF_SLOW
 command = "make layout-check-clocks CHECK_SPEF_SLOW=build/flow/final.spef CHECK_SPEF_FAST=build/flow/final.spef"
 says = "after the registers at slow"
 needs = ["build/flow/final.def", "build/flow/2_floorplan.def", "build/flow/final.spef"]
+
+# copies only of registers with a reset
+# The reset set, the scan stitch and the clone stage each stop on a register without a reset that the layout would copy.
+[[fault]]
+name = "reset_set_without_reset"
+build = "make reset-fault-plant RESET_FAULT=synth"
+command = "make check-reset-set"
+says = "registers that the layout may copy have no reset: u_back.advanced"
+needs = ["build/flow/synth/hussar_eca.v"]
+
+[[fault]]
+name = "reset_stitch_without_reset"
+build = "make reset-fault-plant RESET_FAULT=stitch"
+command = "make check-reset-stitch"
+says = "scan: u_back.advanced$_DFF_PP0_ has no reset and drives"
+needs = ["build/flow/5_place_first.odb"]
+
+[[fault]]
+name = "reset_clone_without_reset"
+build = "make reset-fault-plant RESET_FAULT=clone"
+command = "make check-reset-clone"
+says = "clone: 1 flops without a reset would be copied: u_back.advanced$_DFF_PP0_"
+needs = ["build/flow/8_place_detail.odb"]
 
 # The current-density check has no fault here, since it reads the sign-off run's own ir folder, which the copy lacks.
 
