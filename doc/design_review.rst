@@ -161,6 +161,26 @@ runs are described in the test plan (doc/verification.rst).
        registers, and the next line reads them from there.
      - ``workload`` and ``stalls`` runs under the line-buffer assertion that
        no bank gets two accesses in one cycle.
+   * - DR14
+     - Found at sign-off of release 1.0 (runs 011 and 013). The layout copies
+       flops over 20 sinks, and 54 of the 82 copied registers had no reset
+       (``fetch_beat``, ``reordered_data``, ``push_beat``, and
+       ``stage_kind[21]`` as the scan predecessor of a copied flop). A copy
+       and its source agree only from the first edge at which both load, and
+       ``stage_kind`` sits behind a clock gate that stays closed during the
+       reset. The sign-off's random RTL comparison started 79 copies apart
+       from their sources and found 495 differences, and silicon would start
+       them apart too. The four-state check showed that no control output
+       was reached.
+     - medium
+     - Release 1.1 resets every register that the layout may copy: the set
+       comes from the synthesized sink counts and the clone limit, and 99
+       registers got a reset. The scan stitch keeps a copied flop's
+       predecessor either reset or under the limit, and the clone stage
+       copies only flops with a reset and stops otherwise.
+     - The sign-off ``rtl`` check with no pending row (run 014 on), the reset
+       set written at synthesis, and three faults of the sign-off
+       configuration, one for each stage that holds the rule.
 
 Two questions from the review were not faults. The bench figure
 ``latency_cycles`` gives the minimum and maximum latency over the runs, which

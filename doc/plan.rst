@@ -182,14 +182,49 @@ macros' fast_1p32V_m55C views. Port budgets count from the mean clock arrival
 at the registers.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer, which ``test_mode`` bypasses. Control state is reset, and
-datapath registers and memory contents are not. The minimum reset length is
-two rising edges of ``clk``, as the interface specification gives.
+synchronizer, which ``test_mode`` bypasses. Control state is reset, and so is
+every register that the layout may copy (below). Other datapath registers and
+memory contents are not. The minimum reset length is two rising edges of
+``clk``, as the interface specification gives.
 
 Every flop becomes a scan flop on one of eight chains of balanced length,
 stitched by placement after the first global placement. Register banks are
 clock gated with sg13g2_slgcp_1, whose test enable is ``scan_en``. No chain
 ends on the synchronizer's first stage.
+
+Registers that the layout copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flop output may drive 24 sinks, counted through buffers and inverters. The
+clone stage copies every flop over 20 and gives each copy 20 at most
+(``runs/clones.rst``). A copy and its source agree only from the first edge
+at which both load. For a register without a reset behind a clock gate that
+stays closed during the reset, such as ``stage_kind`` behind ``u_stage_gate``
+in ``eca_back``, that edge can come long after the reset. The two would then
+differ from power-up until then, in silicon and in the sign-off's random RTL
+comparison. So every register that the layout may copy has the asynchronous
+reset from the synchronizer, as the control state has.
+
+- The set is every register whose synthesized sinks, with its scan successor
+  and one more for a sink that a repair adds, exceed 20. The flow derives it
+  at synthesis (``reports/reset_set.rst``) and stops if one of them has no
+  reset. Release 1.1 adds a reset to 99 registers, all reset to zero:
+  ``fetch_beat`` and ``reordered_data`` (32 bits each) in ``eca_reorder``,
+  ``beat`` (32, the ``push_beat`` output) in ``eca_ingress``,
+  ``partner_before`` in ``eca_mixing``, and ``write_high_from_data`` and
+  ``write_base_from_data`` in ``eca_line_buffers``. The other registers in the
+  set (``advanced``, ``coil_weight``, ``shift`` and the like) were already
+  reset.
+- Each copy also loads its source's scan predecessor, which can push the
+  predecessor over 20. The scan stitch therefore places a flop that will be
+  copied after a predecessor that either has a reset or stays within 20 with
+  those loads, moving the flop next to the nearest flop of its chain that
+  allows it.
+- The clone stage copies only flops with a reset, and stops and names any
+  other that it would have to copy.
+
+Every flop of the kit has a reset pin, and a register without a reset has it
+tied high, so the reset costs no cell area, only sinks on the reset net.
 
 SRAM clock offset and read path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,14 +261,16 @@ A die of ``n`` sites by ``m`` rows is 2:1 when 0.48 n = 2 x 3.78 m, that is when
 is the core at 53% with margins for the pins, so the die is 2268.00 by 1134.00 um (4725 sites by 300
 rows, 2,571,912 um2).
 
-The core then follows from the synthesized cell area. At ``W = 3`` the cells
+The core followed from the synthesized cell area at RTL freeze. At ``W = 3`` the cells
 take 568,246 um2 and the macros 751,616 um2, so 53% needs 2,490,306 um2. We
 keep three rows (11.34 um) free on the south and north sides, as before, for
 the north pins and their wires, which leaves a core 1111.32 um tall. The width
 that gives 53% is 2240.85 um, and the nearest width with equal margins of whole
 sites is 2241.12 um, which leaves 28 sites (13.44 um) on the west and east
 sides. The core is 2241.12 by 1111.32 um at 52.99%, and it is fixed from RTL
-freeze on.
+freeze on: the flow's settings give the margins in sites and rows, not the
+utilization, so that a later netlist keeps the outline. Release 1.1's cells
+take 568,940 um2, which is 53.02% of that core.
 
 The heights add up as follows.
 

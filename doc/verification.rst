@@ -274,13 +274,17 @@ and judges no output before the first rising edge with ``rst_n`` low, which
 is after the asynchronous reset has acted.
 
 The sign-off command's RTL comparison proves every register, output and
-memory input of the final netlist equal to the RTL, apart from 80 points in
-the product sums, which rest on its random runs. Those random runs start the
-layout's copies of registers without a reset from values of their own, so
-they report differences in the first cycles, although a copy and its source
-load the same data at every clock edge. That item is listed as a fault of the
-command, and the flow's equivalence proof of the final netlist, which checks
-each copy against its source and then folds it, stands in for it.
+memory input of the final netlist equal to the RTL, apart from 79 points in
+the product sums, which rest on its random runs (run 014). Up to release 1.0
+those random runs started the layout's copies of registers without a reset
+from values of their own and reported differences in the first cycles. A copy
+and its source agree only from the first edge at which both load, and for a
+register behind a clock gate that stays closed during the reset that edge can
+come after the reset. Release 1.1 resets every register that the layout may
+copy (the plan, section Registers that the layout copies), and the random
+runs find no difference. The flow's own equivalence proof of the final
+netlist, which checks each copy against its source and then folds it, still
+runs in ``make signoff``.
 
 Mutants and coverage
 --------------------

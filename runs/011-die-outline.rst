@@ -77,11 +77,16 @@ full with the other 117 copies in place, while keeping only those 79 gives
 for one difference, at ``stage_kind[19]`` in cycle 2. Renaming the copies as
 synthesis names its own (``X_copy1$_DFF_P_``) changed nothing.
 
-A copy and its source load the same data at every clock edge, so they can
-differ only before the first edge after power-up, and the reset runs the
-clock for at least two edges. The check's own notes leave power-up state
-unjudged, and its proof pairs every copy, so the item stays in
-``signoff/pending`` with a reason starting ``tool:``. The flow's own
+This record first said that a copy and its source load the same data at
+every clock edge and so agree from the first edge of the reset on. That is
+wrong for registers behind a clock gate: a register without a reset loads
+only at its enabled edges, and the gate of ``stage_kind`` (``u_stage_gate``
+in ``eca_back``) stays closed during the reset, so a copy and its source
+agree only from their first enabled edge, in silicon as in the check's random
+runs. The check's own notes leave power-up state unjudged, and its proof
+pairs every copy, so the item stood in ``signoff/pending`` with a reason
+starting ``tool:`` until release 1.1 gave every register that the layout may
+copy a reset (run 014). The flow's own
 equivalence proof of the final netlist, which checks every copy against its
 source pin by pin and then folds it, stands in, and ``gatesim`` (the
 testbench on the final netlist) passed.
