@@ -367,6 +367,11 @@ holds the layout to exactly this outline. From here an RTL change needs a
 reason from a report, a review finding or a failing test, and coverage runs
 at every landing.
 
+Release 1.1 changed the RTL once after the freeze, for finding DR14 of the
+design review: the registers that the layout copies got a reset (section
+Registers that the layout copies). The outline, the pins and the supply
+straps stayed exactly as in release 1.0.
+
 Hierarchy
 ---------
 

@@ -25,4 +25,6 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 011 2:1 die, sign-off FAIL       b6e5915+ +0.708      0       +0.105   0        0      1,496,485
 012 sign-off OPEN, record        b6e5915+ +0.708      0       +0.105   0        0      1,496,485
 013 release run, clean checkout  ff9fd3d  +0.708      0       +0.105   0        0      1,496,485
+014 resets for copies, FAIL      c66a9da+ +0.970      0       +0.099   0        0      1,497,005
+015 sign-off PASS, record        e13860d  +0.970      0       +0.099   0        0      1,497,005
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -3,19 +3,19 @@ hussar_eca,bench_cycles,6358
 hussar_eca,bench_latency_cycles,37
 hussar_eca,bench_line_cycles,257
 hussar_eca,bench_window_coils,3
-hussar_eca,cell_area_um2,744869
+hussar_eca,cell_area_um2,745388
 hussar_eca,core_area_um2,2.4906e+06
 hussar_eca,die_area_um2,2.57191e+06
 hussar_eca,die_aspect,2
-hussar_eca,excepted_endpoints,1520
+hussar_eca,excepted_endpoints,1868
 hussar_eca,exceptions,8
-hussar_eca,hold_slack_ns,0.105345
+hussar_eca,hold_slack_ns,0.099186
 hussar_eca,latency_over_bound,-11
 hussar_eca,latency_spread,0
 hussar_eca,max_delays_ns,23.5
 hussar_eca,period_ns,7.14
-hussar_eca,power_mw,85.0724
-hussar_eca,setup_slack_ns,0.70813
-hussar_eca,synth_cells,33052
-hussar_eca,timed_endpoints,28888
-hussar_eca,wire_length_um,2.52482e+06
+hussar_eca,power_mw,86.457
+hussar_eca,setup_slack_ns,0.969863
+hussar_eca,synth_cells,33075
+hussar_eca,timed_endpoints,29220
+hussar_eca,wire_length_um,2.45301e+06
