@@ -9,10 +9,13 @@ the acquisition buffer. Signals inside the block use Metal1 to Metal5, its
 power grid uses Metal1 rails with Metal5 and TopMetal1 straps, and TopMetal2
 is left to the chip.
 
-Every figure here comes from run 011, which built the delivered layout and ran
-the sign-off and our own layout, clock and scan checks on it. Runs 012 and 013
-repeated them on the same layout, 013 from a clean checkout of release 1.0.
-Each table names the report that its figures were read from.
+This is release 1.1. Its outline, pins, pin order and TopMetal1 straps are
+exactly those of release 1.0, so a chip floorplan made for 1.0 needs no
+change. Run 015 built the delivered layout of release 1.1 and signed it
+off, and ran our own layout, clock and scan checks on it. Every figure here
+comes from run 015. The release run 016 repeats the sign-off on the same
+layout from a clean checkout. Each table names the report that its figures
+were read from.
 
 Outline
 -------
@@ -23,7 +26,7 @@ and the row grid below all assume R0, so the block must be neither rotated
 nor mirrored.
 
 ============ ============================================= =================
-Item         Value                                         Source (run 011)
+Item         Value                                         Source (run 015)
 ============ ============================================= =================
 Die          2268.00 x 1134.00 um, 2,571,912 um2           sign-off report
 Core         2241.12 x 1111.32 um, 2,490,601 um2           sign-off report
@@ -65,20 +68,20 @@ whole core, 4.00 um wide, with 98.40 um between two straps of the same net, so
 VDD and VSS alternate every 49.20 um. The chip's grid is expected to run on
 TopMetal2 across them and to drop TopVia2 onto every strap at every crossing.
 TopMetal2 is reserved for the chip, and the block has no shape on it (TopMetal2
-check of run 011).
+check of run 015).
 
 On the workload test at the typical corner (1.2 V, 25 C) the block takes
-85.07 mW (run 011, sign-off report), so about 70.9 mA flows in through VDD
+86.46 mW (run 015, sign-off report), so about 72.0 mA flows in through VDD
 and out through VSS. Its static drop is given below. The drop was computed
 with each rail held at its supply along the whole length of every strap, so
 it covers only the grid inside the block.
 
 ================================== ================= ================= ========================
-Figure                             VDD               VSS               Source (run 011)
+Figure                             VDD               VSS               Source (run 015)
 ================================== ================= ================= ========================
-Static drop inside the block       1.23 mV (0.103%)  2.37 mV (0.197%)  sign-off report
+Static drop inside the block       0.97 mV (0.081%)  1.01 mV (0.084%)  sign-off report
 Limit from the supply to any cell  36 mV (3%)        36 mV (3%)        the plan, section Power
-Left to the chip's grid            34.77 mV (2.90%)  33.63 mV (2.80%)  limit less the drop
+Left to the chip's grid            35.03 mV (2.92%)  34.99 mV (2.92%)  limit less the drop
 ================================== ================= ================= ========================
 
 The 3% limit holds from the chip's supply to every cell of the block, and the
@@ -86,9 +89,9 @@ drop of the chip's grid and the drop inside the block add, so the chip's own
 drop down to the straps must stay within the last row. This includes the drop
 along each strap between the chip's vias, because the block's figure assumes
 the strap is held at the supply over its whole length. On average each VDD
-strap carries about 3.2 mA (70.9 mA over 22 straps). Inside the block the
-most heavily loaded wire of the grid carries 36.7% of the technology LEF's DC
-limit (Metal1, VSS, current density check of run 011).
+strap carries about 3.3 mA (72.0 mA over 22 straps). Inside the block the
+most heavily loaded wire of the grid carries 23.4% of the technology LEF's DC
+limit (Metal1, VDD, current density check of run 015).
 
 Around the block
 ----------------
@@ -101,11 +104,19 @@ over the block adds coupling that its timing does not include. We recommend
 keeping TopMetal2 over the block to the supply grid.
 
 The block needs no halo outside its die. Inside the die no cell lies within
-the core margins, but the wires to the pins run in them. Apart from the pins
-and the wires that leave them, the block's wires come within 0.335 um of the
-west and east edges on Metal1 to Metal5 and within 0.695 um of the north edge
-on Metal3 and Metal4. Nothing on a metal layer comes within 10.71 um of the
-south edge. These distances were measured on the final GDS of run 011.
+the core margins, but the wires to the pins run in them. The table gives how
+close the block's shapes come to each edge, apart from the pins and the wires
+that leave them on the pins' own layer. It was measured on the final GDS of
+run 015.
+
+====== ========= ===========================================================
+Edge   Closest   Layers within 0.75 um of the edge
+====== ========= ===========================================================
+West   0.335 um  Metal1 and Metal5 at 0.335 um, Metal2 and Metal4 at 0.375 um
+East   0.335 um  Metal1 at 0.335 um, Metal2 at 0.375 um
+North  0.695 um  Metal4 at 0.695 um, Metal3 at 0.735 um
+South  10.71 um  none, the nearest shapes are the VSS straps on TopMetal1
+====== ========= ===========================================================
 
 West, the demodulator
 ~~~~~~~~~~~~~~~~~~~~~
@@ -162,14 +173,14 @@ the early SRAM clocks put the shortest far below the mean. A clock tree tool
 that balances on these paths should be given the mean from the table instead.
 
 =========================================== ============== ============== =================
-Figure, mode ``func`` (ns)                  Slow           Fast           Source (run 011)
+Figure, mode ``func`` (ns)                  Slow           Fast           Source (run 015)
 =========================================== ============== ============== =================
-Insertion delay, mean at the registers      1.865          0.835          sign-off report
-Earliest and latest register                1.819, 1.937   0.814, 0.891   clock check
-Skew of the registers                       0.118          0.077          clock check
-Port registers, furthest from the mean      0.052          0.017          sign-off report
-Mean clock arrival at the SRAMs             1.052          0.484          clock check
-SRAM clock offset, registers less SRAMs     0.812          0.353          clock check
+Insertion delay, mean at the registers      1.867          0.829          sign-off report
+Earliest and latest register                1.803, 1.968   0.800, 0.878   clock check
+Skew of the registers                       0.164          0.078          clock check
+Port registers, furthest from the mean      0.082          0.032          sign-off report
+Mean clock arrival at the SRAMs             1.070          0.492          clock check
+SRAM clock offset, registers less SRAMs     0.795          0.338          clock check
 =========================================== ============== ============== =================
 
 The slow corner is 1.08 V and 125 C. The fast corner is 1.32 V and -40 C, with
@@ -178,10 +189,10 @@ have 0.2 ns of setup and 0.05 ns of hold uncertainty and 5% on-chip variation,
 and the block closes them with the slack below.
 
 ====== ========= ================== ================== =================
-Mode   Clock     Worst setup slack  Worst hold slack   Source (run 011)
+Mode   Clock     Worst setup slack  Worst hold slack   Source (run 015)
 ====== ========= ================== ================== =================
-func   140 MHz   0.708 ns at slow   0.105 ns at fast   sign-off report
-shift  25 MHz    14.080 ns at slow  0.105 ns at fast   sign-off report
+func   140 MHz   0.970 ns at slow   0.099 ns at fast   sign-off report
+shift  25 MHz    14.480 ns at slow  0.099 ns at fast   sign-off report
 ====== ========= ================== ================== =================
 
 Reset
@@ -206,35 +217,51 @@ Port            During reset                       After ``rst_n`` rises
 ``scan_out``    follows the last flop of its chain follows the last flop of its chain
 =============== ================================== ===================================================
 
-Reset clears the control state, but not the datapath registers or the SRAMs,
-so the calibration and mixing tables keep their contents through it. With
-``test_mode`` high the synchronizer is bypassed and ``rst_n`` acts on every
-flop directly, and ``in_ready`` then first rises at the first rising edge
-after ``rst_n`` rises.
+Reset clears the control state and every register that the layout copies,
+but not the other datapath registers or the SRAMs, so the calibration and
+mixing tables keep their contents through it. The copied registers are reset
+so that every copy agrees with its source from the reset on (the plan, section
+Registers that the layout copies). Release 1.1 added the reset to the 99 flops
+below, which had none in release 1.0. All of them reset to zero.
+
+========================== ==================== ====
+Register                   Module               Bits
+========================== ==================== ====
+``fetch_beat``             ``eca_reorder``      32
+``reordered_data``         ``eca_reorder``      32
+``beat`` (``push_beat``)   ``eca_ingress``      32
+``partner_before``         ``eca_mixing``       1
+``write_high_from_data``   ``eca_line_buffers`` 1
+``write_base_from_data``   ``eca_line_buffers`` 1
+========================== ==================== ====
+
+With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` acts
+directly on every flop that has a reset, and ``in_ready`` then first rises at
+the first rising edge after ``rst_n`` rises.
 
 Scan
 ----
 
 Every flop of the block except the register copies lies on one of eight
 chains, which run from ``scan_in[k]`` to ``scan_out[k]`` on the north edge. No
-chain is inverted. The scan check of run 011 traced each chain in the final
+chain is inverted. The scan check of run 015 traced each chain in the final
 netlist and shifted a pattern through it end to end, and the table lists what
-it found. Each of the 196 register copies made in the layout takes the same
+it found. Each of the 192 register copies made in the layout takes the same
 scan input as its source and loads in parallel with it, so it holds the same
 value in both modes.
 
-=====  =====  ================================================================================  ===================================================================
-Chain  Flops  First flop (after ``scan_in``)                                                    Last flop (before ``scan_out``)
-=====  =====  ================================================================================  ===================================================================
-0      806    ``u_back.u_interpolation.g_part[0].g_coil_pass[1].u_tree.carry_high[8]$_DFF_P_``  ``u_back.u_interpolation.g_part[0].g_coil_pass[1].step[9]$_DFF_P_``
-1      806    ``u_back.u_interpolation.g_part[0].g_coil_pass[1].step[8]$_DFF_P_``               ``u_front.u_queue.g_entry[0].stored_beat[18]$_DFF_P_``
-2      806    ``u_front.u_queue.g_entry[2].stored_beat[18]$_DFF_P_``                            ``u_back.u_highpass.state_hold[35]$_DFF_P_``
-3      807    ``u_back.u_highpass.state_hold[32]$_DFF_P_``                                      ``u_front.u_calibration.u_in_phase.product_a_sum[21]$_DFF_P_``
-4      806    ``u_front.u_calibration.u_in_phase.product_a_sum[22]$_DFF_P_``                    ``u_front.u_reorder.coil_map[206]$_DFFE_PP1P_``
-5      806    ``u_front.u_reorder.coil_map[204]$_DFFE_PP1P_``                                   ``u_back.u_line_buffers.high_now[12]$_DFF_P_``
-6      806    ``u_back.u_line_buffers.high_now[8]$_DFF_P_``                                     ``u_back.u_line_buffers.now_high[20]$_DFF_P_``
-7      807    ``u_back.u_line_buffers.g_cache[1].base_copy[60]$_DFF_P_``                        ``u_reset_sync.stages[1]$_DFF_PN0_``
-=====  =====  ================================================================================  ===================================================================
+=====  =====  ===========================================================  ==========================================================
+Chain  Flops  First flop (after ``scan_in``)                               Last flop (before ``scan_out``)
+=====  =====  ===========================================================  ==========================================================
+0      806    ``u_back.u_interpolation.g_part[1].line_total[10]$_DFF_P_``  ``u_back.u_interpolation.current_delay[97]$_DFF_P_``
+1      806    ``u_front.u_mixing.u_mix_ram.read_data[56]$_DFF_P_``         ``u_front.u_reorder.lookup_beat[25]$_DFF_P_``
+2      806    ``u_front.u_reorder.pending_beat[23]$_DFF_P_``               ``u_front.u_calibration.u_cal_ram.read_data[6]$_DFF_P_``
+3      807    ``u_front.u_calibration.u_cal_ram.read_data[29]$_DFF_P_``    ``u_front.u_calibration.table_held[50]$_DFF_P_``
+4      806    ``u_front.u_calibration.u_cal_ram.read_data[63]$_DFF_P_``    ``u_back.u_baseline.baselined[6]$_DFF_P_``
+5      806    ``u_back.u_baseline.baselined[8]$_DFF_P_``                   ``u_back.u_line_buffers.g_cache[0].high_copy[31]$_DFF_P_``
+6      806    ``u_back.u_line_buffers.g_cache[1].base_copy[52]$_DFF_P_``   ``u_back.u_line_buffers.high_prev[12]$_DFF_P_``
+7      807    ``u_back.u_line_buffers.read_base[5]$_DFFE_PP0P_``           ``u_reset_sync.stages[1]$_DFF_PN0_``
+=====  =====  ===========================================================  ==========================================================
 
 The chains hold 6450 flops in all. Two modes are constrained.
 
@@ -253,13 +280,13 @@ mode ``func`` with the reset synchronizer bypassed.
 Checks left to the chip
 -----------------------
 
-No metal fill was added to the block, and the DRC of run 011 did not check
+No metal fill was added to the block, and the DRC of run 015 did not check
 density. The rows are closed with filler cells only, without decaps. Fill adds capacitance that the block's SPEF does not hold, so the block
 should be timed again with the chip's extraction after fill, against its hold
 slack at fast (see Clock).
 
 ============= ===================================================== ====================================================
-Check         Done in the block (run 011, sign-off report)          Left to the chip
+Check         Done in the block (run 015, sign-off report)          Left to the chip
 ============= ===================================================== ====================================================
 DRC           862 rules of the kit's KLayout deck, no marker, with  DRC of the merged layout, covering the abutment on
               the SRAMs as black boxes                              the west and the shapes in the channel on the east
@@ -267,7 +294,7 @@ Density, fill not checked, no fill                                  fill on ever
                                                                     density over the merged layout
 Antenna       no net over a rule                                    antenna at the top level on every net that enters
                                                                     the block, using the pins' antenna areas in the LEF
-LVS           115,089 instances, 41,148 nets and 95 ports, no open  LVS of the chip with the supply-connected netlist,
+LVS           115,633 instances, 41,228 nets and 95 ports, no open  LVS of the chip with the supply-connected netlist,
               or short, with the SRAMs as black boxes               whose cells and SRAMs have VDD and VSS pins
 ============= ===================================================== ====================================================
 
@@ -304,8 +331,9 @@ SDC                      one per mode that reads on its own, with the clock,
 The timing models and the plain timing of the hand-off views use the kit's
 cell Liberty (revision 0.1.4), whose input pins carry capacitance ranges. The
 sign-off run times with the flow platform's copy (revision 0.1.3), so the
-hand-off views show less slack than the tables above: +0.588 ns of setup at
-slow and +0.063 ns of hold at fast in mode ``func`` (the record of run 012).
+hand-off views show less slack than the tables above: +0.750 ns of setup at
+slow and +0.071 ns of hold at fast in mode ``func`` (hand-off timing of
+run 015).
 
 The timing models hold only what the ports see. The block's internal paths
 were timed in its own sign-off run, so a chip timed with the models relies on

@@ -312,11 +312,17 @@ Reset
 ``rst_n`` low resets the control state at once: line counts, slot states, the
 configuration queue, the coil map, the control register, the high-pass
 first-line flag, the pipeline's valid bits, the output buffer and
-``err_frame``. It does not reset the datapath registers or any memory, so the
-calibration and mixing tables keep their contents. ``rst_n`` is released
-through a two-flop synchronizer. ``in_ready`` and ``out_valid`` are low
-throughout reset and stay low until the synchronizer has released it. Lines in
-flight are lost, and the first line after reset is line 0 again.
+``err_frame``. It also clears to zero the few datapath registers that the
+layout copies because they reach many gates: the fetched and reordered words
+of the reorder stage, the accepted input beat, the mixing partner select and
+the two line-buffer write selects (the plan, section Registers that the layout
+copies). They are reset only so that those copies agree with their sources,
+and every testbench run gives the same outputs as without the reset. It does
+not reset the other datapath registers or any memory, so the calibration and
+mixing tables keep their contents. ``rst_n`` is released through a two-flop
+synchronizer. ``in_ready`` and ``out_valid`` are low throughout reset and stay
+low until the synchronizer has released it. Lines in flight are lost, and the
+first line after reset is line 0 again.
 
 The minimum reset length is two rising edges of ``clk`` with ``rst_n`` low.
 This clears every pipeline and handshake, because they all reset
