@@ -13,8 +13,8 @@ This is release 1.1. Its outline, pins, pin order and TopMetal1 straps are
 exactly those of release 1.0, so a chip floorplan made for 1.0 needs no
 change. Run 015 built the delivered layout of release 1.1 and signed it
 off, and ran our own layout, clock and scan checks on it. Every figure here
-comes from run 015. The release run 016 repeats the sign-off on the same
-layout from a clean checkout. Each table names the report that its figures
+comes from run 015. The release run 016 repeated the sign-off on the same
+layout from a clean checkout of commit ``62a0be7``, with the same figures. Each table names the report that its figures
 were read from.
 
 Outline

@@ -23,7 +23,7 @@ stop on a planted register without a reset (faults of the sign-off
 configuration). Run 015 then made three clone passes, the second with 4 flops
 that the first had copied already, all with a reset.
 
-Two things surfaced on the way. The floorplan derived the core width from the
+Two things surfaced on the way, and a third check came with them. The floorplan derived the core width from the
 cell area, and 1.1's larger netlist moved each margin by one site, which the
 new ``[frozen]`` check against release 1.0 reported
 (``core (was 13.44 11.34 2254.56 1122.66, is 12.96 11.34 2255.04 1122.66)``).
@@ -33,7 +33,10 @@ memory one track over (24 of 23); with the old core global routing had no
 overflow. And the first version of the clone stage's reset test read a
 flop's ``RESET_B`` driver directly, which after the repairs is a buffer on the
 tie-off too, so it would have taken every flop for a reset one. It now traces
-the driver through buffers and inverters.
+the driver through buffers and inverters. The floorplan now also stops when
+the cells fill the fixed core to more than 0.05 points off 53%, and with the
+margins set to 40 sites it stopped as planned
+(``outline: 53.30% used at the start, not 53%``).
 
 Run 014 (``make signoff`` on ``c66a9da`` with the changes of ``eafe463``
 on top) passed every check but ``record``, whose figures had moved, and had

@@ -27,4 +27,5 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 013 release run, clean checkout  ff9fd3d  +0.708      0       +0.105   0        0      1,496,485
 014 resets for copies, FAIL      c66a9da+ +0.970      0       +0.099   0        0      1,497,005
 015 sign-off PASS, record        e13860d  +0.970      0       +0.099   0        0      1,497,005
+016 release run, clean checkout  62a0be7  +0.970      0       +0.099   0        0      1,497,005
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -15,21 +15,27 @@ black with their names, the standard-cell area in grey, the TopMetal1 supply
 straps in blue and the signal pins as pink marks on the west, north and east
 edges. `runs/hussar_eca_routed.png` shows every layer.
 
-Release 1.1 is the current release. It gives every register that the layout
-copies an asynchronous reset (99 registers more than in 1.0), so that a copy
-and its source agree from the reset on. In 1.0 the sign-off command's RTL
-comparison started the 79 copies of registers without a reset apart from
-their sources, and silicon could have too, until their first enabled edge.
-The flow now derives that set of registers from the synthesized netlist and
-stops on a member without a reset, the scan stitch keeps a copied flop's
-predecessor reset or within the fanout limit, and the clone stage copies only
-flops with a reset. The outline, pins, pin order and TopMetal1 straps are
-exactly those of 1.0, which the sign-off's `[frozen]` check holds against 1.0's
-layout, so the chip takes 1.1 without a change to its floorplan or grid. Only
-the contents of the views differ. The whole sign-off run of 1.1 (run 015,
-`runs/014-reset-copies.rst`) is SIGNOFF PASS with no open item, and the
-hand-off views, their plain timing and the project's layout, scan and
-four-state checks passed on the same build.
+Release 1.1 is commit `62a0be7`. Its release run from a clean checkout,
+with the specification's locked limits beside it (run 016,
+`runs/016-release.rst`), is SIGNOFF PASS: 32 checks passed, `lock` and
+`frozen` among them, and nothing is open. The hand-off views, their plain
+timing and the project's layout, scan and four-state checks passed on the
+same build, and the manifest names release 1.1, its commit and run 016.
+
+Release 1.1 gives every register that the layout copies an asynchronous reset
+(99 registers more than in 1.0), so that a copy and its source agree from the
+reset on. In 1.0 the sign-off command's RTL comparison started the 79 copies
+of registers without a reset apart from their sources, and silicon could have
+too, until their first enabled edge. The flow now derives that set of
+registers from the synthesized netlist and stops on a member without a reset,
+the scan stitch keeps a copied flop's predecessor reset or within the fanout
+limit, and the clone stage copies only flops with a reset. The outline, pins,
+pin order and TopMetal1 straps are exactly those of 1.0, which the sign-off's
+`[frozen]` check holds against 1.0's layout, so the chip takes 1.1 without a
+change to its floorplan or grid. Only the contents of the views differ. The
+whole sign-off run of 1.1 (run 015, `runs/014-reset-copies.rst`) is SIGNOFF
+PASS with no open item, and the hand-off views, their plain timing and the
+project's layout, scan and four-state checks passed on the same build.
 
 Release 1.0 is commit `ff9fd3d`, signed off as it was: its release run from a
 clean checkout (run 013, `runs/013-release.rst`) passed every check of the
@@ -127,4 +133,5 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 - Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as `doc/integration.rst` says.
 - The ECO stage on the routed database found nothing to repair, so its repair path has only run on a test with a forced hold margin.
 - The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments east of `u_mix_ram` are still fed from one side only. In 1.0 they gave the worst drop (0.197%), and in 1.1 the worst drop (0.084%) lies elsewhere.
+- The release run (run 016) leaves out the kit's extra DRC rules, as the sign-off command does for a release of more than 10,000 cells. Run 015 ran all 862 rules on the same layout with no marker.
 - The current-density check has no planted fault in the sign-off run, because it reads the sign-off run's own supply currents, which the copy that plants the faults lacks. `make layout-checks-fail` plants them instead.
