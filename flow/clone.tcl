@@ -175,8 +175,8 @@ proc clone_flop {flop group_limit sink_limit} {
 # clones
 # Flops over 20 sinks are cloned, and each copy gets 20 at most. A copy also loads the scan predecessor of its
 # source, so a predecessor that ends up over 20 is cloned in a further pass, keeping those scan inputs itself.
-# A copy agrees with its source from the reset on only if both are reset, so a flop without a reset is never copied:
-# the stage stops and names it (the plan, section Registers that the layout copies).
+# A copy agrees with its source from the reset on only if both are reset, so the stage stops on a flop without a
+# reset that it would have to copy.
 set sink_limit $fanout_limit
 set group_limit $clone_group_limit
 estimate_parasitics -placement

@@ -1,7 +1,6 @@
-# Registers that the layout may copy, from the synthesized netlist, each of which must have a reset A flop is copied
-# when its sinks, with its scan successor, exceed the clone group limit. Its copies and its source agree from the
-# reset on only if both are reset (the plan, section Registers that the layout copies). The set is every register
-# whose synthesized sinks, with the scan successor and one more for a sink that a repair adds, exceed that limit.
+# Registers that the layout may copy, each of which must have a reset
+# A copy and its source agree from the reset on only if both are reset. The set is every register whose synthesized
+# sinks, with its scan successor and one more for a sink that a repair adds, pass the clone group limit.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 

@@ -59,12 +59,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set start $end
 }
 
-# predecessors of copied flops Each copy of a flop loads its source's scan predecessor too, so a predecessor can
-# pass the group limit only because its successor is copied, and the clone stage would then copy it. Only flops with
-# a reset may be copied (the plan, section Registers that the layout copies). The sinks of every flop, its
-# successor's copies included, are worked out from the end of each chain, and a flop whose predecessor has no reset
-# and would pass the limit moves to follow the nearest flop of its chain after which nothing without a reset passes
-# it.
+# predecessors of copied flops
+# Each copy also loads its source's scan predecessor, which the clone stage would then copy in turn once it passes
+# the group limit, and only flops with a reset may be copied. Working back from the end of each chain with the
+# expected copies, a flop that would push a predecessor without a reset over the limit moves to follow the nearest
+# flop of its chain where it pushes nobody over.
 source [file dirname [info script]]/checks.tcl
 foreach flop $order {
     set free($flop) [functional_sinks $flop]

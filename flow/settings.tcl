@@ -30,8 +30,8 @@ set signal_layers Metal2-Metal5
 # scan
 set scan_chains 8
 
-# register copies A flop output may drive 24 sinks, counted through buffers, delay cells and inverters. The clone
-# stage copies every flop over 20 and gives each copy 20 at most, and it copies only flops with a reset (the plan,
-# section Registers that the layout copies).
+# register copies
+# A flop output may drive 24 sinks, counted through buffers, delay cells and inverters. The clone stage copies every
+# flop over 20 and gives each copy 20 at most, and it copies only flops with a reset.
 set fanout_limit 24
 set clone_group_limit 20

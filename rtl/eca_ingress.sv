@@ -237,8 +237,8 @@ module eca_ingress
     .gated_clk (beat_clk)
   );
 
-  // The beat reaches the queue and both halves of the bank word, so the layout copies its register, and it is reset
-  // so that a copy agrees with its source from the reset on (the plan, section Registers that the layout copies).
+  // The layout copies this register for its fanout, and a copy agrees with its source
+  // from the reset on only if both are reset.
   always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;

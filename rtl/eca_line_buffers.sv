@@ -308,9 +308,8 @@ module eca_line_buffers (
     spare_bank_address <= bank_address_next[2][6:0];
   end
 
-  // The write selects reach every bit of the written words, so the layout copies their registers, and they are
-  // reset so that a copy agrees with its source from the reset on (the plan, section Registers that the layout
-  // copies).
+  // The layout copies these registers for their fanout, and a copy agrees with its source
+  // from the reset on only if both are reset.
   always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_high_from_data <= 1'b0;

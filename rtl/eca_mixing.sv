@@ -138,8 +138,8 @@ module eca_mixing
     use_table <= calibrated_kind == BEAT_SAMPLE && enable_next;
   end
 
-  // The select reaches every bit of the partner, so the layout copies its register, and it is reset so that a copy
-  // agrees with its source from the reset on (the plan, section Registers that the layout copies).
+  // The layout copies this register for its fanout, and a copy agrees with its source
+  // from the reset on only if both are reset.
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       partner_before <= 1'b0;

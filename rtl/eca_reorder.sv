@@ -179,8 +179,8 @@ module eca_reorder
     odd_half <= bank_read_data[63:32];
   end
 
-  // The two words that reach the most gates are reset, because the layout copies their registers and a copy
-  // must agree with its source from the reset on (the plan, section Registers that the layout copies).
+  // The layout copies these registers for their fanout, and a copy agrees with its source
+  // from the reset on only if both are reset.
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_beat <= '0;
