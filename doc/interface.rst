@@ -314,8 +314,8 @@ configuration queue, the coil map, the control register, the high-pass
 first-line flag, the pipeline's valid bits, the output buffer and
 ``err_frame``. It also clears to zero the few datapath registers that the
 layout copies because they reach many gates: the fetched and reordered words
-of the reorder stage, the accepted input beat, the mixing partner select and
-the two line-buffer write selects (the plan, section Registers that the layout
+of the reorder stage, the accepted input beat, the mixing partner and table
+selects and the two line-buffer write selects (the plan, section Registers that the layout
 copies). They are reset only so that those copies agree with their sources,
 and every testbench run gives the same outputs as without the reset. It does
 not reset the other datapath registers or any memory, so the calibration and

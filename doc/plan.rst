@@ -54,11 +54,35 @@ placed timing.
 Memories
 --------
 
-All eight memories are kit macros behind wrappers. Read data is registered in
-the cycle after the read and held until the next read, so a stalled pipeline
-finds its word still waiting. The wrappers tie the BIST inputs off, tie
-``A_DLY`` and ``B_DLY`` to 1, and hold the memory enables low while
-``scan_en`` is high.
+All eight memories are kit macros behind wrappers. A stage issues a read at an
+advancing edge and uses the word two advancing edges later, with any number of
+stall cycles in between. The wrapper loads the word into its read register at
+the first advancing edge after the read and holds it there until the next, so
+the stage always finds its word in the read register, while the word of a read
+issued one advancing edge later waits at the macro output. No stage keeps a
+copy of a read word. The wrappers tie the BIST inputs off, tie ``A_DLY`` and
+``B_DLY`` to 1, and hold the memory enables low while ``scan_en`` is high.
+
+The second word may only wait at the macro output if the output holds it. The
+kit's behavioural model changes ``A_DOUT`` only at a clock edge with ``A_MEN``
+and ``A_REN`` high, so it keeps its word in a cycle without a read and in a
+write cycle, where the wrappers hold ``A_REN`` low. The Liberty views give
+``A_DOUT`` a single ``rising_edge`` arc from the macro clock with no ``when``
+condition, so they let the output change after any clock edge, with or
+without an access. The two agree only that without a clock edge the output
+keeps its word. Each wrapper therefore gates the macro clock with the access
+enable, and every read and write of these memories falls on an advancing edge,
+which is also the edge at which the read register takes the waiting word. A
+word at the macro output never sees another macro clock edge before it is
+registered. On the two-port macros ``A_DOUT`` is timed from ``A_CLK`` alone,
+and the model's port B never drives it, so write-backs on port B leave a
+waiting word alone.
+
+Bank 0 is the exception. The input writes it in any cycle, stalled or not, so a
+word can't wait at its output, and its read register loads at the edge after
+each read as before. Reorder reads it at every other advancing edge at most,
+and the word is taken at the second advancing edge after its read, before the
+next read's word arrives, so bank 0 needs no copy either.
 
 =================== ================================= ================================== ===========================
 Instance            Macro                             Word                               Access
@@ -192,6 +216,14 @@ stitched by placement after the first global placement. Register banks are
 clock gated with sg13g2_slgcp_1, whose test enable is ``scan_en``. No chain
 ends on the synchronizer's first stage.
 
+Each memory wrapper gates its macro's clock with the access enable as well
+(both ports of a two-port macro, each with its own gate), so a macro sees a
+clock edge only in a cycle with an access. The clock tree clocks the macro
+behind its gate, and the offset below is asked for at the macro pin. The coil
+map in ``eca_reorder`` (64 entries of 6 bits) is written only by
+configuration echoes, and release 1.2 puts it behind a gate enabled by the
+map write, where 1.1 clocked it every cycle with a hold multiplexer.
+
 Registers that the layout copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -213,13 +245,15 @@ reset from the synchronizer, as the control state has.
   ``beat`` (32, the ``push_beat`` output) in ``eca_ingress``,
   ``partner_before`` in ``eca_mixing``, and ``write_high_from_data`` and
   ``write_base_from_data`` in ``eca_line_buffers``. The other registers in the
-  set (``advanced``, ``coil_weight``, ``shift`` and the like) were already
-  reset.
+  set (``advance``, ``coil_weight``, ``shift`` and the like) were already
+  reset. Release 1.2 adds ``use_table`` in ``eca_mixing``, which drives all
+  64 coefficient selects once the table word needs no select of its own.
 - Each copy also loads its source's scan predecessor, which can push the
   predecessor over 20. The scan stitch therefore places a flop that will be
   copied after a predecessor that either has a reset or stays within 20 with
-  those loads, moving the flop next to the nearest flop of its chain that
-  allows it.
+  those loads. It moves the copied flop next to the nearest flop of its chain
+  that allows it, or, where the flops after the predecessor are copied too,
+  moves the predecessor instead.
 - The clone stage copies only flops with a reset, and stops and names any
   other that it would have to copy.
 
@@ -236,11 +270,14 @@ same time, every macro input would need about 0.7 ns of hold cells. The clock
 tree therefore clocks the macros about 0.8 ns earlier than the register sinks
 at slow (about 0.4 ns at fast). That leaves
 
-- hold at a data pin: 0.8 + 0.35 - 1.05 - 0.05 = +0.05 ns before wire delay,
-  with hold cells on the pins that still miss;
-- the read path: the macro's clock-to-output is 5.15 to 5.29 ns at slow, and
-  the read register sees it against 7.14 + 0.8 - 0.2 = 7.74 ns, less its own
-  setup, which leaves about 2.2 ns for the wire to the register at the pins;
+- hold at a data pin: 0.8 + 0.35 - 1.05 - 0.05 = +0.05 ns before wire delay
+  and before the 5% derates, which take about a tenth of the clock path that
+  the macro does not share with the register, the gate in front of the macro
+  included, so in practice every macro input may need a hold cell;
+- the read path: the macro's clock-to-output is 5.15 to 5.29 ns at slow, 5.55
+  ns with the 5% derate, and the read register sees it against
+  7.14 + 0.8 - 0.2 = 7.74 ns, less its own setup, which leaves about 1.9 ns
+  for the wire to the register at the pins;
 - the macro input setup paths: 7.14 - 0.8 - 0.2 = 6.14 ns less the macro's
   setup (0.3 to 0.85 ns) and the flop's clock-to-output, so more than 4.5 ns,
   which is why every macro input comes from a flop through little logic.
@@ -270,7 +307,9 @@ sites is 2241.12 um, which leaves 28 sites (13.44 um) on the west and east
 sides. The core is 2241.12 by 1111.32 um at 52.99%, and it is fixed from RTL
 freeze on: the flow's settings give the margins in sites and rows, not the
 utilization, so that a later netlist keeps the outline. Release 1.1's cells
-take 568,940 um2, which is 53.02% of that core.
+take 568,940 um2, which is 53.02% of that core, and release 1.2's take
+551,066 um2, which is 52.30%. The floorplan stops when the core is not
+exactly this one, and reports the utilization that the netlist gives it.
 
 The heights add up as follows.
 
@@ -371,6 +410,12 @@ Release 1.1 changed the RTL once after the freeze, for finding DR14 of the
 design review: the registers that the layout copies got a reset (section
 Registers that the layout copies). The outline, the pins and the supply
 straps stayed exactly as in release 1.0.
+
+Release 1.2 changed the RTL for finding DR12 and for the power budget of
+release 1.1: the memory wrappers hold the read word until it is taken, and
+the copies of read words in the calibration and mixing tables, banks 1 and 2
+and the high-pass state are gone (section Memories). The outline stayed, so
+the smaller netlist starts at 52.3% in the same core (design review DR15).
 
 Hierarchy
 ---------

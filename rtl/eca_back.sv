@@ -32,7 +32,6 @@ module eca_back (
   localparam int LINE_STAGE = EDGE_STAGE + 4;
   localparam int LAST_STAGE = EDGE_STAGE + 6;
 
-  logic        advanced;
   logic        stage_clk;
   logic        header_clk;
 
@@ -63,15 +62,6 @@ module eca_back (
   logic        result_valid;
   logic [33:0] result_beat;
 
-  // stall of the previous cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      advanced <= 1'b0;
-    end else begin
-      advanced <= advance;
-    end
-  end
-
   assign lead_header = stream_valid & (stream_beat[33:32] == eca_pkg::BEAT_HEADER);
   assign lead_sample = stream_valid & (stream_beat[33:32] == eca_pkg::BEAT_SAMPLE);
 
@@ -80,7 +70,6 @@ module eca_back (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .advance      (advance),
-    .advanced     (advanced),
     .in_valid     (stream_valid),
     .in_beat      (stream_beat),
     .in_position  (stream_position),
@@ -132,7 +121,6 @@ module eca_back (
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .advance          (advance),
-    .advanced         (advanced),
     .lead_header      (lead_header),
     .lead_sample      (lead_sample),
     .lead_position    (stream_position),

@@ -42,10 +42,6 @@ module eca_calibration
   logic               table_write;
   logic [63:0]        table_mask;
   logic [63:0]        table_data;
-  logic [63:0]        table_held;
-  logic [63:0]        table_word;
-  logic               advanced;
-  logic               held_clk;
   logic               stage_clk;
 
   logic               calibration_enable;
@@ -80,6 +76,7 @@ module eca_calibration
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .take       (advance),
     .read       (table_read),
     .write      (table_write),
     .address    (lookup_channel),
@@ -87,29 +84,6 @@ module eca_calibration
     .write_mask (table_mask),
     .read_data  (table_data)
   );
-
-  // The read data register may take the next item's word at the edge after an advancing edge. The
-  // word is copied at that edge, and the copy serves the item through a stall.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      advanced <= 1'b0;
-    end else begin
-      advanced <= advance;
-    end
-  end
-
-  eca_clock_gate u_held_gate (
-    .clk       (clk),
-    .enable    (advanced),
-    .scan_en   (scan_en),
-    .gated_clk (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    table_held <= table_data;
-  end
-
-  assign table_word = advanced ? table_data : table_held;
 
   // stage enable, set as the control echo passes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,10 +97,10 @@ module eca_calibration
 
   // coefficients
   assign use_table = reordered_kind == BEAT_SAMPLE && calibration_enable;
-  assign gain_i = use_table ? table_word[15:0] : 16'sd16384;
-  assign gain_q = use_table ? table_word[31:16] : 16'sd0;
-  assign offset_i = use_table ? table_word[47:32] : 16'sd0;
-  assign offset_q = use_table ? table_word[63:48] : 16'sd0;
+  assign gain_i = use_table ? table_data[15:0] : 16'sd16384;
+  assign gain_q = use_table ? table_data[31:16] : 16'sd0;
+  assign offset_i = use_table ? table_data[47:32] : 16'sd0;
+  assign offset_q = use_table ? table_data[63:48] : 16'sd0;
   assign sample_i = reordered_data[15:0];
   assign sample_q = reordered_data[31:16];
 

@@ -101,10 +101,13 @@ module eca_front (
   );
 
   // bank 0, reads first
-  eca_sram_1p u_lb0_ram (
+  eca_sram_1p #(
+    .HOLD (1'b0)
+  ) u_lb0_ram (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .take       (1'b0),
     .read       (bank_read),
     .write      (bank_write & ~bank_read),
     .address    (bank_read ? bank_read_address : bank_write_address),

@@ -9,7 +9,6 @@ module eca_highpass (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        advance,
-  input  logic        advanced,
 
   input  logic        in_valid,
   input  logic [33:0] in_beat,
@@ -27,9 +26,6 @@ module eca_highpass (
   logic        state_read;
   logic        state_write;
   logic [23:0] ram_state [2];
-  logic [7:0]  ram_unused [2];
-  logic [23:0] state_hold [2];
-  logic [23:0] state_now [2];
   logic [24:0] difference [2];
   logic [24:0] stage_diff [2];
   logic [23:0] state_old [2];
@@ -43,7 +39,6 @@ module eca_highpass (
   logic [7:0]  write_position;
 
   logic        stage_clk;
-  logic        hold_clk;
   logic        sample_in;
   logic        sample_late;
   logic        header_late;
@@ -64,46 +59,35 @@ module eca_highpass (
   assign state_read = advance & sample_in;
   assign state_write = advance & write_valid;
 
-  eca_sram_2p u_hp_i_ram (
+  eca_sram_2p #(
+    .READ_BITS (24)
+  ) u_hp_i_ram (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .take          (advance),
     .read          (state_read),
     .read_address  (in_position),
-    .read_data     ({ram_unused[0], ram_state[0]}),
+    .read_data     (ram_state[0]),
     .write         (state_write),
     .write_address (write_position),
     .write_data    ({8'd0, state_next[0]})
   );
 
-  eca_sram_2p u_hp_q_ram (
+  eca_sram_2p #(
+    .READ_BITS (24)
+  ) u_hp_q_ram (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .take          (advance),
     .read          (state_read),
     .read_address  (in_position),
-    .read_data     ({ram_unused[1], ram_state[1]}),
+    .read_data     (ram_state[1]),
     .write         (state_write),
     .write_address (write_position),
     .write_data    ({8'd0, state_next[1]})
   );
-
-  // The read register reloads at the edge after every read, even when the pipeline
-  // stalls there, so the word it held at the last advancing edge is kept aside.
-  eca_clock_gate u_hold_gate (
-    .clk       (clk),
-    .enable    (advanced),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk)
-  );
-
-  for (genvar part = 0; part < 2; part++) begin : g_hold
-    always_ff @(posedge hold_clk) begin
-      state_hold[part] <= ram_state[part];
-    end
-
-    assign state_now[part] = advanced ? ram_state[part] : state_hold[part];
-  end
 
   // control state
   assign first_line = line_count == 2'd1;
@@ -148,9 +132,9 @@ module eca_highpass (
     assign value_late = stage_beat[3][16*part+:16];
 
     // e = z*2^8 - s
-    assign borrow = state_now[part][7:0] != 8'd0;
-    assign difference_high = {value[15], value} - {state_now[part][23], state_now[part][23:8]} - {16'd0, borrow};
-    assign difference[part] = {difference_high, 8'd0 - state_now[part][7:0]};
+    assign borrow = ram_state[part][7:0] != 8'd0;
+    assign difference_high = {value[15], value} - {ram_state[part][23], ram_state[part][23:8]} - {16'd0, borrow};
+    assign difference[part] = {difference_high, 8'd0 - ram_state[part][7:0]};
 
     // h = sat(rnd(e, 8))
     assign round_up = stage_diff[part][7] & (~stage_diff[part][24] | (stage_diff[part][6:0] != 7'd0));
@@ -191,7 +175,7 @@ module eca_highpass (
     write_position <= out_position;
     for (int part = 0; part < 2; part++) begin
       stage_diff[part] <= difference[part];
-      state_old[part] <= state_now[part];
+      state_old[part] <= ram_state[part];
       step[part] <= step_next[part];
       base[part] <= base_next[part];
       state_next[part] <= 24'({base[part][23], base[part]} + step[part]);

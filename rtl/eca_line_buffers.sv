@@ -10,7 +10,6 @@ module eca_line_buffers (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        advance,
-  input  logic        advanced,
 
   // stream registers
   input  logic        lead_header,
@@ -110,8 +109,6 @@ module eca_line_buffers (
 
   // read words
   logic [63:0] bank_data [3];
-  logic [63:0] bank_hold [2];
-  logic [63:0] bank_word [3];
   logic        read_high_valid [3];
   high_read_t  read_high [3];
   logic        read_base_valid [3];
@@ -137,7 +134,6 @@ module eca_line_buffers (
   logic        base_load;
 
   logic        command_clk;
-  logic        hold_clk;
   logic        high_low_clk;
   logic        high_hold_clk;
   logic        base_low_clk;
@@ -402,6 +398,7 @@ module eca_line_buffers (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .take       (advance),
     .read       (bank_read[0] & advance),
     .write      (bank_write[0] & advance),
     .address    (bank_address[0]),
@@ -414,6 +411,7 @@ module eca_line_buffers (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .take       (advance),
     .read       (bank_read[1] & advance),
     .write      (bank_write[1] & advance),
     .address    (bank_address[1]),
@@ -426,6 +424,7 @@ module eca_line_buffers (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .take       (advance),
     .read       (bank_read[2] & advance),
     .write      (bank_write[2] & advance),
     .address    ({1'b0, spare_bank_address}),
@@ -434,34 +433,15 @@ module eca_line_buffers (
     .read_data  (bank_data[2])
   );
 
-  // Banks 1 and 2 can be read in two cycles running, and their read registers then
-  // reload at the edge after each read even if the pipeline stalls there, so the word
-  // held at the last advancing edge is kept aside. Bank 3 never has two reads running.
-  eca_clock_gate u_hold_gate (
-    .clk       (clk),
-    .enable    (advanced),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    bank_hold[0] <= bank_data[0];
-    bank_hold[1] <= bank_data[1];
-  end
-
-  assign bank_word[0] = advanced ? bank_data[0] : bank_hold[0];
-  assign bank_word[1] = advanced ? bank_data[1] : bank_hold[1];
-  assign bank_word[2] = bank_data[2];
-
   // words on arrival
   always_comb begin
     if (read_high[2].cached) begin
       high_now_word = read_high[2].index ? g_cache[1].high_copy : g_cache[0].high_copy;
     end else begin
       case (read_high[2].now_bank)
-        2'd0: high_now_word = bank_word[0];
-        2'd1: high_now_word = bank_word[1];
-        default: high_now_word = bank_word[2];
+        2'd0: high_now_word = bank_data[0];
+        2'd1: high_now_word = bank_data[1];
+        default: high_now_word = bank_data[2];
       endcase
     end
 
@@ -469,9 +449,9 @@ module eca_line_buffers (
       high_prev_word = 64'd0;
     end else begin
       case (bank_before(read_high[2].now_bank))
-        2'd0: high_prev_word = bank_word[0];
-        2'd1: high_prev_word = bank_word[1];
-        default: high_prev_word = bank_word[2];
+        2'd0: high_prev_word = bank_data[0];
+        2'd1: high_prev_word = bank_data[1];
+        default: high_prev_word = bank_data[2];
       endcase
     end
 
@@ -480,7 +460,7 @@ module eca_line_buffers (
     end else if (read_base[2].cached) begin
       base_prev_word = read_base[2].index ? g_cache[1].base_copy : g_cache[0].base_copy;
     end else begin
-      base_prev_word = read_base[2].bank ? bank_word[1] : bank_word[0];
+      base_prev_word = read_base[2].bank ? bank_data[1] : bank_data[0];
     end
   end
 
@@ -554,9 +534,6 @@ module eca_line_buffers (
       base_prev <= base_prev_high;
     end
   end
-
-  // Bank 3 has no holding register, so it must never be read in two advancing cycles running.
-  assert property (@(posedge clk) disable iff (!rst_n) advance && bank_read[2] |=> !bank_read[2]);
 
   // Reads are planned a cycle ahead, so a header's samples must follow in order.
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -34,10 +34,6 @@ module eca_mixing
   logic               table_write;
   logic [63:0]        table_mask;
   logic [63:0]        table_data;
-  logic [63:0]        table_held;
-  logic [63:0]        table_word;
-  logic               advanced;
-  logic               held_clk;
   logic               stage_clk;
 
   logic               aligned_valid;
@@ -78,6 +74,7 @@ module eca_mixing
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .take       (advance),
     .read       (table_read),
     .write      (table_write),
     .address    (total_channel),
@@ -85,28 +82,6 @@ module eca_mixing
     .write_mask (table_mask),
     .read_data  (table_data)
   );
-
-  // read word, held through stalls as in calibration
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      advanced <= 1'b0;
-    end else begin
-      advanced <= advance;
-    end
-  end
-
-  eca_clock_gate u_held_gate (
-    .clk       (clk),
-    .enable    (advanced),
-    .scan_en   (scan_en),
-    .gated_clk (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    table_held <= table_data;
-  end
-
-  assign table_word = advanced ? table_data : table_held;
 
   // partner alignment
   eca_clock_gate u_stage_gate (
@@ -135,16 +110,17 @@ module eca_mixing
     aligned_data <= calibrated_data;
     previous_data <= aligned_data;
     partner_after <= calibrated_kind == BEAT_SAMPLE && !calibrated_odd;
-    use_table <= calibrated_kind == BEAT_SAMPLE && enable_next;
   end
 
-  // The layout copies this register for its fanout, and a copy agrees with its source
+  // The layout copies these registers for their fanout, and a copy agrees with its source
   // from the reset on only if both are reset.
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       partner_before <= 1'b0;
+      use_table <= 1'b0;
     end else begin
       partner_before <= calibrated_kind == BEAT_SAMPLE && calibrated_odd;
+      use_table <= calibrated_kind == BEAT_SAMPLE && enable_next;
     end
   end
 
@@ -159,10 +135,10 @@ module eca_mixing
   end
 
   // coefficients
-  assign m00 = use_table ? table_word[15:0] : 16'sd0;
-  assign m01 = use_table ? table_word[31:16] : 16'sd0;
-  assign m10 = use_table ? table_word[47:32] : 16'sd0;
-  assign m11 = use_table ? table_word[63:48] : 16'sd0;
+  assign m00 = use_table ? table_data[15:0] : 16'sd0;
+  assign m01 = use_table ? table_data[31:16] : 16'sd0;
+  assign m10 = use_table ? table_data[47:32] : 16'sd0;
+  assign m11 = use_table ? table_data[63:48] : 16'sd0;
 
   // zI = yI*2^14 - m00*pI - m01*pQ
   eca_product_sum #(

@@ -74,6 +74,7 @@ module eca_reorder
   logic        stage_clk;
 
   logic        map_write;
+  logic        map_clk;
 
   // next item
   assign echo_ready = head_valid && head_line == sequence_line;
@@ -112,12 +113,21 @@ module eca_reorder
   assign map_write = advance && fetch_valid && fetch_kind == BEAT_CONFIG
     && fetch_beat[31:28] == TARGET_COIL_MAP && fetch_beat[27:26] == 2'b00;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens in reset, so that the map's reset acts at the first edge even when rst_n
+  // never fell, as in a simulation that starts in reset.
+  eca_clock_gate u_map_gate (
+    .clk       (clk),
+    .enable    (map_write | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int coil = 0; coil < COILS; coil++) begin
         coil_map[coil] <= 6'(coil);
       end
-    end else if (map_write) begin
+    end else begin
       coil_map[fetch_beat[25:20]] <= fetch_beat[5:0];
     end
   end

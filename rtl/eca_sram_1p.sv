@@ -1,8 +1,14 @@
-// Single-port 256x64 memory with registered read data
-module eca_sram_1p (
+// Single-port 256x64 memory with a registered read word. With HOLD set, a word read at one
+// advancing edge is loaded at the next and held until the one after, so the reading stage
+// needs no copy of it through a stall. The macro clock runs only in cycles with an access,
+// because the kit's timing view lets the output change at any macro clock edge.
+module eca_sram_1p #(
+  parameter bit HOLD = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        take,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
@@ -12,15 +18,24 @@ module eca_sram_1p (
 );
 
   logic        enable;
+  logic        macro_clk;
   logic [63:0] macro_data;
-  logic        read_done;
+  logic        pending;
+  logic        load;
   logic        read_clk;
 
   // shifting must never write a memory
   assign enable = (read | write) & ~scan_en;
 
+  eca_clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (enable),
     .A_WEN       (write),
     .A_REN       (read),
@@ -39,18 +54,23 @@ module eca_sram_1p (
     .A_BIST_BM   (64'd0)
   );
 
-  // read data register
+  // word waiting at the macro output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_done <= 1'b0;
+      pending <= 1'b0;
+    end else if (HOLD) begin
+      pending <= (read & ~scan_en) | (pending & ~take);
     end else begin
-      read_done <= read & ~scan_en;
+      pending <= read & ~scan_en;
     end
   end
 
+  assign load = HOLD ? pending & take : pending;
+
+  // read data register
   eca_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (read_done),
+    .enable    (load),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
@@ -61,5 +81,9 @@ module eca_sram_1p (
 
   // the macro has one port, so a read and a write never share a cycle
   assert property (@(posedge clk) disable iff (!rst_n) !(read && write));
+
+  // With HOLD, every access falls on a taking edge, which loads a waiting word at the edge
+  // that may change it.
+  assert property (@(posedge clk) disable iff (!rst_n) HOLD && (read || write) |-> take);
 
 endmodule
