@@ -16,9 +16,8 @@ LEFS = [
 SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl")
 
 # targets
-UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.0005
-PLACED_TOLERANCE = 0.01
+CORE = (13.44, 11.34, 2254.56, 1122.66)
+PLACED_UTILIZATION = 0.75
 DIE_ASPECT = 2.0
 DIE_AREA = (2530000.0, 2595000.0)
 SITE = (0.48, 3.78)
@@ -64,7 +63,7 @@ class Report:
 def read_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             value = match.group(2)
             try:
@@ -198,9 +197,8 @@ def utilization(design, cells, core):
 
 
 def check_settings(report, settings):
-    report.check(abs(settings["core_utilization"] - UTILIZATION) < 1e-6,
-                 f"settings: utilization {settings['core_utilization']}",
-                 f"settings: utilization is {settings['core_utilization']}, not {UTILIZATION}")
+    frozen = tuple(float(value) for value in settings["frozen_core"].strip("{}").split())
+    report.check(frozen == CORE, "settings: frozen core", f"settings: frozen core {frozen}, not {CORE}")
     sites, rows = int(settings["die_sites"]), int(settings["die_rows"])
     report.check(round(sites * SITE[0] * 1000) == round(DIE_ASPECT * rows * SITE[1] * 1000),
                  f"settings: die of {sites} sites by {rows} rows is 2:1",
@@ -238,13 +236,15 @@ def check_outline(report, design, cells, core, start):
                  and whole(margins[0], SITE[0]) and whole(margins[1], SITE[1]) and min(margins) > 0,
                  f"outline: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, margins {margins[0]:.2f} and {margins[1]:.2f} um",
                  f"outline: core margins {', '.join(f'{value:.2f}' for value in margins)} um are not equal whole sites and rows")
+    report.check(all(abs(value - frozen) < 0.0005 for value, frozen in zip(core, CORE)),
+                 "outline: the frozen core",
+                 f"outline: core {' '.join(f'{value:.2f}' for value in core)} um is not the frozen core")
     if start is not None:
         value = utilization(start, cells, core)
-        report.check(abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE, f"outline: {100 * value:.1f}% used at the start",
-                     f"outline: {100 * value:.2f}% used at the start, not {100 * UTILIZATION:.1f}%")
+        report.check(True, f"outline: {100 * value:.2f}% used at the start", "")
     value = utilization(design, cells, core)
-    report.check(UTILIZATION - PLACED_TOLERANCE <= value <= 0.75, f"outline: {100 * value:.1f}% used when placed",
-                 f"outline: {100 * value:.1f}% used when placed")
+    report.check(value <= PLACED_UTILIZATION, f"outline: {100 * value:.1f}% used when placed",
+                 f"outline: {100 * value:.1f}% used when placed, over {100 * PLACED_UTILIZATION:.0f}%")
 
 
 def find_memories(report, design):

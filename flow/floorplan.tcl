@@ -34,14 +34,24 @@ puts [format "outline: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core
     $cell_area $macro_area $die_width $die_height $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_margin_x $core_margin_y]
 
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {abs($utilization - $core_utilization) > 0.0005} {
-    error [format "outline: %.2f%% used at the start, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+set core_box [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+foreach value $core_box frozen $frozen_core {
+    if {abs($value - $frozen) > 0.001} {
+        error [format "outline: core %.2f %.2f %.2f %.2f um is not the frozen core %s um" {*}$core_box $frozen_core]
+    }
 }
+
+set reports [file dirname $::env(FLOW_OUTPUT)]/reports
+file mkdir $reports
+set channel [open $reports/outline.txt w]
+puts $channel [format "die %.2f x %.2f um, core %.2f %.2f %.2f %.2f um" $die_width $die_height {*}$core_box]
+puts $channel [format "cells %.0f um2, memories %.0f um2, %.2f%% of the core at the start" \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $channel
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+    -core_area $core_box
 
 # tracks
 # Tracks at the cells' own pitches, 0.48 across and 0.42 along the rows, on every signal layer.

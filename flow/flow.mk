@@ -30,7 +30,7 @@ FINAL_DB := $(FLOW_BUILD)/final.odb
 FINAL_GDS := $(FLOW_BUILD)/final.gds
 HANDOFF := build/handoff
 # release that the hand-off views are named as in their manifest
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place clone cts route eco final gds handoff picture-final picture-plan check-layout-fails equivalence-final equivalence early check-floorplan check-floorplan-fails check-flow-fails check-equivalence-fails picture ci-flow ci-faults clean-flow FORCE
@@ -330,8 +330,8 @@ check-floorplan: $(GLOBAL_DB)
 check-floorplan-fails: $(GLOBAL_DB)
 	python3 tests/cases/bad_floorplan.py $(FLOW_BUILD)/7_place_global.def $(FLOW_BUILD)/faults
 
-check-flow-fails: $(STITCH_DB)
-	LAYOUT_RUN="$(LAYOUT_RUN)" tests/cases/flow_faults.sh $(FLOW_BUILD)/faults $(STITCH_DB)
+check-flow-fails: $(STITCH_DB) $(SYNTH_NETLIST)
+	LAYOUT_RUN="$(LAYOUT_RUN)" tests/cases/flow_faults.sh $(FLOW_BUILD)/faults $(STITCH_DB) $(SYNTH_NETLIST)
 
 check-equivalence-fails: $(GLOBAL_DB) $(SYNTH_NETLIST)
 	EQUIVALENCE_RUN="$(EQUIVALENCE_RUN)" tests/cases/equivalence_fault.sh $(DESIGN_JSON) $(FLOW_BUILD)/7_place_global.v \
@@ -369,7 +369,7 @@ clean-flow:
 # stage. Each target runs that stage again on its built input into a scratch folder and rebuilds nothing, so that a
 # fault planted over the input (reset-fault-plant) shows; the sign-off configuration's faults use them.
 RESET_CHECKS := $(FLOW_BUILD)/checks/reset
-RESET_FAULT_FLOP := u_back.advanced$$_DFF_PP0_
+RESET_FAULT_FLOP := u_back.u_egress.advance$$_DFF_PP0_
 .PHONY: check-reset-set check-reset-stitch check-reset-clone reset-fault-plant
 
 # $(call reset_check,NAME,INPUT VARIABLE,SCRIPT,LINES) keeps the stage's log and prints its lines of interest.

@@ -70,15 +70,20 @@ foreach flop $order {
     set reset($flop) [has_reset $flop]
 }
 
-# Flops of a chain without a reset that would be copied, as positions.
+# Flops of a chain without a reset that would be copied, as positions. The copies add up from the chain's end, so
+# a copied flop's copies count at its predecessor and at that one's predecessor in turn. A flop without a reset
+# keeps one sink free for a repair, as the reset set does.
 proc misplaced {members} {
     upvar #0 free free reset reset
     set copies 0
     set found {}
     for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
         set flop [lindex $members $i]
-        set copies [expected_copies $free($flop) [expr {1 + $copies}] $::clone_group_limit]
-        if {$copies && !$reset($flop)} { lappend found $i }
+        set loads [expr {1 + $copies}]
+        if {!$reset($flop) && [expected_copies $free($flop) [expr {$loads + 1}] $::clone_group_limit]} {
+            lappend found $i
+        }
+        set copies [expected_copies $free($flop) $loads $::clone_group_limit]
     }
     return $found
 }
@@ -100,26 +105,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {$copies} {
             error "scan: [$flop getName] has no reset and drives $free($flop) sinks, so the clone stage would copy it"
         }
-        # The successor's copies push this flop over, so the successor moves.
+        # The successor's copies push this flop over, so either the successor moves, or, where the flops after it
+        # are copied too, this flop moves to a successor that is not.
         set successor [lindex $members $position+1]
-        set rest [lreplace $members $position+1 $position+1]
         set choices {}
-        for {set i 0} {$i < [llength $rest]} {incr i} {
-            set after [lindex $rest $i]
-            if {$after eq $first_stage} continue
-            lappend choices [list [distance $after $successor] $i]
+        foreach {mover at} [list $successor [expr {$position + 1}] $flop $position] {
+            set rest [lreplace $members $at $at]
+            for {set i 0} {$i < [llength $rest]} {incr i} {
+                set after [lindex $rest $i]
+                if {$after eq $first_stage} continue
+                lappend choices [list [distance $after $mover] $i $at]
+            }
         }
         set placed 0
         foreach choice [lsort -integer -index 0 $choices] {
-            set i [lindex $choice 1]
-            set trial [linsert $rest $i+1 $successor]
+            lassign $choice length i at
+            set mover [lindex $members $at]
+            set rest [lreplace $members $at $at]
+            set trial [linsert $rest $i+1 $mover]
             set left [misplaced $trial]
             if {[llength $left] < [llength $found]} {
                 set members $trial
                 set found $left
                 set placed 1
                 incr moved
-                puts "scan: [$successor getName] follows [[lindex $rest $i] getName], [expr {[lindex $choice 0] / $dbu}] um away"
+                puts "scan: [$mover getName] follows [[lindex $rest $i] getName], [expr {$length / $dbu}] um away"
                 break
             }
         }

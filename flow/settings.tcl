@@ -3,13 +3,13 @@
 # outline
 # The die is twice as wide as tall and a whole number of sites (0.48 um) and rows (3.78 um) on each side: 4725 sites
 # by 300 rows, 2268.00 x 1134.00 um. The core keeps three rows free to the north and south, and 28 sites to the east
-# and west, the whole sites that gave 53% starting utilization at RTL freeze (the plan, section Floorplan). The outline
-# is fixed from then on, and the floorplan check holds the starting utilization within 0.05 points of 53%.
+# and west, the whole sites that gave 53% starting utilization at RTL freeze (the plan, section Floorplan). The
+# outline is fixed from then on, so the floorplan stops on any other core, and a smaller netlist starts lower.
 set die_sites 4725
 set die_rows 300
 set core_margin_rows 3
 set core_margin_sites 28
-set core_utilization 0.53
+set frozen_core {13.44 11.34 2254.56 1122.66}
 
 # macros
 set macro_halo 20.0

@@ -1,10 +1,11 @@
 #!/bin/bash
 # Faults that the stage ending at global placement must stop on, each with its own message
-# usage: LAYOUT_RUN=... tests/cases/flow_faults.sh WORK_FOLDER STITCHED_DB
+# usage: LAYOUT_RUN=... tests/cases/flow_faults.sh WORK_FOLDER STITCHED_DB NETLIST
 set -uo pipefail
 
 work=$1
 input=$2
+netlist=$3
 cases=$(dirname "$0")
 mkdir -p "$work"
 caught=0
@@ -40,6 +41,27 @@ done
 [ -f "$work/overlapping_macro.odb" ] && expect overlapping_macro "macros: .*overlaps" constraints/func.sdc "$work/overlapping_macro.odb"
 [ -f "$work/macro_outside_core.odb" ] && expect macro_outside_core "macros: .*outside the core" constraints/func.sdc "$work/macro_outside_core.odb"
 [ -f "$work/open_supply_pin.odb" ] && expect open_supply_pin "supply pins not on a supply net" constraints/func.sdc "$work/open_supply_pin.odb"
+
+# A core with 40 sites of margin, from a copy of the flow with that one setting changed
+copy=$work/moved_core
+rm -rf "$copy" && mkdir -p "$copy/flow" "$copy/tools"
+cp flow/*.tcl "$copy/flow/" && cp tools/layout_hooks.tcl "$copy/tools/"
+sed -i 's/^set core_margin_sites 28$/set core_margin_sites 40/' "$copy/flow/settings.tcl"
+if ! grep -q '^set core_margin_sites 40$' "$copy/flow/settings.tcl"; then
+    echo "missed moved_core: it could not be planted"
+    missed=$((missed + 1))
+elif FLOW_NETLIST=$netlist FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$copy/2_floorplan \
+        $LAYOUT_RUN "$copy/flow/floorplan.tcl" > "$work/moved_core.log" 2>&1; then
+    echo "missed moved_core: the floorplan passed"
+    missed=$((missed + 1))
+elif grep -q "is not the frozen core" "$work/moved_core.log"; then
+    echo "caught moved_core: $(grep -m1 'is not the frozen core' "$work/moved_core.log")"
+    caught=$((caught + 1))
+else
+    echo "missed moved_core: the floorplan stopped without 'is not the frozen core'"
+    tail -5 "$work/moved_core.log"
+    missed=$((missed + 1))
+fi
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]
