@@ -6,12 +6,13 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 include tools/xcheck.mk
+include tools/wrappers.mk
 include scripts/checks.mk
 
 SIGNOFF_BUILD ?= build/signoff
-CI_TARGETS := check-tools ci-function ci-flow ci-faults
+CI_TARGETS := check-tools ci-function ci-directed ci-flow ci-faults
 
-.PHONY: ci ci-function signoff-function
+.PHONY: ci ci-function ci-directed phases-cases signoff-function
 
 # landing checks, with a closing count of passed and failed steps
 ci:
@@ -27,6 +28,14 @@ ci:
 # lock, design, testbench, coverage and mutants by the sign-off command
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_BUILD)/function
+
+# directed runs beside the locked testbench: the memory wrappers against the read delivery rule, the old wrapper,
+# which must fail, and the stall sweep through the whole pipeline
+ci-directed: wrapper-bench wrapper-bench-fault
+	@$(MAKE) --no-print-directory bench-one TEST=phases
+
+phases-cases:
+	python3 model/gen_phases.py
 
 # whole sign-off from synthesis to GDS, then the hand-off views and their plain timing, and the layout, scan and
 # four-state checks of the project
