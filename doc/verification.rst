@@ -161,7 +161,32 @@ Run              Content
                  unchanged when the reset synchronizer is bypassed. A second
                  segment follows a reset of the minimum two edges, with its first
                  beat offered at the first edge that ``in_ready`` allows.
+``phases``       Not among the nine runs of the design description, but an extra
+                 run of the same testbench (below). Every stage on and 44 lines.
+                 Over seven lines back to back, ``out_ready`` drops of 1, 2 and 3
+                 cycles every second output beat stall the pipeline for exactly
+                 that long, once at each of the 257 beats of a line for each
+                 length (257 is prime, so the sweep covers every pair). Then one
+                 drop of 420 cycles inside a line, table and coil-map writes at
+                 eight line boundaries with drops around the echoes, and short
+                 lines of 1 to 7 samples among full ones with drops between them
+                 (DR12).
 ================ ==================================================================
+
+The ``phases`` run is written by ``model/gen_phases.py`` (``make
+phases-cases``). It stands in the sign-off configuration as an extra bench, so
+the sign-off's coverage and mutant checks use it but its ``bench`` check and a
+release run do not, and ``make ci`` runs it as ``make bench-one TEST=phases``.
+A drop of ``n`` cycles stalls the pipeline for ``n`` cycles only while the
+egress buffer stays full, which it does while results come every cycle; from
+an empty buffer the first two cycles of a drop are absorbed. A probe that
+printed ``advance`` and the memory accesses at every edge (not committed,
+since the testbench does not look inside the design) counted 771 stalls in
+the sweep, 257 of each length, each after two advancing edges, with a word
+waiting at the calibration, mixing and high-pass memories at all 256 sample
+positions for each length. The bench reaches only 68% of the line-buffer
+positions for each length, because banks rotate line by line and the run
+uses 1017 of the bench's 1023 drop slots.
 
 Running
 -------
@@ -177,6 +202,10 @@ Command                          Action
                                  ``build/verif/tb`` and runs every run, ending
                                  with ``N passed, N failed``
 ``make bench-one TEST=name``     builds if needed and runs one run
+``make phases-cases``            writes the ``phases`` run again from the model
+``make wrapper-bench``           runs the memory wrapper testbench in its four
+                                 configurations
+``make wrapper-bench-fault``     checks that the release 1.1 wrapper fails it
 ``make scan-check``              traces and shifts the scan chains of
                                  ``SCAN_NETLIST``
 ``make scan-check-faults``       checks that a netlist copy with a cut chain,
@@ -200,6 +229,41 @@ line, not counting the simulator's own closing lines that begin with ``-``, is
 Both ``SCAN_NETLIST`` and ``XCHECK_NETLIST`` default to the final netlist,
 ``build/flow/final.v``. Any stitched netlist can be given instead, such as
 ``build/flow/8_place_detail.v``.
+
+Memory wrappers
+---------------
+
+The memory wrappers get a testbench of their own, ``tb/wrappers/eca_sram_tb.sv``,
+because the delivery rule of a read word is easier to drive to its corners at
+the wrapper than through the pipeline. It is written from the rule in the
+plan (section Memories): a word read at one advancing edge is in the read
+register from the next advancing edge until the one after, with writes at the
+read's edge or later not seen in it. A reference memory and that rule give
+the expected word, and the bench compares ``read_data`` in every cycle in
+which the rule fixes it. ``make wrapper-bench`` runs it on the kit's SRAM
+models in four configurations: the single-port wrapper with and without the
+hold (bank 0 runs without it) and the two-port wrapper at 24 and 32 bits.
+
+============ ==================================================================
+Section      What it drives
+============ ==================================================================
+sweep        two reads at consecutive advancing edges and a stall of 1 to 5
+             cycles starting at every offset from before the first read to
+             four edges after the second, with reads continuing after it
+long         two words outstanding through stalls of 320 and 305 cycles
+writes       single-port writes, full and masked, to the same and another
+             address between a read and its take, at the edge that loads the
+             word and at the edge that uses it, and reads of the written word
+writeback    two-port read and write-back of one address with a stall of 1 to
+             4 cycles between them, write-backs during stalls, and a read of
+             the address written at the edge before
+random       4000 edges of reads, writes, bubbles and stalls of 1 to 60 cycles
+============ ==================================================================
+
+``make wrapper-bench-fault`` runs the bench on a copy of the single-port
+wrapper with release 1.1's rule, which loads the read register at the edge
+after every read, and passes only if the bench reports a mismatch. Both run
+in ``make ci``.
 
 Gate-level checks
 -----------------

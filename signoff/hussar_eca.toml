@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after the floorplan"
 
+# Stalls of one to three cycles at every beat of a line, from the main testbench with the phases case
+[[extra_bench]]
+top = "hussar_eca_tb"
+files = ["tb/hussar_eca_tb.sv"]
+plusargs = ["+test=phases"]
+
 # The outside reset clears both stages of the synchronizer at once, and only its second stage releases the block.
 [[crossing]]
 scheme = "reset"
@@ -163,21 +169,21 @@ needs = ["build/flow/final.def", "build/flow/2_floorplan.def", "build/flow/final
 name = "reset_set_without_reset"
 build = "make reset-fault-plant RESET_FAULT=synth"
 command = "make check-reset-set"
-says = "registers that the layout may copy have no reset: u_back.advanced"
+says = "registers that the layout may copy have no reset: u_back.u_egress.advance"
 needs = ["build/flow/synth/hussar_eca.v"]
 
 [[fault]]
 name = "reset_stitch_without_reset"
 build = "make reset-fault-plant RESET_FAULT=stitch"
 command = "make check-reset-stitch"
-says = "scan: u_back.advanced$_DFF_PP0_ has no reset and drives"
+says = "scan: u_back.u_egress.advance$_DFF_PP0_ has no reset and drives"
 needs = ["build/flow/5_place_first.odb"]
 
 [[fault]]
 name = "reset_clone_without_reset"
 build = "make reset-fault-plant RESET_FAULT=clone"
 command = "make check-reset-clone"
-says = "clone: 1 flops without a reset would be copied: u_back.advanced$_DFF_PP0_"
+says = "clone: 1 flops without a reset would be copied: u_back.u_egress.advance$_DFF_PP0_"
 needs = ["build/flow/8_place_detail.odb"]
 
 # The current-density check has no fault here, since it reads the sign-off run's own ir folder, which the copy lacks.
