@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each finding below came with a
-failing case, and the plan was fixed before the RTL was written. The last
+failing case, and the plan was fixed before the RTL was written. The plan's
+changes for release 1.2 (the read path through stalls, the gated macro clocks,
+the coil map's gate and the frozen outline) were reviewed the same way. The last
 column names the testbench run, assertion or layout run that covers it. The
 runs are described in the test plan (doc/verification.rst).
 
@@ -143,14 +145,20 @@ runs are described in the test plan (doc/verification.rst).
        two advancing cycles in a row and the pipeline stops right after, the
        first word is overwritten before the next stage takes it.
      - high
-     - Every read stream that can be read in consecutive cycles keeps a copy
-       of its word at each advancing edge and takes the copy after a stall
-       (the calibration and mixing tables, banks 1 and 2 and the high-pass
-       state). The copies cost about 440 flops with their selects. A wrapper
-       that holds its read data while the pipeline is stopped would remove
-       them, and is the better fix if the RTL changes again.
-     - ``stalls``, ``soak1`` and ``soak2`` runs, which stop the pipeline at
-       every phase.
+     - Releases 1.0 and 1.1 kept a copy of the word at each advancing edge in
+       every stream that can read in consecutive cycles (the calibration and
+       mixing tables, banks 1 and 2 and the high-pass state), 304 flops with
+       their selects. Release 1.2 removes them. The wrapper loads its read
+       register only at an advancing edge and holds it until the next, the
+       second word waits at the macro output, and the macro clock is gated
+       off in every cycle without an access, since the kit's Liberty lets the
+       output change at any clock edge (plan, section Memories).
+     - The wrapper testbench (``make wrapper-bench``): two reads and a stall
+       of 1 to 5 cycles at every offset, a 320-cycle stall with two words
+       outstanding, table writes between a read and its take, two-port
+       write-backs across stalls and a read of the word just written, and a
+       random run; the 1.1 wrapper fails it. The ``stalls``, ``soak1`` and
+       ``soak2`` runs, unchanged, and the ``phases`` run.
    * - DR13
      - Found in the RTL. The bank that has just been written with line
        ``n+1`` is read from word 0 by the next line while its last two words
@@ -181,6 +189,42 @@ runs are described in the test plan (doc/verification.rst).
      - The sign-off ``rtl`` check with no pending row (run 014 on), the reset
        set written at synthesis, and three faults of the sign-off
        configuration, one for each stage that holds the rule.
+   * - DR15
+     - Found in release 1.2. The outline was fixed at RTL freeze at 53%
+       starting utilization, and the floorplan stopped when the netlist gave
+       more than 0.05 points off 53%. Without the read-word copies the cells
+       take 551,066 um2, 52.30% of the frozen core, and the floorplan
+       stopped, although the chip needs the same outline and a smaller
+       netlist is no fault.
+     - low
+     - The floorplan stops when the core is not the frozen one (28 sites and
+       3 rows of margin, 2241.12 by 1111.32 um) and reports the utilization.
+       The netlist is not padded and the outline does not move.
+     - The ``moved_core`` case of the flow faults (``make ci``), a copy of
+       the flow with 40 sites of margin, and the ``[frozen]`` check.
+   * - DR16
+     - From the review of release 1.2. The scan stitch let a predecessor
+       without a reset reach exactly 20 sinks with its successor's copies, so
+       one sink added by a later repair would make the clone stage copy it
+       and stop. With Q (18 sinks, no reset) before A (38, reset) before B
+       (40, reset), B's copies raise A's, and A's copies raise Q.
+     - low
+     - The stitch counts copies from each chain's end, so a copied flop's
+       copies reach its predecessor's predecessor, and it keeps a flop
+       without a reset one sink under the limit, as the reset set does.
+     - The clone stage, which stops on any flop without a reset that it
+       would copy, and the ``reset_stitch_without_reset`` fault.
+   * - DR17
+     - From the review of release 1.2. The plan's macro budgets left out the
+       5% derates. They take 0.26 ns from the read path, leaving about 1.9 ns
+       for the wire rather than 2.2, and about a tenth of the unshared clock
+       path, the new gate in front of each macro included, from hold at the
+       macro inputs.
+     - low
+     - The plan gives both figures with the derates, and hold cells are
+       expected on any macro input.
+     - Sign-off slack at both corners, and the memory input hold report of
+       the clock tree stage.
 
 Two questions from the review were not faults. The bench figure
 ``latency_cycles`` gives the minimum and maximum latency over the runs, which
