@@ -81,3 +81,18 @@ layout-fault-plant:
 	$(PYTHON_EXE) -B tests/cases/layout_faults.py --plant $(LAYOUT_FAULT) \
 	    --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --gds $(CHECK_GDS) --spef-slow $(CHECK_SPEF_SLOW) \
 	    --spef-fast $(CHECK_SPEF_FAST) --currents $(CHECK_CURRENTS) --sdcs $(CHECK_SDCS)
+
+# Power budget of a sign-off run and its final netlist, by part, memory, unit and line
+POWER_RUN ?= $(CHECK_SIGNOFF)
+POWER_NETLIST ?= $(CHECK_LAYOUT).v
+POWER_LABEL ?= $(notdir $(POWER_RUN))
+.PHONY: power-budget
+power-budget:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 -B scripts/power_budget.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) --label "$(POWER_LABEL)" \
+	    --out $(CHECKS_BUILD)/power.rst
+
+# how close the final layout's shapes come to each die edge, for the integration notes
+.PHONY: edge-clearance
+edge-clearance:
+	$(PYTHON_EXE) scripts/edge_clearance.py $(CHECK_LAYOUT).gds
