@@ -9,13 +9,19 @@ the acquisition buffer. Signals inside the block use Metal1 to Metal5, its
 power grid uses Metal1 rails with Metal5 and TopMetal1 straps, and TopMetal2
 is left to the chip.
 
-This is release 1.1. Its outline, pins, pin order and TopMetal1 straps are
-exactly those of release 1.0, so a chip floorplan made for 1.0 needs no
-change. Run 015 built the delivered layout of release 1.1 and signed it
+This is release 1.2. Its outline, pins, pin order and TopMetal1 straps are
+exactly those of releases 1.0 and 1.1, so a chip floorplan made for them needs
+no change. Run 018 built the delivered layout of release 1.2 and signed it
 off, and ran our own layout, clock and scan checks on it. Every figure here
-comes from run 015. The release run 016 repeated the sign-off on the same
-layout from a clean checkout of commit ``62a0be7``, with the same figures. Each table names the report that its figures
-were read from.
+comes from run 018. Each table names the report that its figures were read
+from.
+
+What changed for the chip from release 1.1 is the contents of the views, not
+their shape. The abstract LEF has the same 95 pins with the same shapes and
+layers and the same obstructions, and only the antenna figures of 54 pins
+differ (see Checks left to the chip). The block draws less power (see Supply),
+its clock insertion delay is 0.15 ns longer at slow (see Clock), and its
+scan chains are 767 or 768 flops long instead of 806 or 807.
 
 Outline
 -------
@@ -26,14 +32,14 @@ and the row grid below all assume R0, so the block must be neither rotated
 nor mirrored.
 
 ============ ============================================= =================
-Item         Value                                         Source (run 015)
+Item         Value                                         Source (run 018)
 ============ ============================================= =================
 Die          2268.00 x 1134.00 um, 2,571,912 um2           sign-off report
 Core         2241.12 x 1111.32 um, 2,490,601 um2           sign-off report
 Core margins 13.44 um west and east, 11.34 um south and    final DEF
              north
 Die grid     4725 sites of 0.48 um by 300 rows of 3.78 um  final DEF
-Utilization  60.1% of the core when placed                 sign-off report
+Utilization  52.3% of the core at the start, 59.1% placed  floorplan, sign-off report
 ============ ============================================= =================
 
 The die is a whole number of sites and rows, so a block whose origin is placed
@@ -68,20 +74,26 @@ whole core, 4.00 um wide, with 98.40 um between two straps of the same net, so
 VDD and VSS alternate every 49.20 um. The chip's grid is expected to run on
 TopMetal2 across them and to drop TopVia2 onto every strap at every crossing.
 TopMetal2 is reserved for the chip, and the block has no shape on it (TopMetal2
-check of run 015).
+check of run 018).
 
-On the workload test at the typical corner (1.2 V, 25 C) the block takes
-86.46 mW (run 015, sign-off report), so about 72.0 mA flows in through VDD
-and out through VSS. Its static drop is given below. The drop was computed
-with each rail held at its supply along the whole length of every strap, so
-it covers only the grid inside the block.
+On the workload test at the typical corner (1.2 V, 25 C) the sign-off report
+gives 69.91 mW (run 018). That figure undercounts the SRAMs, because it weighs
+each clock edge of a macro by the share of all cycles in which its enables are
+high, and the macro clocks are gated by their accesses. Counted by their
+reads, writes and idle edges with the energies of the SRAMs' Liberty, the
+macros draw 30.73 mW and the block 87.71 mW (``runs/power/run018.rst``),
+which is the figure for supply planning: about 73.1 mA flows in through VDD
+and out through VSS. Release 1.1, counted the same way, drew 95.22 mW, and
+the 86.46 mW that its notes gave was low for the same reason. The static drop
+is given below. It was computed with each rail held at its supply along the
+whole length of every strap, so it covers only the grid inside the block.
 
 ================================== ================= ================= ========================
-Figure                             VDD               VSS               Source (run 015)
+Figure                             VDD               VSS               Source (run 018)
 ================================== ================= ================= ========================
-Static drop inside the block       0.97 mV (0.081%)  1.01 mV (0.084%)  sign-off report
+Static drop inside the block       1.08 mV (0.090%)  1.87 mV (0.156%)  sign-off report
 Limit from the supply to any cell  36 mV (3%)        36 mV (3%)        the plan, section Power
-Left to the chip's grid            35.03 mV (2.92%)  34.99 mV (2.92%)  limit less the drop
+Left to the chip's grid            34.92 mV (2.91%)  34.13 mV (2.84%)  limit less the drop
 ================================== ================= ================= ========================
 
 The 3% limit holds from the chip's supply to every cell of the block, and the
@@ -89,9 +101,12 @@ drop of the chip's grid and the drop inside the block add, so the chip's own
 drop down to the straps must stay within the last row. This includes the drop
 along each strap between the chip's vias, because the block's figure assumes
 the strap is held at the supply over its whole length. On average each VDD
-strap carries about 3.3 mA (72.0 mA over 22 straps). Inside the block the
-most heavily loaded wire of the grid carries 23.4% of the technology LEF's DC
-limit (Metal1, VDD, current density check of run 015).
+strap carries about 3.3 mA (73.1 mA over 22 straps). The drop and the
+currents inside the block were computed from the sign-off's activity, so they
+share its low count of the SRAMs, which draw their current from the Metal5
+straps over them. Inside the block the most heavily loaded wire of the grid
+carries 23.9% of the technology LEF's DC limit (Metal1, VSS, current density
+check of run 018).
 
 Around the block
 ----------------
@@ -107,16 +122,16 @@ The block needs no halo outside its die. Inside the die no cell lies within
 the core margins, but the wires to the pins run in them. The table gives how
 close the block's shapes come to each edge, apart from the pins and the wires
 that leave them on the pins' own layer. It was measured on the final GDS of
-run 015.
+run 018 (``make edge-clearance``).
 
-====== ========= ===========================================================
+====== ========= ====================================================================
 Edge   Closest   Layers within 0.75 um of the edge
-====== ========= ===========================================================
-West   0.335 um  Metal1 and Metal5 at 0.335 um, Metal2 and Metal4 at 0.375 um
-East   0.335 um  Metal1 at 0.335 um, Metal2 at 0.375 um
-North  0.695 um  Metal4 at 0.695 um, Metal3 at 0.735 um
+====== ========= ====================================================================
+West   0.335 um  Metal1 at 0.335 um, Metal2 at 0.375 um
+East   0.335 um  Metal1, Metal3 and Metal5 at 0.335 um, Metal2 and Metal4 at 0.375 um
+North  0.695 um  Metal2 and Metal4 at 0.695 um, Metal1 and Metal3 at 0.735 um
 South  10.71 um  none, the nearest shapes are the VSS straps on TopMetal1
-====== ========= ===========================================================
+====== ========= ====================================================================
 
 West, the demodulator
 ~~~~~~~~~~~~~~~~~~~~~
@@ -173,14 +188,14 @@ the early SRAM clocks put the shortest far below the mean. A clock tree tool
 that balances on these paths should be given the mean from the table instead.
 
 =========================================== ============== ============== =================
-Figure, mode ``func`` (ns)                  Slow           Fast           Source (run 015)
+Figure, mode ``func`` (ns)                  Slow           Fast           Source (run 018)
 =========================================== ============== ============== =================
-Insertion delay, mean at the registers      1.867          0.829          sign-off report
-Earliest and latest register                1.803, 1.968   0.800, 0.878   clock check
-Skew of the registers                       0.164          0.078          clock check
-Port registers, furthest from the mean      0.082          0.032          sign-off report
-Mean clock arrival at the SRAMs             1.070          0.492          clock check
-SRAM clock offset, registers less SRAMs     0.795          0.338          clock check
+Insertion delay, mean at the registers      2.019          0.903          sign-off report
+Earliest and latest register                1.943, 2.108   0.882, 0.935   clock check
+Skew of the registers                       0.165          0.054          clock check
+Port registers, furthest from the mean      0.086          0.022          sign-off report
+Mean clock arrival at the SRAMs             1.185          0.544          clock check
+SRAM clock offset, registers less SRAMs     0.832          0.360          clock check
 =========================================== ============== ============== =================
 
 The slow corner is 1.08 V and 125 C. The fast corner is 1.32 V and -40 C, with
@@ -189,10 +204,10 @@ have 0.2 ns of setup and 0.05 ns of hold uncertainty and 5% on-chip variation,
 and the block closes them with the slack below.
 
 ====== ========= ================== ================== =================
-Mode   Clock     Worst setup slack  Worst hold slack   Source (run 015)
+Mode   Clock     Worst setup slack  Worst hold slack   Source (run 018)
 ====== ========= ================== ================== =================
-func   140 MHz   0.970 ns at slow   0.099 ns at fast   sign-off report
-shift  25 MHz    14.480 ns at slow  0.099 ns at fast   sign-off report
+func   140 MHz   0.863 ns at slow   0.104 ns at fast   sign-off report
+shift  25 MHz    13.963 ns at slow  0.104 ns at fast   sign-off report
 ====== ========= ================== ================== =================
 
 Reset
@@ -222,7 +237,9 @@ but not the other datapath registers or the SRAMs, so the calibration and
 mixing tables keep their contents through it. The copied registers are reset
 so that every copy agrees with its source from the reset on (the plan, section
 Registers that the layout copies). Release 1.1 added the reset to the 99 flops
-below, which had none in release 1.0. All of them reset to zero.
+below, which had none in release 1.0, and release 1.2 added it to
+``use_table``, which then reached all 64 coefficient selects. All of them
+reset to zero.
 
 ========================== ==================== ====
 Register                   Module               Bits
@@ -231,6 +248,7 @@ Register                   Module               Bits
 ``reordered_data``         ``eca_reorder``      32
 ``beat`` (``push_beat``)   ``eca_ingress``      32
 ``partner_before``         ``eca_mixing``       1
+``use_table``              ``eca_mixing``       1
 ``write_high_from_data``   ``eca_line_buffers`` 1
 ``write_base_from_data``   ``eca_line_buffers`` 1
 ========================== ==================== ====
@@ -244,26 +262,26 @@ Scan
 
 Every flop of the block except the register copies lies on one of eight
 chains, which run from ``scan_in[k]`` to ``scan_out[k]`` on the north edge. No
-chain is inverted. The scan check of run 015 traced each chain in the final
+chain is inverted. The scan check of run 018 traced each chain in the final
 netlist and shifted a pattern through it end to end, and the table lists what
-it found. Each of the 192 register copies made in the layout takes the same
+it found. Each of the 157 register copies made in the layout takes the same
 scan input as its source and loads in parallel with it, so it holds the same
 value in both modes.
 
-=====  =====  ===========================================================  ==========================================================
-Chain  Flops  First flop (after ``scan_in``)                               Last flop (before ``scan_out``)
-=====  =====  ===========================================================  ==========================================================
-0      806    ``u_back.u_interpolation.g_part[1].line_total[10]$_DFF_P_``  ``u_back.u_interpolation.current_delay[97]$_DFF_P_``
-1      806    ``u_front.u_mixing.u_mix_ram.read_data[56]$_DFF_P_``         ``u_front.u_reorder.lookup_beat[25]$_DFF_P_``
-2      806    ``u_front.u_reorder.pending_beat[23]$_DFF_P_``               ``u_front.u_calibration.u_cal_ram.read_data[6]$_DFF_P_``
-3      807    ``u_front.u_calibration.u_cal_ram.read_data[29]$_DFF_P_``    ``u_front.u_calibration.table_held[50]$_DFF_P_``
-4      806    ``u_front.u_calibration.u_cal_ram.read_data[63]$_DFF_P_``    ``u_back.u_baseline.baselined[6]$_DFF_P_``
-5      806    ``u_back.u_baseline.baselined[8]$_DFF_P_``                   ``u_back.u_line_buffers.g_cache[0].high_copy[31]$_DFF_P_``
-6      806    ``u_back.u_line_buffers.g_cache[1].base_copy[52]$_DFF_P_``   ``u_back.u_line_buffers.high_prev[12]$_DFF_P_``
-7      807    ``u_back.u_line_buffers.read_base[5]$_DFFE_PP0P_``           ``u_reset_sync.stages[1]$_DFF_PN0_``
-=====  =====  ===========================================================  ==========================================================
+=====  =====  ================================================================================  ============================================================
+Chain  Flops  First flop (after ``scan_in``)                                                    Last flop (before ``scan_out``)
+=====  =====  ================================================================================  ============================================================
+0      767    ``u_back.u_interpolation.g_part[1].g_coil_pass[0].u_tree.carry_high[7]$_DFF_P_``  ``u_back.u_interpolation.g_part[1].current_step[7]$_DFF_P_``
+1      768    ``u_back.u_interpolation.g_part[1].current_base[5]$_DFF_P_``                      ``u_front.u_queue.g_entry[10].stored_beat[6]$_DFF_P_``
+2      768    ``u_front.u_queue.g_entry[10].stored_beat[8]$_DFF_P_``                            ``u_back.u_highpass.base[37]$_DFF_P_``
+3      768    ``u_back.u_highpass.base[39]$_DFF_P_``                                            ``u_front.u_calibration.u_quadrature.result[9]$_DFF_P_``
+4      768    ``u_front.u_calibration.u_quadrature.result[8]$_DFF_P_``                          ``u_back.u_highpass.stage_diff[14]$_DFF_P_``
+5      768    ``u_back.u_highpass.stage_diff[15]$_DFF_P_``                                      ``u_back.u_line_buffers.now_high[2]$_DFF_P_``
+6      768    ``u_back.u_line_buffers.now_high[9]$_DFF_P_``                                     ``u_back.u_line_buffers.high_hold[27]$_DFF_P_``
+7      768    ``u_back.u_line_buffers.high_hold[28]$_DFF_P_``                                   ``u_reset_sync.stages[1]$_DFF_PN0_``
+=====  =====  ================================================================================  ============================================================
 
-The chains hold 6450 flops in all. Two modes are constrained.
+The chains hold 6143 flops in all. Two modes are constrained.
 
 ====== ============= ============== ========= ===========================================
 Mode   ``scan_en``   ``test_mode``  Clock     Port budgets
@@ -280,13 +298,13 @@ mode ``func`` with the reset synchronizer bypassed.
 Checks left to the chip
 -----------------------
 
-No metal fill was added to the block, and the DRC of run 015 did not check
+No metal fill was added to the block, and the DRC of run 018 did not check
 density. The rows are closed with filler cells only, without decaps. Fill adds capacitance that the block's SPEF does not hold, so the block
 should be timed again with the chip's extraction after fill, against its hold
 slack at fast (see Clock).
 
 ============= ===================================================== ====================================================
-Check         Done in the block (run 015, sign-off report)          Left to the chip
+Check         Done in the block (run 018, sign-off report)          Left to the chip
 ============= ===================================================== ====================================================
 DRC           862 rules of the kit's KLayout deck, no marker, with  DRC of the merged layout, covering the abutment on
               the SRAMs as black boxes                              the west and the shapes in the channel on the east
@@ -294,9 +312,17 @@ Density, fill not checked, no fill                                  fill on ever
                                                                     density over the merged layout
 Antenna       no net over a rule                                    antenna at the top level on every net that enters
                                                                     the block, using the pins' antenna areas in the LEF
-LVS           115,633 instances, 41,228 nets and 95 ports, no open  LVS of the chip with the supply-connected netlist,
+LVS           115,846 instances, 40,441 nets and 95 ports, no open  LVS of the chip with the supply-connected netlist,
               or short, with the SRAMs as black boxes               whose cells and SRAMs have VDD and VSS pins
 ============= ===================================================== ====================================================
+
+The abstract LEF of release 1.2 gives new antenna figures for 54 of its 95
+pins, since the wires and gates behind them changed. Two input pins now have
+an antenna diode inside the block (``ANTENNADIFFAREA`` 2.0154 um2 on Metal5):
+``scan_in[0]``, whose Metal5 wire inside the block reaches a gate area ratio
+of 824, and ``test_mode``, at 276. The chip's antenna check must take these
+nets with their diode, as the LEF gives them. The largest ratio on a pin
+without a diode is 196, as in release 1.1.
 
 Hand-off views
 --------------
@@ -331,9 +357,9 @@ SDC                      one per mode that reads on its own, with the clock,
 The timing models and the plain timing of the hand-off views use the kit's
 cell Liberty (revision 0.1.4), whose input pins carry capacitance ranges. The
 sign-off run times with the flow platform's copy (revision 0.1.3), so the
-hand-off views show less slack than the tables above: +0.750 ns of setup at
-slow and +0.071 ns of hold at fast in mode ``func`` (hand-off timing of
-run 015).
+hand-off views show less slack than the tables above: +0.803 ns of setup at
+slow and +0.067 ns of hold at fast in mode ``func`` (hand-off timing of
+run 018).
 
 The timing models hold only what the ports see. The block's internal paths
 were timed in its own sign-off run, so a chip timed with the models relies on

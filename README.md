@@ -10,86 +10,116 @@ clock, about 33,000 standard cells and eight SRAMs.
 
 ![Plan view of the routed block](runs/hussar_eca.png)
 
-The picture shows the routed block of run 015 from above: the eight SRAMs in
+The picture shows the routed block of run 018 from above: the eight SRAMs in
 black with their names, the standard-cell area in grey, the TopMetal1 supply
 straps in blue and the signal pins as pink marks on the west, north and east
 edges. `runs/hussar_eca_routed.png` shows every layer.
 
-Release 1.1 is commit `62a0be7`. Its release run from a clean checkout,
-with the specification's locked limits beside it (run 016,
-`runs/016-release.rst`), is SIGNOFF PASS: 32 checks passed, `lock` and
-`frozen` among them, and nothing is open. The hand-off views, their plain
-timing and the project's layout, scan and four-state checks passed on the
-same build, and the manifest names release 1.1, its commit and run 016.
+Release 1.2 is the current release. Its memory wrappers hold a read word in
+their read register until the stage that uses it has taken it, so no read
+stream keeps a copy of its word any more (design review DR12). In 1.0 and 1.1
+the wrappers reloaded after every read whatever the stall, and 304 flops in
+the calibration and mixing tables, banks 1 and 2 and the high-pass state kept
+copies. Each wrapper now also gates its macro's clock with the access enable,
+because the kit's Liberty lets a macro output change at any clock edge, and
+the coil map, which was clocked every cycle, sits behind a clock gate of its
+own. The changes follow the power budget of release 1.1 (`runs/power/`). The
+outline, pins, pin order and TopMetal1 straps are exactly those of 1.0, held
+by the sign-off's `[frozen]` check, so the chip takes 1.2 without a change to
+its floorplan or grid. The smaller netlist starts at 52.30% in the frozen
+core (DR15). The whole sign-off run of 1.2 (run 018,
+`runs/018-wrapper-hold.rst`) is SIGNOFF PASS with no open item, and the
+hand-off views, their plain timing and the project's layout, scan and
+four-state checks passed on the same build.
 
-Release 1.1 gives every register that the layout copies an asynchronous reset
-(99 registers more than in 1.0), so that a copy and its source agree from the
-reset on. In 1.0 the sign-off command's RTL comparison started the 79 copies
-of registers without a reset apart from their sources, and silicon could have
-too, until their first enabled edge. The flow now derives that set of
-registers from the synthesized netlist and stops on a member without a reset,
-the scan stitch keeps a copied flop's predecessor reset or within the fanout
-limit, and the clone stage copies only flops with a reset. The outline, pins,
-pin order and TopMetal1 straps are exactly those of 1.0, which the sign-off's
-`[frozen]` check holds against 1.0's layout, so the chip takes 1.1 without a
-change to its floorplan or grid. Only the contents of the views differ. The
-whole sign-off run of 1.1 (run 015, `runs/014-reset-copies.rst`) is SIGNOFF
-PASS with no open item, and the hand-off views, their plain timing and the
-project's layout, scan and four-state checks passed on the same build.
+| Release 1.2 against 1.1 | 1.1 (run 015 or 016) | 1.2 (run 018) |
+|---|---|---|
+| Cells after synthesis | 33,075 | 32,305 |
+| Cells placed, with buffers, clock tree and fill | 40,666 | 39,881 |
+| Flops, layout copies included | 6642 | 6300 |
+| Utilization at the start, placed | 53.02%, 60.1% | 52.30%, 59.1% |
+| Power, sign-off report: clock network, sequential, combinational, macros | 14.38, 38.90, 11.03, 22.15 mW | 11.26, 34.71, 10.95, 12.99 mW |
+| Power, sign-off report, total | 86.46 mW | 69.91 mW |
+| Power with the macros counted by their accesses | 95.22 mW | 87.71 mW |
+| Energy per line, sign-off report and with the macros counted | 327 nJ, 360 nJ | 264 nJ, 332 nJ |
+
+The sign-off's macro power undercounts the memories, and undercounts them far
+more once their clocks are gated, since it weighs each clock edge by the
+share of all cycles in which the enables are high. Counted by their reads,
+writes and idle edges with the memories' Liberty energies, the macros draw
+30.85 mW in 1.1 and 30.73 mW in 1.2, so the real gain of 1.2 is about 7.5 mW,
+not the 16.6 mW between the sign-off totals. The energy per line is the
+workload's energy over its 12 lines, with its reset, configuration and fill.
+
+Release 1.1 is commit `62a0be7`, signed off as it was: its release run from a
+clean checkout, with the specification's locked limits beside it (run 016,
+`runs/016-release.rst`), is SIGNOFF PASS, with 32 checks passed, `lock` and
+`frozen` among them, and nothing open. It gave every register that the layout
+copies an asynchronous reset (99 registers more than in 1.0), so that a copy
+and its source agree from the reset on (DR14).
 
 Release 1.0 is commit `ff9fd3d`, signed off as it was: its release run from a
 clean checkout (run 013, `runs/013-release.rst`) passed every check of the
 sign-off command but the random runs of the RTL comparison, so its verdict is
 SIGNOFF FAIL. That item stood in `signoff/pending` with a reason starting
 `tool:` (`runs/011-die-outline.rst`), and the flow's own equivalence proof of
-the final netlist stood in for it. Release 1.1 removes its cause, and the row
-is gone. The RTL is frozen at a window of three coils, and 1.1 changed it
-after the freeze for the reason above (design review DR14).
+the final netlist stood in for it. Release 1.1 removed its cause. The RTL is
+frozen at a window of three coils, and 1.1 and 1.2 changed it after the freeze
+for the reasons above.
 
 ## Targets and results
 
-Figures are from run 015 (`runs/014-reset-copies.rst`, recorded in
-`runs/signoff.csv`) on commit `e13860d`, unless the last column says
-otherwise.
+Figures are from run 018 (`runs/018-wrapper-hold.rst`, recorded in
+`runs/signoff.csv`) on the tree of commit `81652de`, unless the last column
+says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.970 ns, TNS 0 | run 015, `e13860d` |
-| Hold | met at slow and fast, 0.05 ns uncertainty | +0.304 ns at slow, +0.099 ns at fast | run 015, `e13860d` |
-| Shift mode | 25 MHz on eight chains | setup +14.48 ns, hold +0.099 ns; eight chains of 806 or 807 flops, each shifted end to end | run 015, `e13860d` |
-| I/O | input delay 2.9 ns west, output delay 3.6 ns east | met, port registers within 0.082 ns of the mean clock arrival | run 015, `e13860d` |
-| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | run 015, `e13860d` |
-| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run and configuration | run 015, `e13860d` |
+| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.863 ns (a recovery check; data paths +1.114 ns), TNS 0 | run 018, `81652de` |
+| Hold | met at slow and fast, 0.05 ns uncertainty | +0.330 ns at slow, +0.104 ns at fast | run 018, `81652de` |
+| Shift mode | 25 MHz on eight chains | setup +13.96 ns, hold +0.104 ns; eight chains of 767 or 768 flops, each shifted end to end | run 018, `81652de` |
+| I/O | input delay 2.9 ns west, output delay 3.6 ns east | met, port registers within 0.086 ns of the mean clock arrival | run 018, `81652de` |
+| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | run 018, `81652de` |
+| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run and configuration | run 018, `81652de` |
 | Window | 3 to 9 coils, nearest 32,000 cells | W = 3 | run 001, `ee428ec` |
-| Size | about 32,000 cells, ceiling 64,000 | 33,075 after synthesis, 40,666 placed with buffers, clock tree and fill | run 015, `e13860d` |
-| Fanout | at most 24 sinks per flop output | at most 20 after 192 register copies of 79 flops, each with a reset (`runs/clones.rst`) | run 015, `e13860d` |
-| Outline | die twice as wide as tall at 53% starting utilization, fixed at RTL freeze | die 2268.00 x 1134.00 um (2.000:1), core 2241.12 x 1111.32 um as in 1.0, 53.0% at start, 60.1% final | run 015, `e13860d` |
-| SRAM clock offset | about 0.8 ns at slow, 0.4 ns at fast | 0.80 ns at slow, 0.34 ns at fast | run 015, `e13860d` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | no net above Metal5, no shape on TopMetal2 | run 015, `e13860d` |
-| IR drop | at most 3% per rail | 0.081% VDD, 0.084% VSS | run 015, `e13860d` |
-| DC current | within the technology LEF's limits | worst 23.4% of the Metal1 limit (VDD) | run 015, `e13860d` |
-| DRC, LVS, antennas | no waiver | 0, clean, 0 | run 015, `e13860d` |
-| Power | | 86.5 mW on the workload at typical | run 015, `e13860d` |
-| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | run 015, `e13860d` |
+| Size | about 32,000 cells, ceiling 64,000 | 32,305 after synthesis, 39,881 placed with buffers, clock tree and fill | run 018, `81652de` |
+| Fanout | at most 24 sinks per flop output | at most 20 after 157 register copies of 71 flops, each with a reset (`runs/clones.rst`) | run 018, `81652de` |
+| Outline | die twice as wide as tall at 53% starting utilization, fixed at RTL freeze | die 2268.00 x 1134.00 um (2.000:1), core 2241.12 x 1111.32 um as in 1.0; 53.0% at RTL freeze, 52.3% for this netlist at the start, 59.1% placed | run 018, `81652de` |
+| SRAM clock offset | about 0.8 ns at slow, 0.4 ns at fast | 0.83 ns at slow, 0.36 ns at fast | run 018, `81652de` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | no net above Metal5, no shape on TopMetal2 | run 018, `81652de` |
+| IR drop | at most 3% per rail | 0.090% VDD, 0.156% VSS | run 018, `81652de` |
+| DC current | within the technology LEF's limits | worst 23.9% of the Metal1 limit (VSS) | run 018, `81652de` |
+| DRC, LVS, antennas | no waiver | 0, clean, 0 | run 018, `81652de` |
+| Power | | 69.9 mW on the workload at typical by the sign-off report, 87.7 mW with the memories counted by their accesses | run 018, `81652de` |
+| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | run 018, `81652de` |
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, testbench and mutant checks, then the flow through
-global placement with the equivalence proof, the early sign-off run and the
-floorplan check, and then shows that those checks fail on planted faults. It
-takes a few minutes on 8 threads.
+command's lock, design, testbench and mutant checks, the memory wrapper
+testbench and the testbench's stall sweep, then the flow through global
+placement with the equivalence proof, the early sign-off run and the floorplan
+check, and then shows that those checks fail on planted faults. It takes a few
+minutes on 8 threads.
 
 | Target | What it does |
 |---|---|
 | `make ci` | the landing checks, ending with a count of passed and failed steps |
 | `make bench` | the nine testbench runs against the reference model |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make wrapper-bench`, `make bench-one TEST=phases` | the memory wrapper testbench, and the stall sweep through the whole pipeline |
 | `make synth`, `make floorplan`, `make place`, `make gds` | the flow stages under `build/flow/` |
 | `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, scan and four-state checks; 15 to 25 minutes |
 | `make handoff`, `make handoff-timing` | the hand-off views, and their timing in plain sta beside a sign-off run |
 | `make picture-plan`, `make picture-final` | the pictures of the routed block |
 | `make frozen-start` | rebuilds release 1.0 and writes the start view of the sign-off's `[frozen]` check |
+| `make power-budget POWER_RUN=build/signoff/NAME` | the power budget of a sign-off run, by part, memory, unit and line |
+
+The testbench, its cell model, the scan and four-state benches and the 36
+case files of its nine runs are locked with the specification's limits, so the
+sign-off's `lock` check compares them too. Directed tests that release 1.2
+needed stand beside them: the wrapper testbench (`tb/wrappers/`) and the
+`phases` case of the same testbench (`model/gen_phases.py`).
 
 Make `build/` a link to a folder outside the checkout if you want the results
 to live elsewhere.
@@ -126,12 +156,14 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 
 ## Open items
 
-- 74 of the RTL comparison's 22,288 compare points, all in the product sums, rest on its random runs rather than on proof.
-- The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 219 ps less setup slack at slow (+0.750 ns) and 28 ps less hold slack at fast (+0.071 ns), both still met. With the platform's copy the same session equals the sign-off.
+- 84 of the RTL comparison's 21,266 compare points, all in the product sums, rest on its random runs rather than on proof.
+- The sign-off's power figure weighs each macro clock edge by the share of all cycles in which the enables are high, so it undercounts the memories, and far more once their clocks are gated (12.99 mW in run 018 against 30.73 mW counted by their accesses). Supply planning should use the counted figure, 87.7 mW, which `doc/integration.rst` gives.
+- The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 60 ps less setup slack at slow (+0.803 ns) and 37 ps less hold slack at fast (+0.067 ns), both still met.
+- The worst setup slack at slow (+0.863 ns) is a recovery check at the end of a branch of the reset net on which the repairs strung 32 buffers in a row. It is met with margin, and the branch was left as built.
 - Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
-- The memory wrappers reload their read register after every read, so each stalled read stream keeps a copy of its word (about 440 flops, design review DR12). A wrapper that holds its read data during a stall would remove them.
+- The stall sweep (`phases` run) counts for the sign-off's coverage and mutants but not for its `bench` check or a release, since the design's nine runs are locked. It reaches every beat of a line with stalls of one to three cycles, but only 68% of the line-buffer positions for each length.
 - Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as `doc/integration.rst` says.
 - The ECO stage on the routed database found nothing to repair, so its repair path has only run on a test with a forced hold margin.
-- The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments east of `u_mix_ram` are still fed from one side only. In 1.0 they gave the worst drop (0.197%), and in 1.1 the worst drop (0.084%) lies elsewhere.
-- The release run (run 016) leaves out the kit's extra DRC rules, as the sign-off command does for a release of more than 10,000 cells. Run 015 ran all 862 rules on the same layout with no marker.
+- The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments beside the memory halos are fed from one side only, and the worst drop (0.156%, VSS) lies on one west of `u_hp_i_ram`.
+- A release run leaves out the kit's extra DRC rules, as the sign-off command does for a release of more than 10,000 cells. Run 018 ran all 862 rules on the layout of release 1.2 with no marker.
 - The current-density check has no planted fault in the sign-off run, because it reads the sign-off run's own supply currents, which the copy that plants the faults lacks. `make layout-checks-fail` plants them instead.
