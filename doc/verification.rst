@@ -429,3 +429,12 @@ Not covered
 - Power-up memory contents are never relied on, but the model does not check
   that the design ignores them beyond the random start values above.
 - Clock periods other than 7.14 ns are not run.
+- The wrapper testbench resets only at its start and holds ``scan_en`` low,
+  so a reset with a word outstanding and the wrappers in shift are not run
+  there. It compares ``read_data`` once a cycle, at the falling edge, in a
+  simulation without delays.
+- The ``phases`` run reaches every beat of a line with stalls of one to three
+  cycles at the calibration, mixing and high-pass memories, but only 68% of
+  the line-buffer positions for each length, since it uses nearly all of the
+  testbench's drop slots. How the drops map to stalls was seen with a probe
+  that is not committed.
