@@ -13,8 +13,9 @@ This is release 1.2. Its outline, pins, pin order and TopMetal1 straps are
 exactly those of releases 1.0 and 1.1, so a chip floorplan made for them needs
 no change. Run 018 built the delivered layout of release 1.2 and signed it
 off, and ran our own layout, clock and scan checks on it. Every figure here
-comes from run 018. Each table names the report that its figures were read
-from.
+comes from run 018. The release run 019 repeated the sign-off on the same
+layout from a clean checkout of commit ``0663453``, with the same figures.
+Each table names the report that its figures were read from.
 
 What changed for the chip from release 1.1 is the contents of the views, not
 their shape. The abstract LEF has the same 95 pins with the same shapes and

@@ -30,4 +30,5 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 016 release run, clean checkout  62a0be7  +0.970      0       +0.099   0        0      1,497,005
 017 wrapper hold, sign-off FAIL  be00d5c+ +1.169      0       +0.111   0        0      1,467,789
 018 sign-off PASS, record        81652de  +0.863      0       +0.104   0        0      1,471,552
+019 release run, clean checkout  0663453  +0.863      0       +0.104   0        0      1,471,552
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -15,6 +15,13 @@ black with their names, the standard-cell area in grey, the TopMetal1 supply
 straps in blue and the signal pins as pink marks on the west, north and east
 edges. `runs/hussar_eca_routed.png` shows every layer.
 
+Release 1.2 is commit `0663453`. Its release run from a clean checkout,
+with the specification's locked limits and the locked testbench beside it
+(run 019, `runs/019-release.rst`), is SIGNOFF PASS: 32 checks passed, `lock`
+and `frozen` among them, and nothing is open. The hand-off views, their plain
+timing and the project's layout, scan and four-state checks passed on the same
+build, and the manifest names release 1.2, its commit and run 019.
+
 Release 1.2 is the current release. Its memory wrappers hold a read word in
 their read register until the stage that uses it has taken it, so no read
 stream keeps a copy of its word any more (design review DR12). In 1.0 and 1.1
