@@ -22,7 +22,7 @@ and `frozen` among them, and nothing is open. The hand-off views, their plain
 timing and the project's layout, scan and four-state checks passed on the same
 build, and the manifest names release 1.2, its commit and run 019.
 
-Release 1.2 is the current release. Its memory wrappers hold a read word in
+In release 1.2 the memory wrappers hold a read word in
 their read register until the stage that uses it has taken it, so no read
 stream keeps a copy of its word any more (design review DR12). In 1.0 and 1.1
 the wrappers reloaded after every read whatever the stall, and 304 flops in
