@@ -85,7 +85,9 @@ reads, writes and idle edges with the energies of the SRAMs' Liberty, the
 macros draw 30.73 mW and the block 87.71 mW (``runs/power/run018.rst``),
 which is the figure for supply planning: about 73.1 mA flows in through VDD
 and out through VSS. Release 1.1, counted the same way, drew 95.22 mW, and
-the 86.46 mW that its notes gave was low for the same reason. The static drop
+the 86.46 mW that its notes gave was low too, since the report also weighs
+the read and write states of a single-port macro as if its enables were
+unrelated. The static drop
 is given below. It was computed with each rail held at its supply along the
 whole length of every strap, so it covers only the grid inside the block.
 

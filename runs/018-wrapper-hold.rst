@@ -102,11 +102,14 @@ Flops, behind a clock gate   6642, 5886        6300, 5954
 
 Most of the drop in the sign-off's macro power is not real. The sign-off
 weighs each macro clock edge by how often each state of the enables holds over
-the whole run, as if the two were independent. With the clock running every
-cycle, as in 1.1, that already undercounts a macro whose enables are high in
-only part of the cycles. With the clock gated by the access, each edge is an
-access, but it is still weighed by the access rate, so the figure falls
-roughly with the square of that rate. Counting the reads, writes and idle
+the whole run, taking the enables as independent of each other and of the
+edges. With the clock running every cycle, as in 1.1, that is exact for the
+two-port macros, whose only changing enable is ``A_MEN`` or ``B_MEN``, but it
+undercounts the single-port ones, whose read and write states it builds from
+``A_MEN``, ``A_REN`` and ``A_WEN`` as if they were unrelated. With the clock
+gated by the access, each edge is an access but is still weighed by the share
+of cycles with an access, so every macro is undercounted by about that
+share. Counting the reads, writes and idle
 edges from the run's activity and giving each the clock-pin energy of its
 state in the memory's Liberty gives 30.85 mW in 1.1 and 30.73 mW in 1.2: the
 accesses are the same cycle for cycle, and gating the clock saves only the

@@ -623,8 +623,9 @@ def budget(run, netlist, label):
     rows.append(["Total", "", "", "", milliwatts(counted),
                  milliwatts(sum(table[name]["internal"] for name in memories) * 1e3)])
     out += [f"The report weighs each macro clock edge by how often each state of the enables holds over the "
-            f"whole run, as if the states were independent of the edges. Counting the reads, writes and idle "
-            f"edges of the {cycles:.0f} cycles, and giving each the clock-pin energy of its state in the "
+            f"whole run, as if the enables were independent of each other and of the edges. Counting the "
+            f"reads, writes and idle edges of the {cycles:.0f} cycles, and giving each the clock-pin energy of "
+            f"its state in the "
             f"memory's Liberty, gives the clock-pin power below, beside the report's internal power of the "
             f"macro.", ""]
     out += list_table("Memories by their accesses", ["Instance", "Reads", "Writes", "Idle clock edges",

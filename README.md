@@ -50,9 +50,10 @@ four-state checks passed on the same build.
 | Power with the macros counted by their accesses | 95.22 mW | 87.71 mW |
 | Energy per line, sign-off report and with the macros counted | 327 nJ, 360 nJ | 264 nJ, 332 nJ |
 
-The sign-off's macro power undercounts the memories, and undercounts them far
-more once their clocks are gated, since it weighs each clock edge by the
-share of all cycles in which the enables are high. Counted by their reads,
+The sign-off's macro power undercounts the memories, the single-port ones in
+1.1 and all of them far more once their clocks are gated, since it weighs each
+macro clock edge by the share of all cycles in which each enable is high, as
+if the enables were independent of each other and of the edges. Counted by their reads,
 writes and idle edges with the memories' Liberty energies, the macros draw
 30.85 mW in 1.1 and 30.73 mW in 1.2, so the real gain of 1.2 is about 7.5 mW,
 not the 16.6 mW between the sign-off totals. The energy per line is the
