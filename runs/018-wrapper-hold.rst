@@ -162,28 +162,29 @@ RTL comparison, random runs               0 differences     0 differences
 Sign-off verdict                          PASS              PASS
 ========================================= ================= =================
 
-Four figures got worse, all with margin left.
+Some figures got worse, all with margin left.
 
 - The worst setup slack at slow, in both modes, is now a recovery check, the
   path from the synchronizer by the north pins to the ``RESET_B`` of
-  ``u_back.u_egress.advance``'s copy 14 in the south-east. The repairs strung
-  32 buffers in a row along that branch of the reset net, which has 326
-  buffers against 216 in 1.1, and the branch arrives 5.4 ns after the
-  synchronizer. The same deeper net lowers
-  removal at both corners. The data paths gained 0.144 ns, since the table
-  words no longer pass a select.
+  ``u_back.u_egress.advance``'s copy 14 in the south-east. It crosses about
+  2.5 mm of the die through 32 repeaters that the repairs placed for slew and
+  timing, and arrives 5.4 ns after the synchronizer. The reset net has 326
+  buffers against 216 in 1.1, and the longer branches also lower removal at
+  both corners. The data paths gained 0.144 ns, since the table words no
+  longer pass a select.
 - The worst VSS drop moved to a rail segment just west of ``u_hp_i_ram``'s
   halo (1522.5, 434.4 um), which is fed from the west only, like the rails
   east of ``u_mix_ram``, now with the high-pass step registers beside it.
-- The clock insertion at the registers rose by 0.150 ns at slow, with the
-  memory clocks behind a gate each, and the port registers lie 4 ps further
-  from the mean.
+- The clock insertion at the registers rose by 0.150 ns at slow, with a tree
+  built anew for the changed sinks and the gates in front of the memory
+  clocks; its skew stayed at 0.165 ns. We did not trace the rise further. The
+  port registers lie 4 ps further from the mean.
 
 The plain-sta session with the kit's cell Liberty now reads 60 ps less setup
 than the sign-off at slow, against 219 ps in 1.1, since the worst path there
 is no longer the calibration read path.
 
 Not checked: the sign-off's power figure was not corrected, only set beside
-the count in ``runs/power/``. The reset net's buffer chains were left as the
-repairs built them. The ``phases`` run counts for coverage and mutants but not
+the count in ``runs/power/``. The reset net was left as the repairs built
+it. The ``phases`` run counts for coverage and mutants but not
 for the sign-off's ``bench`` check, since the design's nine runs are locked.

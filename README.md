@@ -167,7 +167,7 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 - 84 of the RTL comparison's 21,266 compare points, all in the product sums, rest on its random runs rather than on proof.
 - The sign-off's power figure weighs each macro clock edge by the share of all cycles in which the enables are high, so it undercounts the memories, and far more once their clocks are gated (12.99 mW in run 018 against 30.73 mW counted by their accesses). Supply planning should use the counted figure, 87.7 mW, which `doc/integration.rst` gives.
 - The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 60 ps less setup slack at slow (+0.803 ns) and 37 ps less hold slack at fast (+0.067 ns), both still met.
-- The worst setup slack at slow (+0.863 ns) is a recovery check at the end of a branch of the reset net on which the repairs strung 32 buffers in a row. It is met with margin, and the branch was left as built.
+- The worst setup slack at slow (+0.863 ns) is a recovery check at the end of a 2.5 mm branch of the reset net with 32 repeaters in a row, which the repairs built. It is met with margin, and the reset net has no tree of its own.
 - Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
 - The stall sweep (`phases` run) counts for the sign-off's coverage and mutants but not for its `bench` check or a release, since the design's nine runs are locked. It reaches every beat of a line with stalls of one to three cycles, but only 68% of the line-buffer positions for each length.
 - Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as `doc/integration.rst` says.
