@@ -33,6 +33,9 @@ ci-function:
 # which must fail, and the stall sweep through the whole pipeline
 ci-directed: wrapper-bench wrapper-bench-fault
 	@$(MAKE) --no-print-directory bench-one TEST=phases
+	@$(MAKE) --no-print-directory bench-one TEST=phases2
+	@$(MAKE) --no-print-directory bench-one TEST=phases3
+	@$(MAKE) --no-print-directory bench-one TEST=phases4
 
 phases-cases:
 	python3 model/gen_phases.py

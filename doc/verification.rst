@@ -171,22 +171,65 @@ Run              Content
                  eight line boundaries with drops around the echoes, and short
                  lines of 1 to 7 samples among full ones with drops between them
                  (DR12).
+``phases2``      An extra run as well. The opening of ``phases`` (tables, map and
+                 the first twelve lines) with its drops, then the same sweep one
+                 line later than in ``phases``.
+``phases3``      As ``phases2``, with the sweep two lines later than in
+                 ``phases``.
+``phases4``      As ``phases2``, with the sweep four lines later than in
+                 ``phases``.
 ================ ==================================================================
 
-The ``phases`` run is written by ``model/gen_phases.py`` (``make
-phases-cases``). It stands in the sign-off configuration as an extra bench, so
-the sign-off's coverage and mutant checks use it but its ``bench`` check and a
-release run do not, and ``make ci`` runs it as ``make bench-one TEST=phases``.
-A drop of ``n`` cycles stalls the pipeline for ``n`` cycles only while the
-egress buffer stays full, which it does while results come every cycle; from
-an empty buffer the first two cycles of a drop are absorbed. A probe that
-printed ``advance`` and the memory accesses at every edge (not committed,
-since the testbench does not look inside the design) counted 771 stalls in
-the sweep, 257 of each length, each after two advancing edges, with a word
-waiting at the calibration, mixing and high-pass memories at all 256 sample
-positions for each length. The bench reaches only 68% of the line-buffer
-positions for each length, because banks rotate line by line and the run
-uses 1017 of the bench's 1023 drop slots.
+The four ``phases`` runs are written by ``model/gen_phases.py`` (``make
+phases-cases``). They stand in the sign-off configuration as an extra bench,
+so the sign-off's coverage and mutant checks use them but its ``bench`` check
+and a release run do not, and ``make ci`` runs each of them with ``make
+bench-one``. A drop of ``n`` cycles stalls the pipeline for ``n`` cycles only
+while the egress buffer stays full, which it does while results come every
+cycle. From an empty buffer the first two cycles of a drop are absorbed.
+
+One sweep is enough for the calibration, mixing and high-pass memories, but
+not for the line buffers. Three high-pass lines rotate over banks 1 to 3 and
+two baselined lines alternate over banks 1 and 2, and a pair toggle gives the
+high-pass reads one cycle of each pair and the baselined reads the other.
+Because a line has 257 beats, the toggle meets each position in the other
+cycle of the pair on the next line, so a sweep with a drop every second beat
+stalls in the same cycle of the pair all the way through. In ``phases`` that
+is the cycle right after the high-pass reads are issued. ``phases3`` and
+``phases4`` move the sweep by two and four lines, which gives every length and
+position the other two high-pass rotations. ``phases2`` moves it by one line
+and stalls after the baselined reads instead. One sweep covers those, because
+the baselined slot and the cycle of the pair both follow the line parity. The
+toggle counts every advancing edge, bubbles included, so the later runs repeat
+the opening of ``phases`` beat for beat, drops included. The generator stops if
+an opening differs, or if some length and position does not get all three
+high-pass rotations and the other parity.
+
+A probe that printed ``advance``, the pair toggle, the bank rotation and the
+memory accesses at every edge (not committed, since the testbench does not
+look inside the design) counted 771 stalls in each sweep, 257 of each length,
+each after two advancing edges and as long as its drop. The calibration,
+mixing and high-pass memories have a word waiting through a stall at all 256
+sample positions for each length in ``phases`` alone. For the banks, a read is
+counted by its position and the slot of its own stream (the line slot for
+``u_lb0_ram``, the high-pass rotation or the baselined slot for the others),
+over lines back to back. The table gives the reads that have a stall of 1, 2
+and 3 cycles with the word waiting.
+
+============= ============ ===================== =====================
+Bank          Reads        ``phases`` (1, 2, 3)   all four runs
+============= ============ ===================== =====================
+``u_lb0_ram`` 256          130, 129, 129          256, 256, 256
+``u_lb1_ram`` 634          173, 176, 176          634, 634, 634
+``u_lb2_ram`` 634          181, 178, 181          634, 634, 634
+``u_lb3_ram`` 508          177, 176, 176          508, 508, 508
+============= ============ ===================== =====================
+
+Counted by position alone, as before, ``phases`` reached about 68% of the
+positions of banks 1 to 3, and the four runs reach all 257 but one position of
+``u_lb1_ram`` for stalls of 1 and 3 cycles, which is read only in lines after
+an input gap or an echo (see Not covered). Each later run has 780 drops and
+takes 0.1 s.
 
 Running
 -------
@@ -202,7 +245,8 @@ Command                          Action
                                  ``build/verif/tb`` and runs every run, ending
                                  with ``N passed, N failed``
 ``make bench-one TEST=name``     builds if needed and runs one run
-``make phases-cases``            writes the ``phases`` run again from the model
+``make phases-cases``            writes the four ``phases`` runs again from the
+                                 model
 ``make wrapper-bench``           runs the memory wrapper testbench in its four
                                  configurations
 ``make wrapper-bench-fault``     checks that the release 1.1 wrapper fails it
@@ -433,8 +477,14 @@ Not covered
   so a reset with a word outstanding and the wrappers in shift are not run
   there. It compares ``read_data`` once a cycle, at the falling edge, in a
   simulation without delays.
-- The ``phases`` run reaches every beat of a line with stalls of one to three
-  cycles at the calibration, mixing and high-pass memories, but only 68% of
-  the line-buffer positions for each length, since it uses nearly all of the
-  testbench's drop slots. How the drops map to stalls was seen with a probe
-  that is not committed.
+- The ``phases`` runs stall every bank read of lines back to back in each
+  slot of its own stream, but the baselined reads of banks 1 and 2 in only one
+  of the three high-pass rotations that go with their slot. Counted by the full
+  rotation of both streams, that is about 635 of the 886 reads of each of the
+  two banks. After an odd number of echoes or bubbles, the baselined reads fall
+  on the other positions of their slot (126 a bank) and 21 reads of
+  ``u_lb0_ram`` move as well. These are stalled only by the few drops around
+  the gaps and boundaries of ``phases``. Each of the two gaps would take one
+  more sweep of 771 drops, and the testbench takes 1023 drops a run. The later
+  runs rely on the pair phase that the probe saw, which the generator cannot
+  check, and the probe is not committed.

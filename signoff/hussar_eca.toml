@@ -33,11 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after the floorplan"
 
-# Stalls of one to three cycles at every beat of a line, from the main testbench with the phases case
+# Stalls of one to three cycles at every beat of a line and in every rotation of the line buffers, from the main
+# testbench with the phases cases
 [[extra_bench]]
 top = "hussar_eca_tb"
 files = ["tb/hussar_eca_tb.sv"]
-plusargs = ["+test=phases"]
+plusargs = ["+test=phases", "+test=phases2", "+test=phases3", "+test=phases4"]
 
 # The outside reset clears both stages of the synchronizer at once, and only its second stage releases the block.
 [[crossing]]

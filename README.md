@@ -115,7 +115,7 @@ minutes on 8 threads.
 | `make ci` | the landing checks, ending with a count of passed and failed steps |
 | `make bench` | the nine testbench runs against the reference model |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make wrapper-bench`, `make bench-one TEST=phases` | the memory wrapper testbench, and the stall sweep through the whole pipeline |
+| `make wrapper-bench`, `make ci-directed` | the memory wrapper testbench, and with it the four stall sweeps through the whole pipeline |
 | `make synth`, `make floorplan`, `make place`, `make gds` | the flow stages under `build/flow/` |
 | `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, scan and four-state checks; 15 to 25 minutes |
 | `make handoff`, `make handoff-timing` | the hand-off views, and their timing in plain sta beside a sign-off run |
@@ -127,7 +127,7 @@ The testbench, its cell model, the scan and four-state benches and the 36
 case files of its nine runs are locked with the specification's limits, so the
 sign-off's `lock` check compares them too. Directed tests that release 1.2
 needed stand beside them: the wrapper testbench (`tb/wrappers/`) and the
-`phases` case of the same testbench (`model/gen_phases.py`).
+`phases` cases of the same testbench (`model/gen_phases.py`).
 
 Make `build/` a link to a folder outside the checkout if you want the results
 to live elsewhere.
@@ -169,7 +169,7 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 - The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 60 ps less setup slack at slow (+0.803 ns) and 37 ps less hold slack at fast (+0.067 ns), both still met.
 - The worst setup slack at slow (+0.863 ns) is a recovery check at the end of a 2.5 mm branch of the reset net with 32 repeaters in a row, which the repairs built. It is met with margin, and the reset net has no tree of its own.
 - Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
-- The stall sweep (`phases` run) counts for the sign-off's coverage and mutants but not for its `bench` check or a release, since the design's nine runs are locked. It reaches every beat of a line with stalls of one to three cycles, but only 68% of the line-buffer positions for each length.
+- The stall sweeps (`phases` to `phases4`) count for the sign-off's coverage and mutants but not for its `bench` check or a release, since the design's nine runs are locked. They stall every memory read of lines back to back at every beat with one to three cycles, in each slot of its stream, but the baselined reads of banks 1 and 2 in only one of the high-pass rotations that go with their slot, and reads after an odd number of echoes or bubbles only near the line boundaries (`doc/verification.rst`, section Not covered).
 - Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as `doc/integration.rst` says.
 - The ECO stage on the routed database found nothing to repair, so its repair path has only run on a test with a forced hold margin.
 - The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments beside the memory halos are fed from one side only, and the worst drop (0.156%, VSS) lies on one west of `u_hp_i_ram`.
