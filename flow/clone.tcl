@@ -7,19 +7,6 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Splits items {x y payload} into the given number of groups, halving along the longer side.
-proc split_groups {items groups} {
-    if {$groups <= 1} { return [list $items] }
-    set xs [lmap item $items { lindex $item 0 }]
-    set ys [lmap item $items { lindex $item 1 }]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $items]
-    set first [expr {$groups / 2}]
-    set cut [expr {round([llength $items] * double($first) / $groups)}]
-    concat [split_groups [lrange $sorted 0 $cut-1] $first] [split_groups [lrange $sorted $cut end] [expr {$groups - $first}]]
-}
-
 proc sink_location {sink} {
     set object [lindex $sink 0]
     if {[$object getObjectType] eq "dbBTermObj"} {
@@ -212,6 +199,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 
 # placement and repair of the new nets
 # The clones hang on the scan enable's tree too, so it is repaired with the enable free.
+set reset_net [hold_reset_net $block]
 unset_case_analysis [get_ports scan_en]
 global_connect
 detailed_placement
@@ -261,4 +249,5 @@ close $channel
 check_macros $block
 check_supply_pins $block
 write_verilog $::env(FLOW_OUTPUT).v
+$reset_net setDoNotTouch 0
 save_stage clone

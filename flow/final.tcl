@@ -24,6 +24,7 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rc
 write_spef $::env(FLOW_OUTPUT).spef
 read_spef $::env(FLOW_OUTPUT).spef
 report_memories $reports/memory_clocks_final.txt
+report_reset_tree $block
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 report_checks -path_delay min -corner slow -group_path_count 3 -digits 3

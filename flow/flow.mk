@@ -17,11 +17,13 @@ SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 FLOOR_DB := $(FLOW_BUILD)/2_floorplan.odb
 PDN_DB := $(FLOW_BUILD)/3_pdn.odb
 SWAP_DB := $(FLOW_BUILD)/4_scan_swap.odb
+SPARES_DB := $(FLOW_BUILD)/4_1_spares.odb
 FIRST_DB := $(FLOW_BUILD)/5_place_first.odb
 STITCH_DB := $(FLOW_BUILD)/6_scan_stitch.odb
 GLOBAL_DB := $(FLOW_BUILD)/7_place_global.odb
 DETAIL_DB := $(FLOW_BUILD)/8_place_detail.odb
 CLONE_DB := $(FLOW_BUILD)/9_clone.odb
+RESET_TREE_DB := $(FLOW_BUILD)/9_1_reset_tree.odb
 CTS_DB := $(FLOW_BUILD)/10_cts.odb
 GLOBAL_ROUTE_DB := $(FLOW_BUILD)/11_global_route.odb
 DETAIL_ROUTE_DB := $(FLOW_BUILD)/12_detail_route.odb
@@ -30,15 +32,16 @@ FINAL_DB := $(FLOW_BUILD)/final.odb
 FINAL_GDS := $(FLOW_BUILD)/final.gds
 HANDOFF := build/handoff
 # release that the hand-off views are named as in their manifest
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place clone cts route eco final gds handoff picture-final picture-plan check-layout-fails equivalence-final equivalence early check-floorplan check-floorplan-fails check-flow-fails check-equivalence-fails picture ci-flow ci-faults clean-flow FORCE
+.PHONY: synth floorplan place clone reset-tree cts route eco final gds handoff picture-final picture-plan check-layout-fails equivalence-final equivalence early check-floorplan check-floorplan-fails check-flow-fails check-equivalence-fails picture ci-flow ci-faults clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
-floorplan: $(SWAP_DB)
+floorplan: $(SPARES_DB)
 place: $(DETAIL_DB) $(FLOW_BUILD)/reports/timing_func.txt $(FLOW_BUILD)/reports/timing_shift.txt
 clone: $(CLONE_DB)
+reset-tree: $(RESET_TREE_DB)
 cts: $(CTS_DB)
 route: $(DETAIL_ROUTE_DB)
 eco: $(ECO_DB)
@@ -102,11 +105,18 @@ $(FLOW_BUILD)/4_scan_swap.key: $(PDN_DB) FORCE
 $(SWAP_DB): $(FLOW_BUILD)/4_scan_swap.key
 	$(call layout,4_scan_swap,$(PDN_DB),flow/scan_swap.tcl)
 
+# spare cells, fixed before placement
+$(FLOW_BUILD)/4_1_spares.key: $(SWAP_DB) FORCE
+	$(call key,flow/spares.tcl $(FLOW_COMMON) $<)
+$(SPARES_DB): $(FLOW_BUILD)/4_1_spares.key
+	$(call layout,4_1_spares,$(SWAP_DB),flow/spares.tcl)
+	@grep '^spares:' $(FLOW_BUILD)/logs/4_1_spares.log
+
 # placement and scan chains
-$(FLOW_BUILD)/5_place_first.key: $(SWAP_DB) FORCE
+$(FLOW_BUILD)/5_place_first.key: $(SPARES_DB) FORCE
 	$(call key,flow/place_first.tcl $(FLOW_COMMON) $<)
 $(FIRST_DB): $(FLOW_BUILD)/5_place_first.key
-	$(call layout,5_place_first,$(SWAP_DB),flow/place_first.tcl)
+	$(call layout,5_place_first,$(SPARES_DB),flow/place_first.tcl)
 
 $(FLOW_BUILD)/6_scan_stitch.key: $(FIRST_DB) FORCE
 	$(call key,flow/scan_stitch.tcl $(FLOW_COMMON) $<)
@@ -129,10 +139,16 @@ $(FLOW_BUILD)/9_clone.key: $(DETAIL_DB) FORCE
 $(CLONE_DB): $(FLOW_BUILD)/9_clone.key
 	$(call layout,9_clone,$(DETAIL_DB),flow/clone.tcl)
 
-$(FLOW_BUILD)/10_cts.key: $(CLONE_DB) FORCE
+$(FLOW_BUILD)/9_1_reset_tree.key: $(CLONE_DB) FORCE
+	$(call key,flow/reset_tree.tcl $(FLOW_COMMON) $<)
+$(RESET_TREE_DB): $(FLOW_BUILD)/9_1_reset_tree.key
+	$(call layout,9_1_reset_tree,$(CLONE_DB),flow/reset_tree.tcl)
+	@grep '^reset tree:' $(FLOW_BUILD)/logs/9_1_reset_tree.log
+
+$(FLOW_BUILD)/10_cts.key: $(RESET_TREE_DB) FORCE
 	$(call key,flow/cts.tcl flow/memories.tcl $(FLOW_COMMON) $<)
 $(CTS_DB): $(FLOW_BUILD)/10_cts.key
-	$(call layout,10_cts,$(CLONE_DB),flow/cts.tcl)
+	$(call layout,10_cts,$(RESET_TREE_DB),flow/cts.tcl)
 
 $(FLOW_BUILD)/11_global_route.key: $(CTS_DB) FORCE
 	$(call key,flow/global_route.tcl $(FLOW_COMMON) $<)
@@ -179,7 +195,8 @@ HANDOFF_SPEF_FAST := $(HANDOFF)/$(TOP)_$(HANDOFF_FAST)_min_rc.spef
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SLOW) $(HANDOFF_FAST),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v \
-    $(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/latency.txt $(HANDOFF)/clones.rst
+    $(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/latency.txt $(HANDOFF)/clones.rst \
+    $(HANDOFF)/spares.txt
 HANDOFF_STA = sta -no_init -no_splash -threads 4 -exit
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
@@ -256,6 +273,10 @@ $(HANDOFF)/latency.txt: bench scripts/handoff_latency.py
 $(HANDOFF)/clones.rst: runs/clones.rst
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF)/spares.txt: $(FLOW_BUILD)/final.def scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 -B scripts/spare_list.py --def $< --lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --out $@
 
 # Files that are no view of this hand-off, from an earlier one, are removed before the manifest lists the folder.
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
@@ -412,8 +433,24 @@ frozen-start:
 	python3 -B scripts/frozen_start.py --release $(FROZEN_RELEASE) --commit $(FROZEN_COMMIT) \
 	    $(FROZEN_WORK)/build/flow/final.def $(FROZEN_START)
 
-# The reset net of a layout: its sinks, buffers and the flops with a reset (RESET_DB, the final layout by default)
+# The reset tree of a layout in each mode, on the flow's extracted wires (RESET_DB and RESET_SPEF, the final layout
+# by default). In shift mode rst_n has no hold check, so removal is untimed there.
 RESET_DB ?= $(FINAL_DB)
+RESET_SPEF ?= $(FLOW_BUILD)/final.spef
 .PHONY: reset-net
 reset-net:
-	@RESET_DB=$(RESET_DB) $(LAYOUT_RUN) scripts/reset_net.tcl 2>&1 | grep -E '^(reset net|Error)'
+	@for mode in func shift; do \
+	  echo "== $$mode"; \
+	  untimed=$$(test $$mode = shift && echo min); \
+	  RESET_DB=$(RESET_DB) RESET_SDC=constraints/$$mode.sdc RESET_SPEF=$(RESET_SPEF) RESET_UNTIMED=$$untimed \
+	      $(LAYOUT_RUN) scripts/reset_net.tcl \
+	      2>&1 | grep -E '^(reset tree|Error)' || exit 1; \
+	done
+
+# The clock tree of a layout at slow, level by level, with the arrival statistics at the registers (CLOCK_DB and
+# CLOCK_SPEF, the final layout by default; CLOCK_SPEF=placement estimates wires from placement)
+CLOCK_DB ?= $(FINAL_DB)
+CLOCK_SPEF ?= $(FLOW_BUILD)/final.spef
+.PHONY: clock-stages
+clock-stages:
+	@CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(LAYOUT_RUN) scripts/clock_stages.tcl

@@ -2,6 +2,10 @@
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
 
+# The reset tree and the spares are held against changes in the layout, which this netlist is not.
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+
 # Signal behind any buffers, delay cells and inverters, as its net and the count of inversions mod 2, with a copy
 # standing for its source. The tree, the repairs and the copies of other registers buffer inputs apart.
 proc copy_source {block inst} {

@@ -5,6 +5,8 @@ source [file dirname [info script]]/checks.tcl
 # The scan enable is left free here, so that shift paths get hold repair and scan_en gets its buffer tree.
 unset_case_analysis [get_ports scan_en]
 
+set reset_net [hold_reset_net $block]
+
 # Every port gets a buffer of its own, which sign-off asks for.
 buffer_ports
 estimate_parasitics -placement
@@ -20,5 +22,6 @@ global_connect
 check_macros $block
 check_supply_pins $block
 
+$reset_net setDoNotTouch 0
 write_verilog $::env(FLOW_OUTPUT).v
 save_stage place_detail

@@ -2,7 +2,9 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 
-global_placement -density 0.6 -timing_driven
+set reset_net [hold_reset_net $block]
+global_placement -density 0.6 -timing_driven -routability_driven
+$reset_net setDoNotTouch 0
 
 check_macros $block
 check_supply_pins $block

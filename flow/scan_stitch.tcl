@@ -177,7 +177,7 @@ set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![regexp {^sg13g2_(tie|buf_)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^sg13g2_(tie|buf_)} [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} continue
         set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
         set net [$output getNet]
         if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue

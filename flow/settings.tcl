@@ -35,3 +35,32 @@ set scan_chains 8
 # flop over 20 and gives each copy 20 at most, and it copies only flops with a reset.
 set fanout_limit 24
 set clone_group_limit 20
+
+# spare cells
+# Clusters stand on a triangular grid over the standard-cell area, and every row position must have a spare of each
+# kind within spare_reach. Centres 138 um apart, in rows 119.5 um apart, leave no point more than 80 um from a
+# centre, and each cell of a cluster lies within 17 um of its centre.
+set spare_pattern spare_*
+set spare_pitch 138.0
+set spare_centre_reach 80.0
+set spare_reach 100.0
+# kind, cell and count of each cluster, with the cells of the lower row first
+set spare_kinds {
+    flop  sg13g2_sdfrbpq_1 1
+    buf   sg13g2_buf_8     1
+    mux   sg13g2_mux2_1    1
+    xor   sg13g2_xor2_1    1
+    inv   sg13g2_inv_2     2
+    nand  sg13g2_nand2_2   2
+    nor   sg13g2_nor2_2    2
+    aoi   sg13g2_a21oi_1   1
+    oai   sg13g2_o21ai_1   1
+}
+
+# reset tree
+# Leaves drive 16 resets at most, every buffer above them four, and all sinks sit at the same depth.
+set reset_fanout 4
+set reset_leaf_limit 16
+set reset_leaf_cell sg13g2_buf_8
+set reset_trunk_cell sg13g2_buf_16
+set reset_trunk_levels 2

@@ -5,6 +5,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set memories {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../tools/layout_hooks.tcl
+source [file dirname [info script]]/checks.tcl
 
 set_thread_count 8
 
@@ -53,7 +54,11 @@ if {[llength [$block getTrackGrids]]} {
     set_routing_layers -signal $signal_layers -clock $signal_layers
 }
 
+# Every stage behind the spare stage keeps the spares exactly in place.
 proc save_stage {name} {
+    if {$name ni {floorplan pdn scan_swap}} {
+        check_spares [ord::get_db_block]
+    }
     write_db $::env(FLOW_OUTPUT).odb
     write_def $::env(FLOW_OUTPUT).def
     puts "saved $name"
