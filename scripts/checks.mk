@@ -3,6 +3,7 @@
 CHECKS_BUILD ?= build/checks
 CHECK_LAYOUT ?= build/flow/final
 CHECK_START ?= build/flow/2_floorplan.def
+CHECK_SPARES ?= build/flow/reports/spares.txt
 CHECK_SIGNOFF ?= build/signoff/full
 
 CHECK_NETLIST ?= $(CHECK_LAYOUT).v
@@ -23,7 +24,8 @@ CHECK_MEMORIES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 CHECK_CELL_LEFS := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach memory,$(CHECK_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef)
 CHECK_FANOUT_LIMIT := 24
 
-LAYOUT_CHECKS := layout-check-fanout layout-check-clocks layout-check-current layout-check-top-metal2 layout-check-clock-slew
+LAYOUT_CHECKS := layout-check-fanout layout-check-clocks layout-check-current layout-check-top-metal2 layout-check-clock-slew \
+    layout-check-spares
 
 .PHONY: layout-checks layout-checks-fail $(LAYOUT_CHECKS)
 
@@ -62,6 +64,10 @@ layout-check-top-metal2:
 
 layout-check-clock-slew:
 	$(call check_run,clock_slew,python3 -B scripts/check_clock_slew.py $(CHECK_SDCS))
+
+layout-check-spares:
+	$(call check_run,spares,python3 -B scripts/check_spares.py $(CHECK_DEF) --list $(CHECK_SPARES) \
+	    --lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --settings flow/settings.tcl)
 
 # each check on bad copies of its inputs, where it must fail with its own message
 layout-checks-fail:

@@ -59,6 +59,8 @@ def content(path, top):
         return "latency from the testbench runs"
     if name == "clones.rst":
         return "record of the register copies"
+    if name == "spares.txt":
+        return "spare cells for metal-only changes: instance, cell, kind, location and tie cell"
     raise ReadError(f"{path} is no known view")
 
 

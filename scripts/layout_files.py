@@ -306,3 +306,103 @@ def def_units(text):
     if not match:
         raise ReadError("DEF: no UNITS DISTANCE MICRONS")
     return int(match.group(1))
+
+
+def read_lef_pins(paths):
+    """{cell: {pin: (direction, use)}}, with '' where the LEF leaves one out."""
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            name, body = match.groups()
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                header = pin_body.split("PORT")[0]
+                direction = re.search(r"DIRECTION\s+(\w+)", header)
+                use = re.search(r"USE\s+(\w+)", header)
+                pins[pin] = (direction.group(1) if direction else "", use.group(1) if use else "")
+            cells[name] = pins
+    return cells
+
+
+# Tcl settings
+
+def read_tcl_settings(path, names):
+    """{name: value} of plain 'set NAME VALUE' lines, a braced value as written; the last one of a name counts."""
+    text = open(path).read()
+    values = {}
+    for match in re.finditer(r"^[ \t]*set[ \t]+(\w+)[ \t]+", text, re.M):
+        rest = text[match.end():]
+        if rest.startswith("{"):
+            depth = 0
+            for index, char in enumerate(rest):
+                depth += {"{": 1, "}": -1}.get(char, 0)
+                if depth == 0:
+                    break
+            if depth:
+                raise ReadError(f"{path}: the braces of {match.group(1)} are not closed")
+            value = rest[1:index]
+        else:
+            value = re.split(r"\s*;|\s*\n", rest, maxsplit=1)[0].strip()
+            if value.startswith('"') and value.endswith('"') and len(value) > 1:
+                value = value[1:-1]
+            if "$" in value or "[" in value:
+                raise ReadError(f"{path}: {match.group(1)} is computed ('{value}'), not a plain value")
+        values[match.group(1)] = value
+    missing = [name for name in names if name not in values]
+    if missing:
+        raise ReadError(f"{path}: no {', '.join(missing)}")
+    return {name: values[name] for name in names}
+
+
+# DEF placement and connections
+
+# orientation names of the layout database as the DEF writes them
+DEF_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+
+
+def def_rows(text):
+    """[(name, site, x, y, orient, columns, rows, x step, y step)] in database units."""
+    rows = []
+    for line in re.findall(r"^ROW\s.*$", text, re.M):
+        match = re.fullmatch(r"ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\w+)"
+                             r"(?:\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(\d+)\s+(\d+))?)?\s*;.*", line.strip())
+        if not match:
+            raise ReadError(f"DEF: cannot read '{line.strip()}'")
+        name, site, x, y, orient, columns, count, step_x, step_y = match.groups()
+        rows.append((name, site, int(x), int(y), orient, int(columns or 1), int(count or 1), int(step_x or 0), int(step_y or 0)))
+    return rows
+
+
+def def_components(section):
+    """{name: (cell, status, x, y, orient)} of a COMPONENTS section; an unplaced one has status UNPLACED and no place."""
+    components = {}
+    for statement in def_statements(section):
+        fields = statement.split()
+        if len(fields) < 3 or fields[0] != "-":
+            raise ReadError(f"DEF: cannot read component '{statement[:80]}'")
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
+        if place:
+            status, x, y, orient = place.groups()
+            components[fields[1]] = (fields[2], status, int(x), int(y), orient)
+        elif re.search(r"\+\s+(PLACED|FIXED|COVER)\b", statement):
+            raise ReadError(f"DEF: cannot read the place of component '{statement[:80]}'")
+        else:
+            components[fields[1]] = (fields[2], "UNPLACED", None, None, None)
+    return components
+
+
+def def_connections(section):
+    """{net: [(instance, pin)]} of a NETS section, a port as ('PIN', name)."""
+    nets = {}
+    for statement in def_statements(section):
+        head = re.split(r"\s\+\s", statement + " ", maxsplit=1)[0]
+        fields = head.split(None, 2)
+        if len(fields) < 2 or fields[0] != "-":
+            raise ReadError(f"DEF: cannot read net '{statement[:80]}'")
+        body = fields[2] if len(fields) > 2 else ""
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+        if re.sub(r"\(\s*\S+\s+\S+\s*\)", "", body).strip():
+            raise ReadError(f"DEF: cannot read the connections of net {fields[1]}")
+        nets[fields[1]] = connections
+    return nets

@@ -176,6 +176,48 @@ def not_a_gds(inputs, folder):
     return {"CHECK_GDS": write(os.path.join(folder, "not_a_gds.gds"), "HEADER 600\n")}
 
 
+# spare cells
+
+SPARE_WINDOW = (295.0, 150.0, 595.0, 400.0)
+
+
+def spares_region(inputs, folder):
+    """Every spare and tie cell with its corner in a 300 x 250 um window of the south band taken out, with its pins."""
+    text = read(inputs.layout)
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    components = re.search(r"^COMPONENTS\s+(\d+)\s*;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    nets = re.search(r"^NETS\s+(\d+)\s*;\n(.*?)^END NETS", text, re.S | re.M)
+    if not units or not components or not nets:
+        raise CannotPlant("no UNITS, COMPONENTS or NETS in the DEF")
+    left, bottom, right, top = (value * int(units.group(1)) for value in SPARE_WINDOW)
+
+    kept, removed = [], set()
+    for line in components.group(2).splitlines(keepends=True):
+        place = re.match(r"\s*-\s+(spare_c\d+_\w+)\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if place and left <= int(place.group(2)) < right and bottom <= int(place.group(3)) < top:
+            removed.add(place.group(1))
+        else:
+            kept.append(line)
+    if not removed:
+        raise CannotPlant(f"no spare cell in the window {SPARE_WINDOW} um")
+
+    # Nets left with no pin at all, the cluster's own tie nets, go with the cells.
+    pin = re.compile(r"\(\s*(spare_c\d+_\w+)\s+\S+\s*\)\s*")
+    statements = []
+    for statement in re.split(r"(?<=;\n)", nets.group(2)):
+        if not statement.strip():
+            continue
+        changed = pin.sub(lambda match: "" if match.group(1) in removed else match.group(0), statement)
+        head = re.split(r"\s\+\s", changed, maxsplit=1)[0]
+        if changed != statement and "(" not in head:
+            continue
+        statements.append(changed)
+
+    text = (text[:components.start()] + f"COMPONENTS {len(kept)} ;\n" + "".join(kept) + text[components.end(2):nets.start()]
+            + f"NETS {len(statements)} ;\n" + "".join(statements) + text[nets.end(2):])
+    return {"CHECK_DEF": write(os.path.join(folder, "spares_region.def"), text)}
+
+
 # clock-path slew
 
 def unreadable_limit(inputs, folder):
@@ -205,6 +247,8 @@ FAULTS = [
     (not_a_gds, "layout-check-top-metal2", "FAIL  TopMetal2: cannot read the inputs", None),
     (unreadable_limit, "layout-check-clock-slew", "cannot read the value of 'set_max_transition -clock_path", None),
     (missing_source, "layout-check-clock-slew", "FAIL  clock slew: missing", None),
+    (spares_region, "layout-check-spares", "listed cells missing from COMPONENTS",
+     ("spares.txt", "from some row position")),
 ]
 
 
