@@ -155,6 +155,54 @@ def read_instances(path):
     return table
 
 
+# Macro power setting of the run
+
+IR_WATTS = re.compile(r"^set ::so::watts \[list (.*)\]$", re.M)
+TCL_WORD = re.compile(r'"((?:[^"\\]|\\.)*)"')
+
+
+def read_setting(run, figures, table, memories):
+    """The mW that the run's macro_mw setting added to each memory (None where only the sum is known), and their sum."""
+    liberty = sum(table[name]["total"] for name in memories) * 1e3
+    added = figures["macro_power_mw"] - liberty
+    beside_kinds = figures["power_mw"] - sum(figures[f"{kind}_power_mw"] for kind, _ in KINDS)
+    if abs(added - beside_kinds) > 0.01:
+        raise BudgetError(f"the report's macro power is {added:.2f} mW over the power table's, but its total is "
+                          f"{beside_kinds:.2f} mW over the sum of its kinds")
+
+    # The IR analysis is handed each instance's power, setting included, in its own script.
+    found = {}
+    for path in sorted((run / "ir").glob("*.tcl")):
+        match = IR_WATTS.search(read_text(path, "IR script"))
+        if not match:
+            raise BudgetError(f"{path}: no instance powers")
+        words = [re.sub(r"\\(.)", r"\1", word) for word in TCL_WORD.findall(match.group(1))]
+        watts = dict(zip(words[::2], words[1::2]))
+        for name in memories:
+            try:
+                value = (float(watts[name]) - table[name]["total"]) * 1e3
+            except KeyError:
+                raise BudgetError(f"{path}: no power for {name}")
+            except ValueError:
+                raise BudgetError(f"{path}: cannot read the power '{watts[name]}' of {name}")
+            if name in found and abs(found[name] - value) > 0.005:
+                raise BudgetError(f"{path}: {name} draws {value:.2f} mW over the power table, "
+                                  f"other IR scripts {found[name]:.2f} mW")
+            found[name] = value
+    if not found:
+        return {name: None for name in memories}, added
+    if abs(sum(found.values()) - added) > 0.01:
+        raise BudgetError(f"the IR scripts add {sum(found.values()):.2f} mW to the memories, "
+                          f"the report's macro power {added:.2f} mW")
+    firsts = {}
+    for name in memories:
+        first = firsts.setdefault(table[name]["cell"], name)
+        if abs(found[name] - found[first]) > 0.005:
+            raise BudgetError(f"the IR scripts add {found[name]:.2f} mW to {name} and {found[first]:.2f} mW "
+                              f"to {first}, both {table[name]['cell']}")
+    return found, added
+
+
 # Netlist
 
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)"
@@ -433,6 +481,92 @@ def register_of(name):
     return match.group(1) if match else leaf
 
 
+def toml_lines(values):
+    return ["::", "", "   [power]"] + [f"   macro_mw.{cell} = {value:.2f}" for cell, value in values.items()] + [""]
+
+
+def setting_section(table, memories, counts, figures, setting, setting_sum, adjusted):
+    out = section("Memory power for the sign-off", "-")
+    cells = {}
+    for name in memories:
+        cells.setdefault(table[name]["cell"], []).append(name)
+    needed = {name: counts[name] - table[name]["internal"] * 1e3 for name in memories}
+    derived = {cell: round(sum(needed[name] for name in names) / len(names), 2)
+               for cell, names in sorted(cells.items())}
+    usable = {cell: value for cell, value in derived.items() if value > 0}
+
+    out += ["The sign-off's power settings take a power for each macro cell (``macro_mw`` in the ``[power]`` "
+            "table) and add it to every instance of that cell, on top of the power from its Liberty. It reaches "
+            "the report's total, macro power and workload energy, and the power that the IR analysis draws at "
+            "each instance, but neither the report's internal power nor the power table, so the report's kinds "
+            "no longer add up to its total. For each memory cell "
+            "we take the counted clock-pin power less the report's internal power, sum it over the cell's "
+            "instances, divide by their number and round it to 0.01 mW. The configuration then takes these "
+            "lines:", ""]
+    if usable:
+        out += toml_lines(usable)
+    else:
+        out += ["No cell gets a line, because the count is nowhere above the report's internal power.", ""]
+    if len(usable) < len(derived):
+        left = [cell for cell in derived if cell not in usable]
+        out += [f"The count of {', '.join(left)} is not above the report's internal power, and the sign-off "
+                f"takes only a power above zero, so this cell gets no line.", ""]
+
+    liberty_macro = figures["macro_power_mw"] - setting_sum
+    liberty_total = figures["power_mw"] - setting_sum
+    added = sum(usable[cell] * len(cells[cell]) for cell in usable)
+    out += [f"With these lines the report's macro power becomes {milliwatts(liberty_macro + added)} mW and the "
+            f"block draws {milliwatts(liberty_total + added)} mW, against {milliwatts(adjusted)} mW with the count "
+            f"in place of the macro internal power."]
+    if milliwatts(liberty_total + added) != milliwatts(adjusted):
+        out[-1] += " The difference comes from the rounding and from any cell left without a line."
+    out.append("")
+
+    rows = []
+    worst = None
+    for name in memories:
+        value = usable.get(table[name]["cell"], 0.0)
+        error = value - needed[name]
+        own = (table[name]["total"] - table[name]["internal"]) * 1e3 + counts[name]
+        rows.append([f"``{name}``", table[name]["cell"], milliwatts(needed[name]), milliwatts(value),
+                     difference_text(error), difference_text(100.0 * error / own) if own else "n/a"])
+        if worst is None or abs(error) > abs(worst[1]):
+            worst = (name, error, own)
+    out += ["The setting gives every instance of a cell the same power, while the count differs from one "
+            "instance to the next with its reads and writes. So the IR analysis sees the cell's average at "
+            "each memory. The error below is the setting less what the instance needs (its counted clock-pin "
+            "power less its internal power in the report), also as a share of the instance's power with the "
+            "count.", ""]
+    out += list_table("Memory power setting by instance",
+                      ["Instance", "Cell", "Needed (mW)", "Setting (mW)", "Error (mW)", "Error (%)"], rows)
+    out += [f"The largest error is {difference_text(worst[1])} mW at ``{worst[0]}``, "
+            f"{percent(abs(worst[1]), worst[2])}% of its power with the count.", ""]
+
+    # The run's own setting
+    if round(setting_sum, 2) == 0:
+        out += ["This run was made without the setting, and its macro power equals the power table's.", ""]
+        return out
+    out += [f"This run was made with the setting, which adds {milliwatts(setting_sum)} mW to the report's "
+            f"macro power. The derivation above reads only the power table and the activity, which the setting "
+            f"leaves alone, so it gives the same lines as a run without it."]
+    if any(value is None for value in setting.values()):
+        out[-1] += (f" The run has no IR scripts (``ir/*.tcl``) to split the added power by cell, and the "
+                    f"derived lines add {milliwatts(added)} mW in all, which "
+                    f"{'equals' if round(added, 2) == round(setting_sum, 2) else 'differs from'} the run's.")
+        return out + [""]
+    own = {cell: round(setting[names[0]], 2) for cell, names in sorted(cells.items())}
+    own = {cell: value for cell, value in own.items() if value != 0}
+    out[-1] += " The IR scripts (``ir/*.tcl``) give each memory its power-table total plus the run's setting:"
+    out += [""] + toml_lines(own)
+    if own == usable:
+        out += ["The run's setting equals the derived one.", ""]
+    else:
+        differ = sorted(set(own) | set(usable))
+        differ = [cell for cell in differ if own.get(cell) != usable.get(cell)]
+        out += [f"The run's setting differs from the derived one at {', '.join(differ)}.", ""]
+    return out
+
+
 def budget(run, netlist, label):
     figures = read_figures(run)
     table = read_instances(run / "power" / "instances.tsv")
@@ -441,6 +575,9 @@ def budget(run, netlist, label):
     power_script = read_text(run / "power" / "power.tcl", "power script")
     corner = re.search(r"([A-Za-z0-9_]+)\.spef\"", power_script)
     lines_info = workload_lines(run, figures)
+    memories = sorted(name for name, row in table.items() if not row["cell"].startswith("sg13g2_"))
+    setting, setting_sum = read_setting(run, figures, table, memories)
+    with_setting = round(setting_sum, 2) != 0
 
     # Flops and their clocks
     drivers, loads = connectivity(instances)
@@ -547,6 +684,10 @@ def budget(run, netlist, label):
         out += [f"Not matched within 1%: {', '.join(unmatched)}.", ""]
     else:
         out += ["Every part matches the report within 1%.", ""]
+    if with_setting:
+        out += [f"Note that the run was made with the sign-off's macro power setting, which adds "
+                f"{milliwatts(setting_sum)} mW to the report's macro power and total but nothing to the power "
+                f"table (see Memory power for the sign-off below).", ""]
 
     rows = []
     for kind, title in KINDS:
@@ -557,7 +698,6 @@ def budget(run, netlist, label):
     out += list_table("Power by kind (mW)", ["Kind", "Report", "Share (%)", "Power table", "Difference"], rows)
 
     # Memories
-    memories = sorted(name for name, row in table.items() if not row["cell"].startswith("sg13g2_"))
     out += section("Memories", "-")
     macro_total = sum(table[name]["total"] for name in memories) * 1e3
     out += [f"The {len(memories)} SRAM macros draw {milliwatts(macro_total)} mW, "
@@ -588,6 +728,7 @@ def budget(run, netlist, label):
     activity = read_activity(run / "activity" / "activity.tcl", pins)
     rows = []
     counted = 0.0
+    counts = {}
     for name in memories:
         cell = table[name]["cell"]
         if cell not in libraries:
@@ -618,6 +759,7 @@ def budget(run, netlist, label):
             idle = max(edges - accesses, 0)
         power = energy * 1e-12 / seconds * 1e3
         counted += power
+        counts[name] = power
         rows.append([f"``{name}``", f"{reads:.0f}", f"{writes:.0f}", f"{idle:.0f}", milliwatts(power),
                      milliwatts(table[name]["internal"] * 1e3)])
     rows.append(["Total", "", "", "", milliwatts(counted),
@@ -631,11 +773,14 @@ def budget(run, netlist, label):
     out += list_table("Memories by their accesses", ["Instance", "Reads", "Writes", "Idle clock edges",
                                                       "Clock pin, counted (mW)", "Internal, report (mW)"], rows)
     macro_internal = sum(table[name]["internal"] for name in memories) * 1e3
-    adjusted = total - macro_internal + counted
+    adjusted = total - setting_sum - macro_internal + counted
     out += [f"The count covers the clock pins only, while the report's macro internal power also holds the "
             f"small internal power of the address and data pins. With the count in place of the report's "
             f"macro internal power, the block draws {milliwatts(adjusted)} mW, "
             f"{adjusted * seconds * 1e6:.2f} nJ over the run, which is therefore a little low if anything.", ""]
+
+    # Memory power for the sign-off
+    out += setting_section(table, memories, counts, figures, setting, setting_sum, adjusted)
 
     # Registers by unit
     units = {}

@@ -27,6 +27,16 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # The fast corner times the macros with the kit's -55 C views, the only fast SRAM views it has.
 
+# The sign-off's macro power weighs each macro clock edge by the share of cycles in which each enable is high, as if
+# they were independent, and misses most of the power of memories whose clock is gated by the access. The power
+# budget (scripts/power_budget.py, make power-budget) counts each memory's reads, writes and idle edges from the
+# run's activity at their Liberty energies, and these add the counted power less the reported one, averaged over the
+# instances of each cell, so that the power figure and the IR analysis carry it. Derived from release run 019 of
+# release 1.2; every instance gets its cell's average, which is up to 1.05 mW off at u_lb3_ram.
+[power]
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 2.31
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.97
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -188,6 +198,15 @@ says = "clone: 1 flops without a reset would be copied: u_back.u_egress.advance$
 needs = ["build/flow/8_place_detail.odb"]
 
 # The current-density check has no fault here, since it reads the sign-off run's own ir folder, which the copy lacks.
+
+# spare cells
+# The spares of eight clusters in the south band are taken out of a copy of the final DEF.
+[[fault]]
+name = "spares_region"
+build = "make layout-fault-plant LAYOUT_FAULT=spares_region"
+command = "make layout-check-spares"
+says = "listed cells missing from COMPONENTS"
+needs = ["build/flow/final.def", "build/flow/reports/spares.txt"]
 
 # clock slew
 [[fault]]
