@@ -167,9 +167,14 @@ proc check_flop_fanout {block limit} {
     puts "fanout: the widest flop drives $worst sinks, within $limit"
 }
 
-# Spare cells stay exactly as the spare stage placed them, by its list in reports/spares.txt.
+# Spare cells stay exactly as the spare stage placed them, by its list in reports/spares.txt, or FLOW_SPARES for a
+# stage run again into another folder.
+proc spare_list_path {} {
+    if {[info exists ::env(FLOW_SPARES)]} { return $::env(FLOW_SPARES) }
+    return [file dirname $::env(FLOW_OUTPUT)]/reports/spares.txt
+}
 proc check_spares {block} {
-    set list_path [file dirname $::env(FLOW_OUTPUT)]/reports/spares.txt
+    set list_path [spare_list_path]
     if {![file exists $list_path]} { error "spares: no list $list_path" }
     set dbu [$block getDbUnitsPerMicron]
     set faults {}

@@ -396,7 +396,8 @@ RESET_FAULT_FLOP := u_back.u_egress.advance$$_DFF_PP0_
 # $(call reset_check,NAME,INPUT VARIABLE,SCRIPT,LINES) keeps the stage's log and prints its lines of interest.
 define reset_check
 	@mkdir -p $(RESET_CHECKS)
-	@$(2) FLOW_SDC=$(FLOW_SDC) FLOW_OUTPUT=$(RESET_CHECKS)/$(1) $(LAYOUT_RUN) $(3) > $(RESET_CHECKS)/$(1).log 2>&1; \
+	@$(2) FLOW_SDC=$(FLOW_SDC) FLOW_OUTPUT=$(RESET_CHECKS)/$(1) FLOW_SPARES=$(FLOW_BUILD)/reports/spares.txt \
+	    $(LAYOUT_RUN) $(3) > $(RESET_CHECKS)/$(1).log 2>&1; \
 	status=$$?; grep -E '^($(4)|Error)' $(RESET_CHECKS)/$(1).log; exit $$status
 endef
 

@@ -13,7 +13,7 @@ if {![info exists ::env(FLOW_PICTURE_PLAN)]} {
     exit
 }
 
-# plan view: memories by wrapper name, cells, TopMetal1 straps and the signal pins
+# plan view: memories by wrapper name, cells, TopMetal1 straps, the signal pins and the spare clusters
 # The pins are a fraction of a pixel wide at this scale, so each gets a mark on TopMetal2 that is drawn in the
 # picture only; the database is not written.
 set block [ord::get_db_block]
@@ -37,6 +37,27 @@ foreach bterm [$block getBTerms] {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         odb::dbSBox_create $wire $layer [expr {$x - $size}] [expr {$y - $size / 3}] [expr {$x + $size}] [expr {$y + $size / 3}] STRIPE
     }
+}
+
+# Each spare cluster gets a square mark on TopMetal2 as well.
+set clusters {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    if {[dict exists $clusters $cluster]} {
+        lassign [dict get $clusters $cluster] left bottom right top
+        dict set clusters $cluster [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+            [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    } else {
+        dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set spread [expr {6 * [$block getDbUnitsPerMicron]}]
+dict for {cluster box} $clusters {
+    lassign $box left bottom right top
+    set middle [expr {($bottom + $top) / 2}]
+    odb::dbSBox_create $wire $layer [expr {$left - $spread}] [expr {$middle - 3 * $spread}] \
+        [expr {$right + $spread}] [expr {$middle + 3 * $spread}] STRIPE
 }
 
 save_image -width $width \

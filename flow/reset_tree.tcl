@@ -20,29 +20,19 @@ foreach iterm [$root getITerms] {
 }
 
 # grouping
-# The sinks are halved along the longer side until each group holds a leaf's share, and every four neighbouring
-# groups share a buffer one level up.
-set levels [expr {max(1, int(ceil(log(double([llength $sinks]) / $reset_leaf_limit) / log($reset_fanout))))}]
-set groups [split_groups $sinks [expr {int(pow($reset_fanout, $levels))}]]
+# Below the root every buffer splits its sinks into the same number of parts, halving along the longer side of
+# their spread, so that every sink is the same number of buffers deep and no leaf drives more than the limit.
+set leaves_needed [expr {int(ceil(double([llength $sinks]) / $reset_fanout_limit))}]
+set levels 1
+while {int(ceil(pow($leaves_needed, 1.0 / $levels))) > $reset_fanout_limit} { incr levels }
+set branches [expr {int(ceil(pow($leaves_needed, 1.0 / $levels)))}]
+if {pow($branches, $levels) * $reset_fanout_limit < [llength $sinks]} { error "reset tree: $branches branches are too few" }
+
 proc centroid {items} {
     set xs [lmap item $items { lindex $item 0 }]
     set ys [lmap item $items { lindex $item 1 }]
     list [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}] \
          [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
-}
-set nodes [lmap group $groups { list {*}[centroid $group] sinks $group }]
-set tree [list $nodes]
-while {[llength $nodes] > 1} {
-    set parents {}
-    for {set i 0} {$i < [llength $nodes]} {incr i $reset_fanout} {
-        set children [lrange $nodes $i [expr {$i + $reset_fanout - 1}]]
-        lappend parents [list {*}[centroid $children] nodes $children]
-    }
-    set nodes $parents
-    set tree [linsert $tree 0 $nodes]
-}
-foreach group $groups {
-    if {[llength $group] > $reset_leaf_limit} { error "reset tree: a leaf would drive [llength $group] sinks" }
 }
 
 # The nearest row position to a point, so that no buffer is asked into a memory or its halo.
@@ -59,34 +49,39 @@ proc row_point {x y width} {
 }
 
 # buffers
-# The two levels below the root take the strong cell, since they drive wires across the core.
+# A buffer stands at the centre of what it drives: its sinks at a leaf, the buffers of the next level above.
 set buffer_count 0
-proc build {node depth index input} {
-    global block db reset_leaf_cell reset_trunk_cell reset_trunk_levels buffer_count
-    lassign $node x y kind children
-    set cell [expr {$depth <= $reset_trunk_levels ? $reset_trunk_cell : $reset_leaf_cell}]
+proc build {items depth index input} {
+    global block db reset_cells levels branches buffer_count reset_fanout_limit
+    set cell [lindex $reset_cells [expr {min($depth, [llength $reset_cells] - 1)}]]
     set master [$db findMaster $cell]
     set name "reset_tree_${depth}_$index"
     set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block "reset_net_${depth}_$index"]
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
-    lassign [row_point $x $y [$master getWidth]] at_x at_y
-    $buffer setLocation $at_x $at_y
-    $buffer setPlacementStatus PLACED
     incr buffer_count
-    if {$kind eq "sinks"} {
-        foreach sink $children { [lindex $sink 2] connect $output }
+    if {$depth == $levels} {
+        if {[llength $items] > $reset_fanout_limit} { error "reset tree: $name would drive [llength $items] sinks" }
+        foreach sink $items { [lindex $sink 2] connect $output }
+        set at [centroid $items]
     } else {
-        set child_index [expr {$index * [llength $children]}]
-        foreach child $children {
-            build $child [expr {$depth + 1}] $child_index $output
+        set children {}
+        set child_index [expr {$index * $branches}]
+        foreach part [split_groups $items $branches] {
+            set child [build $part [expr {$depth + 1}] $child_index $output]
+            lappend children [list {*}[centre_of $child] $child]
             incr child_index
         }
+        set at [centroid $children]
     }
+    lassign [row_point {*}$at [$master getWidth]] at_x at_y
+    $buffer setLocation $at_x $at_y
+    $buffer setPlacementStatus PLACED
     return $buffer
 }
-set top [build [lindex $tree 0 0] 0 0 $root]
+set top [build $sinks 0 0 $root]
+puts "reset tree: [llength $sinks] sinks, $levels levels of $branches branches below the root, $buffer_count buffers"
 
 # synchronizer
 # The select and both synchronizer flops move next to the root buffer, the first stage beside the second.

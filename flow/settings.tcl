@@ -58,9 +58,7 @@ set spare_kinds {
 }
 
 # reset tree
-# Leaves drive 16 resets at most, every buffer above them four, and all sinks sit at the same depth.
-set reset_fanout 4
-set reset_leaf_limit 16
-set reset_leaf_cell sg13g2_buf_8
-set reset_trunk_cell sg13g2_buf_16
-set reset_trunk_levels 2
+# The kit's Liberty allows a fanout of 8, so leaves drive 8 resets at most and no buffer more than 8 others. All
+# sinks sit at the same depth, and the cells go from strong at the root to small at the leaves.
+set reset_fanout_limit 8
+set reset_cells {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
