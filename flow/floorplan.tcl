@@ -146,11 +146,13 @@ create_blockage -region [list $east_end [expr {$middle - $spine_gap / 2}] $core_
 # The datapath turns round the south-east corner of the calibration memory and runs north along its east side, and
 # at full density the gcells beside it held more wire than the router can fill, so cells stay at half density in a
 # 60 um strip from the corner to the middle of the spine. With the spares and the reset tree in, the corner itself
-# came out one or two tracks over, so the half density also covers 40 um south of the corner, 60 um to each side.
+# came out one or two tracks over, so the half density also covers a band 20 um deep below the corner, from 30 um
+# west of it to the strip's east side. A band 40 um deep and 120 um wide pushed the calibration multipliers away
+# from their read registers and cost their paths 0.15 ns.
 set strip_x [expr {[dict get $placements u_cal_ram right] + $macro_halo}]
 set strip_y [expr {[dict get $placements u_cal_ram y] - $macro_halo}]
 create_blockage -region [list $strip_x $strip_y [expr {$strip_x + 60}] $middle] -max_density 50
-create_blockage -region [list [expr {$strip_x - 60}] [expr {$strip_y - 40}] [expr {$strip_x + 60}] $strip_y] -max_density 50
+create_blockage -region [list [expr {$strip_x - 30}] [expr {$strip_y - 20}] [expr {$strip_x + 60}] $strip_y] -max_density 50
 
 # pins
 proc place_column {pins x low high layer pitch} {
