@@ -225,6 +225,32 @@ runs are described in the test plan (doc/verification.rst).
        expected on any macro input.
      - Sign-off slack at both corners, and the memory input hold report of
        the clock tree stage.
+   * - DR18
+     - From the review of release 1.2, read as a block going to a chip. The
+       layout had no spare cells, so a fault found after the base layers are
+       made could only be mended with new base layers.
+     - medium
+     - Release 1.3 places 135 clusters of spares (inverters, NAND, NOR,
+       AOI, OAI, XOR, mux, a strong buffer and a scan flop with a reset)
+       on a grid before placement, with every input tied through a tie
+       cell and every spare within 100 um of every row position. The flow
+       stops if a spare moves or goes (plan, section Spare cells).
+     - ``make layout-check-spares`` on the final layout of run 022 and its
+       ``spares_region`` fault, and the sign-off run 022 on the layout with
+       the spares.
+   * - DR19
+     - From the review of release 1.2. Nothing built the reset net. The
+       repairs laid 326 buffers on it, in chains up to 32 deep, and its
+       worst recovery (+0.863 ns at slow) was the block's worst setup
+       figure, at the end of a 2.5 mm branch to a copy of ``advance``.
+     - medium
+     - Release 1.3 builds a buffer tree for it after the clone stage, with
+       the synchronizer at its root, every sink four buffers deep, no
+       buffer over the Liberty's fanout of 8 and 156 buffers in all, and
+       holds it against later repairs (plan, section Reset tree).
+     - ``make reset-net`` and the final stage's report of every run, and
+       the sign-off's recovery and removal figures of run 022 (+4.53 ns at
+       slow, +0.44 ns at fast).
 
 Two questions from the review were not faults. The bench figure
 ``latency_cycles`` gives the minimum and maximum latency over the runs, which

@@ -9,20 +9,22 @@ the acquisition buffer. Signals inside the block use Metal1 to Metal5, its
 power grid uses Metal1 rails with Metal5 and TopMetal1 straps, and TopMetal2
 is left to the chip.
 
-This is release 1.2. Its outline, pins, pin order and TopMetal1 straps are
-exactly those of releases 1.0 and 1.1, so a chip floorplan made for them needs
-no change. Run 018 built the delivered layout of release 1.2 and signed it
-off, and ran our own layout, clock and scan checks on it. Every figure here
-comes from run 018. The release run 019 repeated the sign-off on the same
-layout from a clean checkout of commit ``0663453``, with the same figures.
-Each table names the report that its figures were read from.
+This is release 1.3. Its outline, pins, pin order and TopMetal1 straps are
+exactly those of releases 1.0 to 1.2, so a chip floorplan made for them needs
+no change. Run 022 built the delivered layout of release 1.3 and signed it
+off, and ran our own layout, clock, spare and scan checks on it. Every figure
+here comes from run 022, and the release run repeated the sign-off on the same
+layout from a clean checkout of the release commit. Each table names the
+report that its figures were read from.
 
-What changed for the chip from release 1.1 is the contents of the views, not
+What changed for the chip from release 1.2 is the contents of the views, not
 their shape. The abstract LEF has the same 95 pins with the same shapes and
-layers and the same obstructions, and only the antenna figures of 54 pins
-differ (see Checks left to the chip). The block draws less power (see Supply),
-its clock insertion delay is 0.15 ns longer at slow (see Clock), and its
-scan chains are 767 or 768 flops long instead of 806 or 807.
+layers and the same obstructions, and only the antenna figures of 74 pins
+differ (see Checks left to the chip). The block now carries spare cells for
+a change in metal only (see Spare cells) and a buffer tree for its reset (see
+Reset). The power figure for supply planning is 89.60 mW (see Supply), the
+clock insertion delay is 0.136 ns shorter at slow (see Clock), and the scan
+chains are 784 or 785 flops long instead of 767 or 768.
 
 Outline
 -------
@@ -33,14 +35,16 @@ and the row grid below all assume R0, so the block must be neither rotated
 nor mirrored.
 
 ============ ============================================= =================
-Item         Value                                         Source (run 018)
+Item         Value                                         Source (run 022)
 ============ ============================================= =================
 Die          2268.00 x 1134.00 um, 2,571,912 um2           sign-off report
 Core         2241.12 x 1111.32 um, 2,490,601 um2           sign-off report
 Core margins 13.44 um west and east, 11.34 um south and    final DEF
              north
 Die grid     4725 sites of 0.48 um by 300 rows of 3.78 um  final DEF
-Utilization  52.3% of the core at the start, 59.1% placed  floorplan, sign-off report
+Utilization  52.3% of the core at the start (53.5% with the  floorplan, spare
+             spares), 60.3% placed                         stage, sign-off
+                                                           report
 ============ ============================================= =================
 
 The die is a whole number of sites and rows, so a block whose origin is placed
@@ -75,28 +79,28 @@ whole core, 4.00 um wide, with 98.40 um between two straps of the same net, so
 VDD and VSS alternate every 49.20 um. The chip's grid is expected to run on
 TopMetal2 across them and to drop TopVia2 onto every strap at every crossing.
 TopMetal2 is reserved for the chip, and the block has no shape on it (TopMetal2
-check of run 018).
+check of run 022).
 
-On the workload test at the typical corner (1.2 V, 25 C) the sign-off report
-gives 69.91 mW (run 018). That figure undercounts the SRAMs, because it weighs
-each clock edge of a macro by the share of all cycles in which its enables are
-high, and the macro clocks are gated by their accesses. Counted by their
-reads, writes and idle edges with the energies of the SRAMs' Liberty, the
-macros draw 30.73 mW and the block 87.71 mW (``runs/power/run018.rst``),
-which is the figure for supply planning: about 73.1 mA flows in through VDD
-and out through VSS. Release 1.1, counted the same way, drew 95.22 mW, and
-the 86.46 mW that its notes gave was low too, since the report also weighs
-the read and write states of a single-port macro as if its enables were
-unrelated. The static drop
-is given below. It was computed with each rail held at its supply along the
+On the workload test at the typical corner (1.2 V, 25 C) the block draws
+89.60 mW (run 022), which is the figure for supply planning: about 74.7 mA
+flows in through VDD and out through VSS. The sign-off's own macro power
+weighs each clock edge of a macro by the share of all cycles in which its
+enables are high, which undercounts SRAMs whose clocks are gated by their
+accesses. From release 1.3 the sign-off configuration adds the difference,
+counted from each SRAM's reads, writes and idle edges with the energies of
+its Liberty (``runs/power/run022.rst``), so the report's figure and its IR
+analysis carry the SRAMs' 30.80 mW. Release 1.2 drew 87.71 mW counted the
+same way. The 1.89 mW more are mostly the spare flops, which are clocked
+every cycle (0.87 mW), and the clock branches to them. The static drop is
+given below. It was computed with each rail held at its supply along the
 whole length of every strap, so it covers only the grid inside the block.
 
 ================================== ================= ================= ========================
-Figure                             VDD               VSS               Source (run 018)
+Figure                             VDD               VSS               Source (run 022)
 ================================== ================= ================= ========================
-Static drop inside the block       1.08 mV (0.090%)  1.87 mV (0.156%)  sign-off report
+Static drop inside the block       1.05 mV (0.088%)  1.29 mV (0.108%)  sign-off report
 Limit from the supply to any cell  36 mV (3%)        36 mV (3%)        the plan, section Power
-Left to the chip's grid            34.92 mV (2.91%)  34.13 mV (2.84%)  limit less the drop
+Left to the chip's grid            34.95 mV (2.91%)  34.71 mV (2.89%)  limit less the drop
 ================================== ================= ================= ========================
 
 The 3% limit holds from the chip's supply to every cell of the block, and the
@@ -104,12 +108,12 @@ drop of the chip's grid and the drop inside the block add, so the chip's own
 drop down to the straps must stay within the last row. This includes the drop
 along each strap between the chip's vias, because the block's figure assumes
 the strap is held at the supply over its whole length. On average each VDD
-strap carries about 3.3 mA (73.1 mA over 22 straps). The drop and the
-currents inside the block were computed from the sign-off's activity, so they
-share its low count of the SRAMs, which draw their current from the Metal5
-straps over them. Inside the block the most heavily loaded wire of the grid
-carries 23.9% of the technology LEF's DC limit (Metal1, VSS, current density
-check of run 018).
+strap carries about 3.4 mA (74.7 mA over 22 straps). The SRAMs draw their
+current from the Metal5 straps over them, and each SRAM is given its cell's
+average counted power, which is up to 1.05 mW off for one of them
+(``u_lb3_ram``, see the power budget). Inside the block the most heavily
+loaded wire of the grid carries 24.5% of the technology LEF's DC limit
+(Metal1, VSS, current density check of run 022).
 
 Around the block
 ----------------
@@ -125,13 +129,13 @@ The block needs no halo outside its die. Inside the die no cell lies within
 the core margins, but the wires to the pins run in them. The table gives how
 close the block's shapes come to each edge, apart from the pins and the wires
 that leave them on the pins' own layer. It was measured on the final GDS of
-run 018 (``make edge-clearance``).
+run 022 (``make edge-clearance``).
 
 ====== ========= ====================================================================
 Edge   Closest   Layers within 0.75 um of the edge
 ====== ========= ====================================================================
-West   0.335 um  Metal1 at 0.335 um, Metal2 at 0.375 um
-East   0.335 um  Metal1, Metal3 and Metal5 at 0.335 um, Metal2 and Metal4 at 0.375 um
+West   0.335 um  Metal1 and Metal5 at 0.335 um, Metal2 and Metal4 at 0.375 um
+East   0.335 um  Metal1 at 0.335 um, Metal2 at 0.375 um
 North  0.695 um  Metal2 and Metal4 at 0.695 um, Metal1 and Metal3 at 0.735 um
 South  10.71 um  none, the nearest shapes are the VSS straps on TopMetal1
 ====== ========= ====================================================================
@@ -191,15 +195,19 @@ the early SRAM clocks put the shortest far below the mean. A clock tree tool
 that balances on these paths should be given the mean from the table instead.
 
 =========================================== ============== ============== =================
-Figure, mode ``func`` (ns)                  Slow           Fast           Source (run 018)
+Figure, mode ``func`` (ns)                  Slow           Fast           Source (run 022)
 =========================================== ============== ============== =================
-Insertion delay, mean at the registers      2.019          0.903          sign-off report
-Earliest and latest register                1.943, 2.108   0.882, 0.935   clock check
-Skew of the registers                       0.165          0.054          clock check
-Port registers, furthest from the mean      0.086          0.022          sign-off report
-Mean clock arrival at the SRAMs             1.185          0.544          clock check
-SRAM clock offset, registers less SRAMs     0.832          0.360          clock check
+Insertion delay, mean at the registers      1.883          0.836          sign-off report
+Earliest and latest register                1.821, 1.954   0.797, 0.878   clock check
+Skew of the registers                       0.133          0.080          clock check
+Port registers, furthest from the mean      0.059          0.035          sign-off report
+Mean clock arrival at the SRAMs             1.058          0.486          clock check
+SRAM clock offset, registers less SRAMs     0.824          0.352          clock check
 =========================================== ============== ============== =================
+
+The registers include the 135 spare flops, which the tree clocks like any
+other (see Spare cells). Two of them are port registers, since they begin and
+end a scan chain, and they are the furthest from the mean at slow and fast.
 
 The slow corner is 1.08 V and 125 C. The fast corner is 1.32 V and -40 C, with
 the SRAMs' -55 C views, which are the kit's only fast SRAM views. Both modes
@@ -207,10 +215,10 @@ have 0.2 ns of setup and 0.05 ns of hold uncertainty and 5% on-chip variation,
 and the block closes them with the slack below.
 
 ====== ========= ================== ================== =================
-Mode   Clock     Worst setup slack  Worst hold slack   Source (run 018)
+Mode   Clock     Worst setup slack  Worst hold slack   Source (run 022)
 ====== ========= ================== ================== =================
-func   140 MHz   0.863 ns at slow   0.104 ns at fast   sign-off report
-shift  25 MHz    13.963 ns at slow  0.104 ns at fast   sign-off report
+func   140 MHz   0.934 ns at slow   0.096 ns at fast   sign-off report
+shift  25 MHz    16.838 ns at slow  0.096 ns at fast   sign-off report
 ====== ========= ================== ================== =================
 
 Reset
@@ -260,31 +268,40 @@ With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` acts
 directly on every flop that has a reset, and ``in_ready`` then first rises at
 the first rising edge after ``rst_n`` rises.
 
+From release 1.3 the synchronized reset reaches its 895 pins through a buffer
+tree built for it (the plan, section Reset tree), with the synchronizer at its
+root near the middle of the core, every pin four buffers deep and 156 buffers
+in all. Up to release 1.2 the repairs had buffered the net as they found it.
+The tree only moves the release later within the cycle, so the cycles from
+``rst_n`` to the first ``in_ready`` stay as in the table. The wire from the
+``rst_n`` pin to the synchronizer is longer than before and is still bounded
+to 3.5 ns in mode ``func``.
+
 Scan
 ----
 
 Every flop of the block except the register copies lies on one of eight
-chains, which run from ``scan_in[k]`` to ``scan_out[k]`` on the north edge. No
-chain is inverted. The scan check of run 018 traced each chain in the final
-netlist and shifted a pattern through it end to end, and the table lists what
-it found. Each of the 157 register copies made in the layout takes the same
-scan input as its source and loads in parallel with it, so it holds the same
-value in both modes.
+chains, which run from ``scan_in[k]`` to ``scan_out[k]`` on the north edge,
+the 135 spare flops included. No chain is inverted. The scan check of run 022
+traced each chain in the final netlist and shifted a pattern through it end to
+end, and the table lists what it found. Each of the 160 register copies made
+in the layout takes the same scan input as its source and loads in parallel
+with it, so it holds the same value in both modes.
 
-=====  =====  ================================================================================  ============================================================
-Chain  Flops  First flop (after ``scan_in``)                                                    Last flop (before ``scan_out``)
-=====  =====  ================================================================================  ============================================================
-0      767    ``u_back.u_interpolation.g_part[1].g_coil_pass[0].u_tree.carry_high[7]$_DFF_P_``  ``u_back.u_interpolation.g_part[1].current_step[7]$_DFF_P_``
-1      768    ``u_back.u_interpolation.g_part[1].current_base[5]$_DFF_P_``                      ``u_front.u_queue.g_entry[10].stored_beat[6]$_DFF_P_``
-2      768    ``u_front.u_queue.g_entry[10].stored_beat[8]$_DFF_P_``                            ``u_back.u_highpass.base[37]$_DFF_P_``
-3      768    ``u_back.u_highpass.base[39]$_DFF_P_``                                            ``u_front.u_calibration.u_quadrature.result[9]$_DFF_P_``
-4      768    ``u_front.u_calibration.u_quadrature.result[8]$_DFF_P_``                          ``u_back.u_highpass.stage_diff[14]$_DFF_P_``
-5      768    ``u_back.u_highpass.stage_diff[15]$_DFF_P_``                                      ``u_back.u_line_buffers.now_high[2]$_DFF_P_``
-6      768    ``u_back.u_line_buffers.now_high[9]$_DFF_P_``                                     ``u_back.u_line_buffers.high_hold[27]$_DFF_P_``
-7      768    ``u_back.u_line_buffers.high_hold[28]$_DFF_P_``                                   ``u_reset_sync.stages[1]$_DFF_PN0_``
-=====  =====  ================================================================================  ============================================================
+=====  =====  ===================================================================  ===================================================================
+Chain  Flops  First flop (after ``scan_in``)                                       Last flop (before ``scan_out``)
+=====  =====  ===================================================================  ===================================================================
+0      784    ``spare_c004_flop1``                                                 ``u_back.u_interpolation.g_part[0].g_coil_pass[1].step[8]$_DFF_P_``
+1      785    ``u_back.u_interpolation.g_part[0].g_coil_pass[1].step[9]$_DFF_P_``  ``u_front.u_queue.g_entry[10].stored_beat[3]$_DFF_P_``
+2      785    ``u_front.u_queue.g_entry[15].stored_beat[5]$_DFF_P_``               ``u_back.u_interpolation.line_weight[7]$_DFFE_PP0P_``
+3      785    ``u_back.u_interpolation.line_weight[3]$_DFFE_PP0P_``                ``u_back.u_highpass.stage_beat[75]$_DFF_P_``
+4      784    ``u_back.header_latest[7]$_DFF_P_``                                  ``u_back.u_highpass.g_part[1].value[7]$_DFF_P_``
+5      785    ``u_front.u_mixing.stream_beat[32]$_DFF_P_``                         ``u_back.u_line_buffers.g_cache[1].base_copy[50]$_DFF_P_``
+6      785    ``u_back.u_line_buffers.high_hold[29]$_DFF_P_``                      ``u_back.u_line_buffers.high_prev[12]$_DFF_P_``
+7      785    ``u_back.u_line_buffers.u_lb2_ram.pending$_DFF_PP0_``                ``spare_c128_flop1``
+=====  =====  ===================================================================  ===================================================================
 
-The chains hold 6143 flops in all. Two modes are constrained.
+The chains hold 6278 flops in all, 6143 registers and 135 spare flops. Two modes are constrained.
 
 ====== ============= ============== ========= ===========================================
 Mode   ``scan_en``   ``test_mode``  Clock     Port budgets
@@ -301,13 +318,13 @@ mode ``func`` with the reset synchronizer bypassed.
 Checks left to the chip
 -----------------------
 
-No metal fill was added to the block, and the DRC of run 018 did not check
+No metal fill was added to the block, and the DRC of run 022 did not check
 density. The rows are closed with filler cells only, without decaps. Fill adds capacitance that the block's SPEF does not hold, so the block
 should be timed again with the chip's extraction after fill, against its hold
 slack at fast (see Clock).
 
 ============= ===================================================== ====================================================
-Check         Done in the block (run 018, sign-off report)          Left to the chip
+Check         Done in the block (run 022, sign-off report)          Left to the chip
 ============= ===================================================== ====================================================
 DRC           862 rules of the kit's KLayout deck, no marker, with  DRC of the merged layout, covering the abutment on
               the SRAMs as black boxes                              the west and the shapes in the channel on the east
@@ -315,17 +332,63 @@ Density, fill not checked, no fill                                  fill on ever
                                                                     density over the merged layout
 Antenna       no net over a rule                                    antenna at the top level on every net that enters
                                                                     the block, using the pins' antenna areas in the LEF
-LVS           115,846 instances, 40,441 nets and 95 ports, no open  LVS of the chip with the supply-connected netlist,
+LVS           115,804 instances, 42,270 nets and 95 ports, no open  LVS of the chip with the supply-connected netlist,
               or short, with the SRAMs as black boxes               whose cells and SRAMs have VDD and VSS pins
 ============= ===================================================== ====================================================
 
-The abstract LEF of release 1.2 gives new antenna figures for 54 of its 95
-pins, since the wires and gates behind them changed. Two input pins now have
-an antenna diode inside the block (``ANTENNADIFFAREA`` 2.0154 um2 on Metal5):
-``scan_in[0]``, whose Metal5 wire inside the block reaches a gate area ratio
-of 824, and ``test_mode``, at 276. The chip's antenna check must take these
-nets with their diode, as the LEF gives them. The largest ratio on a pin
-without a diode is 196, as in release 1.1.
+The abstract LEF of release 1.3 gives new antenna figures for 74 of its 95
+pins, since the wires and gates behind them changed. One input pin has an
+antenna diode inside the block (``ANTENNADIFFAREA`` 2.0154 um2 on Metal5):
+``scan_in[6]``, whose Metal5 wire inside the block reaches a gate area ratio
+of 721. In release 1.2 the diodes were on ``scan_in[0]`` and ``test_mode``,
+which need none now. The chip's antenna check must take these nets with
+their diode, as the LEF gives them. The largest ratio on a pin without a
+diode is 196 (``scan_in[1]`` and ``scan_in[3]``), as in releases 1.1 and
+1.2.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells for a change in metal only
+(the plan, section Spare cells). They stand in 135 clusters over the whole
+standard-cell area, each within about 17 um of its centre, and every spare
+kind lies within 100 um of every row position of the block. The hand-off
+view ``spares.txt`` lists every spare and tie cell of the final layout with
+its cell, kind, lower-left corner, orientation and tie cells, and ends with
+the count and area of each kind. It is generated from the final DEF by
+``scripts/spare_list.py``.
+
+===== ================== ===================== =========== ===============
+Kind  Cell               Spares in the block   Area (um2)  Tied by
+===== ================== ===================== =========== ===============
+flop  sg13g2_sdfrbpq_1   135                   8573.0      ``tielo`` (D),
+                                                           ``tiehi``
+                                                           (``RESET_B``)
+buf   sg13g2_buf_8       135                   3184.3      ``tielo``
+mux   sg13g2_mux2_1      135                   2449.4      ``tiegate``
+xor   sg13g2_xor2_1      135                   1959.6      ``tiegate``
+inv   sg13g2_inv_2       270                   1959.6      ``tiegate``
+nand  sg13g2_nand2_2     270                   2939.3      ``tiegate``
+nor   sg13g2_nor2_2      270                   2939.3      ``tiegate``
+aoi   sg13g2_a21oi_1     135                   1224.7      ``tiegate``
+oai   sg13g2_o21ai_1     135                   1224.7      ``tiegate``
+===== ================== ===================== =========== ===============
+
+The 405 tie cells (``spare_cNNN_tielo``, ``tiehi`` and ``tiegate``) add
+2939.4 um2, for 29,393 um2 in all. Every spare matches ``spare_*``. A change
+that brings a spare into use cuts the wire from its tie cell at the spare's
+pin and joins the pin to the logic in metal. The spare flops are already on
+the clock tree and on the scan chains (see Scan), so a flop brought into use
+is clocked and tested as it stands, and one that needs a reset takes the
+nearest leaf net of the reset tree (``reset_net_3_*``) in place of its
+``tiehi``. The gates' outputs are open, and their tie nets reach nothing but
+spare inputs.
+
+For the chip, the spares are ordinary cells of the netlist and the GDS: LVS
+of the chip sees them in the supply-connected netlist, and the timing models
+leave them out, since no port reaches them. The spare flops add 135 sinks to
+the block's clock tree, which the insertion delay under Clock includes, and
+about 17 flops to each scan chain.
 
 Hand-off views
 --------------
@@ -355,14 +418,16 @@ Liberty                  a timing model per corner (slow, fast) and per mode    
 SDC                      one per mode that reads on its own, with the clock,
                          the case analysis, the derates, the budgets and the
                          reset exception
+Spare list               every spare and tie cell with its cell, kind, location  the spares' wiring, which is in the
+                         and tie cells (see Spare cells)                         netlist and the GDS
 ======================== ======================================================= ===========================================
 
 The timing models and the plain timing of the hand-off views use the kit's
 cell Liberty (revision 0.1.4), whose input pins carry capacitance ranges. The
 sign-off run times with the flow platform's copy (revision 0.1.3), so the
-hand-off views show less slack than the tables above: +0.803 ns of setup at
-slow and +0.067 ns of hold at fast in mode ``func`` (hand-off timing of
-run 018).
+hand-off views show less slack than the tables above: +0.717 ns of setup at
+slow and +0.059 ns of hold at fast in mode ``func`` (hand-off timing of
+run 022).
 
 The timing models hold only what the ports see. The block's internal paths
 were timed in its own sign-off run, so a chip timed with the models relies on

@@ -260,6 +260,49 @@ reset from the synchronizer, as the control state has.
 Every flop of the kit has a reset pin, and a register without a reset has it
 tied high, so the reset costs no cell area, only sinks on the reset net.
 
+Reset tree
+~~~~~~~~~~
+
+The synchronized reset reaches about 900 reset pins (895 in release 1.3,
+copies included) spread over the whole core. Up to release 1.2 nothing built
+it: the repairs buffered it where they found a slow pin, and release 1.2 ended
+with 326 buffers in chains up to 32 deep and a longest path of 3.1 mm. From
+release 1.3 the flow builds a buffer tree for it as a stage of its own.
+
+- Every reset pin is released at the same edge. The synchronizer's second
+  stage releases the reset, and recovery at every pin must be met at slow and
+  fast in both modes, and removal at slow and fast in mode func. In mode
+  shift, ``test_mode`` selects ``rst_n`` itself, which has a recovery check
+  from the port and no hold check.
+- The block keeps one synchronizer, asserted at once by ``rst_n`` and released
+  through its two flops, with the ``test_mode`` select behind it.
+- The synchronizer and its select sit at the root of the tree, next to the
+  root buffer, so that the tree starts where the reset is released. The
+  first stage stands beside the second.
+- The kit's Liberty allows a fanout of 8 on every net, so a leaf buffer drives
+  at most 8 reset pins and no buffer more than 8 others. Below the root every
+  buffer splits its sinks into the same number of parts, halving along the
+  longer side of their spread, so that every sink is equally deep. For 895
+  sinks, 112 leaves would do, and three levels of five (125 leaves of 7 or 8
+  sinks) is the shallowest split within the limit. Each buffer stands at the
+  centre of what it drives, and one whose centre falls on a memory goes to
+  the nearest row. The root and the first level are sg13g2_buf_16, since they
+  drive wires across the core, the second level sg13g2_buf_8 and the leaves
+  sg13g2_buf_4. Every sink is four buffers from the select.
+- The stage runs after the clone stage, since copies of reset registers are
+  sinks too, and before the clock tree. Global placement, repair and the clone
+  stage leave the reset net alone until then, with its recovery and removal
+  checks out of those sessions. Afterwards the tree's nets, buffers and select
+  are held, so that no later repair lays anything on it. The repairs may
+  still buffer the port wire from ``rst_n`` to the synchronizer, which is the
+  asynchronous assertion path, bounded to 3.5 ns.
+
+The tree costs 156 buffers (1, 5, 25 and 125 by level). In release 1.3 the
+reset arrives at slow between 3.13 and 3.64 ns after the clock edge, the
+clock tree's insertion included (flow's extraction), and the sign-off finds
++4.53 ns of recovery at slow and +0.44 ns of removal at fast (run 022). ``make reset-net`` reports the tree of a layout in both modes,
+and the final stage of every flow run reports it on its own extraction.
+
 SRAM clock offset and read path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -384,6 +427,79 @@ north  west to east from x = 40.32 um: ``clk``, ``rst_n``,      Metal2   4.80 um
        ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
 ====== ======================================================== ======== =======
 
+Spare cells
+-----------
+
+A fault found after the chip's base layers are made can be mended with new
+metal masks only if cells for it are already on the die. From release 1.3 the
+block carries spare cells spread over its standard-cell area, enough for a
+change of about twenty gates and a few flops in any unit, and the next change
+of the block will use only these.
+
+Each cluster holds the same spares.
+
+============= ================== ===== ===============================================
+Kind          Cell               Count Brought into use by
+============= ================== ===== ===============================================
+``inv``       sg13g2_inv_2       2     cutting the tie wire at its input and joining
+``nand``      sg13g2_nand2_2     2     input and output to the logic in metal
+``nor``       sg13g2_nor2_2      2
+``aoi``       sg13g2_a21oi_1     1
+``oai``       sg13g2_o21ai_1     1
+``xor``       sg13g2_xor2_1      1
+``mux``       sg13g2_mux2_1      1
+``buf``       sg13g2_buf_8       1     the same, for a long wire or a wide fanout
+``flop``      sg13g2_sdfrbpq_1   1     cutting the tie at D, and at ``RESET_B`` for a
+                                       register with a reset, which then joins the
+                                       nearest leaf of the reset tree
+============= ================== ===== ===============================================
+
+Every input is tied through a tie cell of the kit, never straight to a rail,
+so that a change cuts a wire of at most 30 um. Each cluster has three tie
+cells: ``tiegate`` (sg13g2_tielo) ties every input of the gates, ``tielo``
+the flop's D and the buffer's input, and ``tiehi`` the flop's ``RESET_B``.
+The gates' outputs stay open.
+
+The spare flop is the kit's scan flop with a reset, the same cell that most
+registers use. Its clock pin is on the clock tree, and the scan stitch puts it
+on a chain like any flop, so a flop brought into use is clocked, balanced and
+tested by the scan flush without a change to the tree or the chains. The cost
+is 135 more sinks on the clock tree (2% of its registers), about 17 more flops
+on each chain, which stay balanced to one flop, and the clock pin power of
+135 flops that toggle every cycle. Flops left off the tree would have saved
+that, but a change would then have had to reach a leaf of the tree in metal
+and rebalance it, and the flop would not be tested.
+
+Names follow one pattern, ``spare_*``: ``spare_cNNN_KINDn`` for a spare
+(``spare_c012_nand2``) and ``spare_cNNN_tielo``, ``tiehi`` and ``tiegate``
+for its ties, so that a change and the ``[frozen]`` check can find them.
+
+The clusters sit on a triangular grid over the core, fixed before the design
+is placed. Each cluster is two rows tall and 31 um wide, and each of its
+cells lies within 17 um of its centre. The grid has ten rows 115.7 um apart,
+the outer ones 35 um inside the core, with centres 133.6 um apart along each
+row and every other row offset by half of that. No point of the plane is then
+more than 77.1 um from a centre. A grid point that falls on a memory or its
+halo takes the nearest free place in two rows within half a row pitch, or is
+left out, and a cluster is added wherever a row position is still more than
+80 um from a centre, which takes every spare within 100 um of every row
+position of the standard-cell area, the port registers and the memory
+wrappers included. Clusters stay out of the half-density areas, where
+detailed placement would count a fixed cell as misplaced.
+
+On the frozen core this gives 135 clusters, 129 on the grid and 6 added,
+with 1620 spares and 405 tie cells in 29,393 um2, which is 1.9% of the
+standard-cell area (1.55 mm2). The starting utilization is 52.30% without the
+spares and 53.48% with them.
+
+The flow keeps them as placed. The spare gates, the tie cells and their nets
+are held against every repair, buffer removal and resizing. The spare flops
+cannot be held, since the clock tree must connect their clock pins, but they
+are fixed like the rest. Every stage behind the spare stage stops if a spare
+is missing, moved, resized or no longer fixed, by the list that the spare
+stage writes (``reports/spares.txt``). ``make layout-check-spares`` checks
+the final layout again, with the reach.
+
 Power
 -----
 
@@ -416,6 +532,9 @@ release 1.1: the memory wrappers hold the read word until it is taken, and
 the copies of read words in the calibration and mixing tables, banks 1 and 2
 and the high-pass state are gone (section Memories). The outline stayed, so
 the smaller netlist starts at 52.3% in the same core (design review DR15).
+
+Release 1.3 changes no RTL. Its spare cells and reset tree are built by the
+flow, in the same outline.
 
 Hierarchy
 ---------

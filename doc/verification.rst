@@ -322,7 +322,9 @@ of a scan flop, then from its ``Q`` to the next ``SCD``, until it reaches
 another chain's output or passes a flop twice, when any scan flop is left out,
 or when the chain lengths differ by more than two. Register clones that the
 layout adds take the scan data of their original and load in parallel with it,
-so they are counted but are not part of a chain.
+so they are counted but are not part of a chain. From release 1.3 the spare
+flops are scan flops on the chains like any other, so the shift covers them
+too.
 
 The traced lengths then go to ``tb/scan/scan_shift_tb.sv``, which runs the
 netlist in Verilator with ``scan_en`` and ``test_mode`` high and ``rst_n``

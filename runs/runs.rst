@@ -31,4 +31,7 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 017 wrapper hold, sign-off FAIL  be00d5c+ +1.169      0       +0.111   0        0      1,467,789
 018 sign-off PASS, record        81652de  +0.863      0       +0.104   0        0      1,471,552
 019 release run, clean checkout  0663453  +0.863      0       +0.104   0        0      1,471,552
+020 spares, reset tree, FAIL     b04b6c0+ +0.856      0       +0.068   0        0      1,496,626
+021 sign-off PASS, record        6ddf9b5  +0.641      0       +0.105   0        0      1,502,251
+022 sign-off PASS, record        92a0c3b  +0.934      0       +0.096   0        0      1,501,538
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -31,8 +31,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # they were independent, and misses most of the power of memories whose clock is gated by the access. The power
 # budget (scripts/power_budget.py, make power-budget) counts each memory's reads, writes and idle edges from the
 # run's activity at their Liberty energies, and these add the counted power less the reported one, averaged over the
-# instances of each cell, so that the power figure and the IR analysis carry it. Derived from release run 019 of
-# release 1.2; every instance gets its cell's average, which is up to 1.05 mW off at u_lb3_ram.
+# instances of each cell, so that the power figure and the IR analysis carry it. Derived from run 019 of release 1.2,
+# and equal to what run 022's activity gives; every instance gets its cell's average, up to 1.05 mW off at u_lb3_ram.
 [power]
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 2.31
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.97

@@ -6,22 +6,55 @@ one line of 256 complex samples at a time, puts each line into geometric order,
 calibrates it, cancels the support-plate signal, removes the axial and
 circumferential baselines and interpolates the helical scan onto a regular
 grid. It is one flat block (`hussar_eca`) on IHP SG13G2 with a 140 MHz core
-clock, about 33,000 standard cells and eight SRAMs.
+clock, about 32,000 standard cells, eight SRAMs and 1620 spare cells.
 
 ![Plan view of the routed block](runs/hussar_eca.png)
 
-The picture shows the routed block of run 018 from above: the eight SRAMs in
+The picture shows the routed block of run 022 from above: the eight SRAMs in
 black with their names, the standard-cell area in grey, the TopMetal1 supply
-straps in blue and the signal pins as pink marks on the west, north and east
-edges. `runs/hussar_eca_routed.png` shows every layer.
+straps in blue, the signal pins as pink marks on the west, north and east
+edges and the 135 spare clusters as pink squares. `runs/hussar_eca_routed.png`
+shows every layer.
 
-Release 1.2 is commit `0663453`. Its release run from a clean checkout,
+Release 1.3 is the current release. It adds what a production block has and 1.2 lacked, with the RTL,
+outline, pins, pin order and TopMetal1 straps unchanged. It carries spare
+cells for a fix in metal only: 135 clusters of a scan flop with a reset, a
+strong buffer, a mux, an XOR, inverters, NAND, NOR, AOI and OAI gates, fixed
+on a grid before placement, with every input tied through a tie cell and
+every kind within 100 um of every row position (design review DR18, the plan,
+section Spare cells). The spare flops are clocked and on the scan chains, so
+one brought into use is clocked and tested as it stands, and the hand-off
+lists every spare (`spares.txt`). The synchronized reset gets a buffer tree
+of its own, built by the flow with the synchronizer at its root, where the
+repairs had laid 326 buffers in chains up to 32 deep (DR19). Its worst
+recovery went from +0.863 to +4.528 ns at slow, and the worst setup path is a
+data path again. The sign-off's power figure and IR analysis now carry the
+memories' power counted by their accesses. The whole sign-off run of 1.3
+(run 022, `runs/020-spares-reset-tree.rst`) is SIGNOFF PASS with no open item.
+
+| Release 1.3 against 1.2 | 1.2 (run 018) | 1.3 (run 022) |
+|---|---|---|
+| Cells after synthesis | 32,305 | 32,305 |
+| Cells placed, with buffers, clock tree, spares and fill | 39,881 | 41,709 |
+| Spare cells and their tie cells | none | 1620 and 405 in 135 clusters, 29,393 um2 (1.9% of the standard-cell area) |
+| Utilization at the start, placed | 52.30%, 59.1% | 52.30% without the spares and 53.48% with them, 60.3% |
+| Reset net | 892 sinks, 326 buffers laid by the repairs, 1 to 32 deep, 3.1 mm longest path | 895 sinks, a tree of 156 buffers, 4 deep everywhere, 2.1 mm longest path |
+| Worst setup path at slow | +0.863 ns, recovery at the end of the 2.5 mm reset branch | +0.934 ns, a data path in `u_mixing` |
+| Worst recovery, removal | +0.863 ns at slow, +0.266 ns at fast | +4.528 ns at slow, +0.441 ns at fast |
+| Power at typical, macros counted: clock network, sequential, combinational, macros | 11.26, 34.71, 10.95, 30.73 mW | 12.46, 35.46, 10.88, 30.80 mW |
+| Power at typical, macros counted, total | 87.71 mW | 89.60 mW |
+| Energy per line, macros counted | 332 nJ | 339 nJ |
+
+The spares cost about 1.9 mW, most of it the clock pins of the 135 spare
+flops (0.87 mW) and the clock branches to them. The energy per line is the
+workload's energy over its 12 lines, with its reset, configuration and fill.
+
+Release 1.2 is commit `0663453`, signed off as it was. Its release run from a clean checkout,
 with the specification's locked limits and the locked testbench beside it
 (run 019, `runs/019-release.rst`), is SIGNOFF PASS: 32 checks passed, `lock`
 and `frozen` among them, and nothing is open. The hand-off views, their plain
 timing and the project's layout, scan and four-state checks passed on the same
 build, and the manifest names release 1.2, its commit and run 019.
-
 In release 1.2 the memory wrappers hold a read word in
 their read register until the stage that uses it has taken it, so no read
 stream keeps a copy of its word any more (design review DR12). In 1.0 and 1.1
@@ -77,29 +110,30 @@ for the reasons above.
 
 ## Targets and results
 
-Figures are from run 018 (`runs/018-wrapper-hold.rst`, recorded in
-`runs/signoff.csv`) on the tree of commit `81652de`, unless the last column
+Figures are from run 022 (`runs/020-spares-reset-tree.rst`, recorded in
+`runs/signoff.csv`) on the tree of commit `92a0c3b`, unless the last column
 says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.863 ns (a recovery check; data paths +1.114 ns), TNS 0 | run 018, `81652de` |
-| Hold | met at slow and fast, 0.05 ns uncertainty | +0.330 ns at slow, +0.104 ns at fast | run 018, `81652de` |
-| Shift mode | 25 MHz on eight chains | setup +13.96 ns, hold +0.104 ns; eight chains of 767 or 768 flops, each shifted end to end | run 018, `81652de` |
-| I/O | input delay 2.9 ns west, output delay 3.6 ns east | met, port registers within 0.086 ns of the mean clock arrival | run 018, `81652de` |
-| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | run 018, `81652de` |
-| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run and configuration | run 018, `81652de` |
+| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.934 ns (a data path; recovery +4.528 ns), TNS 0 | run 022, `92a0c3b` |
+| Hold | met at slow and fast, 0.05 ns uncertainty | +0.336 ns at slow, +0.096 ns at fast | run 022, `92a0c3b` |
+| Shift mode | 25 MHz on eight chains | setup +16.84 ns, hold +0.096 ns; eight chains of 784 or 785 flops, spare flops included, each shifted end to end | run 022, `92a0c3b` |
+| I/O | input delay 2.9 ns west, output delay 3.6 ns east | met, port registers within 0.059 ns of the mean clock arrival | run 022, `92a0c3b` |
+| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | run 022, `92a0c3b` |
+| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run and configuration | run 022, `92a0c3b` |
 | Window | 3 to 9 coils, nearest 32,000 cells | W = 3 | run 001, `ee428ec` |
-| Size | about 32,000 cells, ceiling 64,000 | 32,305 after synthesis, 39,881 placed with buffers, clock tree and fill | run 018, `81652de` |
-| Fanout | at most 24 sinks per flop output | at most 20 after 157 register copies of 71 flops, each with a reset (`runs/clones.rst`) | run 018, `81652de` |
-| Outline | die twice as wide as tall at 53% starting utilization, fixed at RTL freeze | die 2268.00 x 1134.00 um (2.000:1), core 2241.12 x 1111.32 um as in 1.0; 53.0% at RTL freeze, 52.3% for this netlist at the start, 59.1% placed | run 018, `81652de` |
-| SRAM clock offset | about 0.8 ns at slow, 0.4 ns at fast | 0.83 ns at slow, 0.36 ns at fast | run 018, `81652de` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | no net above Metal5, no shape on TopMetal2 | run 018, `81652de` |
-| IR drop | at most 3% per rail | 0.090% VDD, 0.156% VSS | run 018, `81652de` |
-| DC current | within the technology LEF's limits | worst 23.9% of the Metal1 limit (VSS) | run 018, `81652de` |
-| DRC, LVS, antennas | no waiver | 0, clean, 0 | run 018, `81652de` |
-| Power | | 69.9 mW on the workload at typical by the sign-off report, 87.7 mW with the memories counted by their accesses | run 018, `81652de` |
-| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | run 018, `81652de` |
+| Size | about 32,000 cells, ceiling 64,000 | 32,305 after synthesis, 41,709 placed with buffers, clock tree, spares and fill | run 022, `92a0c3b` |
+| Fanout | at most 24 sinks per flop output | at most 20 after 160 register copies of 71 flops, each with a reset (`runs/clones.rst`); every net within the Liberty's 8 | run 022, `92a0c3b` |
+| Outline | die twice as wide as tall at 53% starting utilization, fixed at RTL freeze | die 2268.00 x 1134.00 um (2.000:1), core 2241.12 x 1111.32 um as in 1.0; 53.0% at RTL freeze, 52.3% for this netlist at the start (53.5% with the spares), 60.3% placed | run 022, `92a0c3b` |
+| Spare cells | not in the specification; each kind within about 100 um of every row position | 135 clusters, 1620 spares, every kind within 90.2 um | run 022, `92a0c3b` |
+| SRAM clock offset | about 0.8 ns at slow, 0.4 ns at fast | 0.82 ns at slow, 0.35 ns at fast | run 022, `92a0c3b` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | no net above Metal5, no shape on TopMetal2 | run 022, `92a0c3b` |
+| IR drop | at most 3% per rail | 0.088% VDD, 0.108% VSS, with the memories' counted power | run 022, `92a0c3b` |
+| DC current | within the technology LEF's limits | worst 24.5% of the Metal1 limit (VSS) | run 022, `92a0c3b` |
+| DRC, LVS, antennas | no waiver | 0 on all 862 rules, clean, 0 | run 022, `92a0c3b` |
+| Power | | 89.6 mW on the workload at typical, with the memories counted by their accesses | run 022, `92a0c3b` |
+| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | run 022, `92a0c3b` |
 
 ## Running
 
@@ -117,7 +151,10 @@ minutes on 8 threads.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make wrapper-bench`, `make ci-directed` | the memory wrapper testbench, and with it the four stall sweeps through the whole pipeline |
 | `make synth`, `make floorplan`, `make place`, `make gds` | the flow stages under `build/flow/` |
-| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, scan and four-state checks; 15 to 25 minutes |
+| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, spare, scan and four-state checks; 15 to 30 minutes |
+| `make layout-checks CHECK_SIGNOFF=build/signoff/NAME` | the project's checks of the final layout, the spare check (`layout-check-spares`) among them |
+| `make reset-net`, `make clock-stages` | the reset tree and the clock tree of a layout, level by level |
+| `make rebuild-check REBUILD_COMMIT=COMMIT` | rebuilds a commit's layout from that commit alone and compares its DEF and netlist with `build/flow/` |
 | `make handoff`, `make handoff-timing` | the hand-off views, and their timing in plain sta beside a sign-off run |
 | `make picture-plan`, `make picture-final` | the pictures of the routed block |
 | `make frozen-start` | rebuilds release 1.0 and writes the start view of the sign-off's `[frozen]` check |
@@ -138,7 +175,7 @@ to live elsewhere.
 integration into `build/handoff/`: the GDS, the abstract LEF, the netlist and
 a supply-connected netlist for LVS, SPEF at maximum RC (slow) and minimum RC
 (fast), a Liberty model for each mode and corner, a stand-alone SDC for each
-mode, the latency and clone records, and `manifest.txt`, which lists every
+mode, the latency and clone records, the spare list, and `manifest.txt`, which lists every
 file with its size, the release, the commit and the sign-off run. `doc/integration.rst`
 tells the chip team how to place, supply, clock, reset and test the block and
 what each view leaves out. None of the views is committed.
@@ -164,14 +201,15 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 
 ## Open items
 
-- 84 of the RTL comparison's 21,266 compare points, all in the product sums, rest on its random runs rather than on proof.
-- The sign-off's power figure weighs each macro clock edge by the share of all cycles in which the enables are high, so it undercounts the memories, and far more once their clocks are gated (12.99 mW in run 018 against 30.73 mW counted by their accesses). Supply planning should use the counted figure, 87.7 mW, which `doc/integration.rst` gives.
-- The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 60 ps less setup slack at slow (+0.803 ns) and 37 ps less hold slack at fast (+0.067 ns), both still met.
-- The worst setup slack at slow (+0.863 ns) is a recovery check at the end of a 2.5 mm branch of the reset net with 32 repeaters in a row, which the repairs built. It is met with margin, and the reset net has no tree of its own.
+- 78 of the RTL comparison's 21,281 compare points, all in the product sums, rest on its random runs rather than on proof.
+- The sign-off's own macro power weighs each macro clock edge by the share of all cycles in which the enables are high, so it undercounts the memories, whose clocks are gated by their accesses. The configuration's `[power]` setting adds the difference counted by `scripts/power_budget.py` (17.80 mW), which carries it into the power figure and the IR analysis. The setting is one figure a memory cell, so each memory gets its cell's average: `u_lb3_ram` is given 1.05 mW too much and `u_lb0_ram` 0.51 mW too little. The setting also reaches neither the report's internal power nor its power table.
+- The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 217 ps less setup slack at slow (+0.717 ns) and 38 ps less hold slack at fast (+0.059 ns), both still met.
+- No change has brought a spare into use yet, so the metal-only path is planned and checked for reach, ties and scan, but not run. The spare gates' inputs are tied low, so the gate-level runs see them only as constants.
+- The spare flops sit on the ungated clock, which costs 0.87 mW at their clock pins and about 1.2 mW more in the clock network, and the worst hold path at fast (+0.096 ns) is the scan data from one of them to its chain successor behind a clock gate.
 - Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
 - The stall sweeps (`phases` to `phases4`) count for the sign-off's coverage and mutants but not for its `bench` check or a release, since the design's nine runs are locked. They stall every memory read of lines back to back at every beat with one to three cycles, in each slot of its stream, but the baselined reads of banks 1 and 2 in only one of the high-pass rotations that go with their slot, and reads after an odd number of echoes or bubbles only near the line boundaries (`doc/verification.rst`, section Not covered).
 - Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as `doc/integration.rst` says.
 - The ECO stage on the routed database found nothing to repair, so its repair path has only run on a test with a forced hold margin.
-- The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments beside the memory halos are fed from one side only, and the worst drop (0.156%, VSS) lies on one west of `u_hp_i_ram`.
-- A release run leaves out the kit's extra DRC rules, as the sign-off command does for a release of more than 10,000 cells. Run 018 ran all 862 rules on the layout of release 1.2 with no marker.
+- The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments beside the memory halos are fed from one side only.
+- A release run leaves out the kit's extra DRC rules, as the sign-off command does for a release of more than 10,000 cells. Run 022 ran all 862 rules on the layout of release 1.3 with no marker.
 - The current-density check has no planted fault in the sign-off run, because it reads the sign-off run's own supply currents, which the copy that plants the faults lacks. `make layout-checks-fail` plants them instead.
