@@ -13,9 +13,9 @@ This is release 1.3. Its outline, pins, pin order and TopMetal1 straps are
 exactly those of releases 1.0 to 1.2, so a chip floorplan made for them needs
 no change. Run 022 built the delivered layout of release 1.3 and signed it
 off, and ran our own layout, clock, spare and scan checks on it. Every figure
-here comes from run 022, and the release run repeated the sign-off on the same
-layout from a clean checkout of the release commit. Each table names the
-report that its figures were read from.
+here comes from run 022. The release run 023 repeated the sign-off on the same
+layout from a clean checkout of commit ``95a4428``, with the same figures.
+Each table names the report that its figures were read from.
 
 What changed for the chip from release 1.2 is the contents of the views, not
 their shape. The abstract LEF has the same 95 pins with the same shapes and

@@ -34,4 +34,5 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 020 spares, reset tree, FAIL     b04b6c0+ +0.856      0       +0.068   0        0      1,496,626
 021 sign-off PASS, record        6ddf9b5  +0.641      0       +0.105   0        0      1,502,251
 022 sign-off PASS, record        92a0c3b  +0.934      0       +0.096   0        0      1,501,538
+023 release run, clean checkout  95a4428  +0.934      0       +0.096   0        0      1,501,538
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -16,7 +16,16 @@ straps in blue, the signal pins as pink marks on the west, north and east
 edges and the 135 spare clusters as pink squares. `runs/hussar_eca_routed.png`
 shows every layer.
 
-Release 1.3 is the current release. It adds what a production block has and 1.2 lacked, with the RTL,
+Release 1.3 is commit `95a4428`. Its release run from a clean checkout,
+with the specification's locked limits and the locked testbench beside it
+(run 023, `runs/023-release.rst`), is SIGNOFF PASS: 32 checks passed, `lock`,
+`frozen` and `record` among them, and nothing is open. The hand-off views,
+their plain timing and the project's layout, spare, scan and four-state
+checks passed on the same build, and the manifest names release 1.3, its
+commit and run 023. The run rebuilt the layout of run 022 exactly, DEF and
+netlist byte for byte.
+
+Release 1.3 adds what a production block has and 1.2 lacked, with the RTL,
 outline, pins, pin order and TopMetal1 straps unchanged. It carries spare
 cells for a fix in metal only: 135 clusters of a scan flop with a reset, a
 strong buffer, a mux, an XOR, inverters, NAND, NOR, AOI and OAI gates, fixed
