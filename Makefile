@@ -40,8 +40,8 @@ ci-directed: wrapper-bench wrapper-bench-fault
 phases-cases:
 	python3 model/gen_phases.py
 
-# whole sign-off from synthesis to GDS, then the hand-off views and their plain timing, and the layout, scan and
-# four-state checks of the project
+# whole sign-off from synthesis to GDS, then the hand-off views and their plain timing, the layout, spare, scan and
+# four-state checks of the project, and the reset tree
 # SIGNOFF_FULL names the run's own folder, and SIGNOFF_FLAGS=--record renews runs/signoff.csv (--release for a release).
 # Every part runs, and the target fails if any of them does.
 .PHONY: signoff
@@ -53,4 +53,5 @@ signoff: gds equivalence-final
 	$(MAKE) --no-print-directory handoff handoff-timing HANDOFF_RUN=$(SIGNOFF_FULL) || status=1; \
 	$(MAKE) --no-print-directory layout-checks CHECK_SIGNOFF=$(SIGNOFF_FULL) || status=1; \
 	$(MAKE) --no-print-directory scan-check xcheck || status=1; \
+	$(MAKE) --no-print-directory reset-net || status=1; \
 	exit $$status

@@ -465,8 +465,9 @@ registers use. Its clock pin is on the clock tree, and the scan stitch puts it
 on a chain like any flop, so a flop brought into use is clocked, balanced and
 tested by the scan flush without a change to the tree or the chains. The cost
 is 135 more sinks on the clock tree (2% of its registers), about 17 more flops
-on each chain, which stay balanced to one flop, and the clock pin power of
-135 flops that toggle every cycle. Flops left off the tree would have saved
+on each chain, which stay balanced to one flop, and the power of 135 clock
+pins that toggle every cycle: 0.87 mW in run 022, with about 1.2 mW more in
+the clock network for the branches to them, 2% of the block. Flops left off the tree would have saved
 that, but a change would then have had to reach a leaf of the tree in metal
 and rebalance it, and the flop would not be tested.
 

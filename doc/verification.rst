@@ -339,15 +339,15 @@ name as a net, so such instances are renamed in a copy first and a note says
 how many.
 
 =========================== ============ ============ ========== ===========
-Netlist                     Chains       Lengths      Clones     Result
+Netlist (release 1.3)       Chains       Lengths      Clones     Result
 =========================== ============ ============ ========== ===========
-``8_place_detail.v``        8            806 to 807   0          pass
-``final.v``                 8            806 to 807   191        pass
-``final.v`` copy with one   8            none         191        fails, chain
+``8_place_detail.v``        8            784 to 785   0          pass
+``final.v``                 8            784 to 785   160        pass
+``final.v`` copy with one   8            none         160        fails, chain
 ``SCD`` tied low                                                 4 broken
-                                                                 after 403
+                                                                 after 392
                                                                  flops
-``final.v`` copy with one   8            806 to 807   191        fails, chain
+``final.v`` copy with one   8            784 to 785   160        fails, chain
 ``SCE`` tied low                                                 4 wrong from
                                                                  bit 1
 =========================== ============ ============ ========== ===========
