@@ -7,6 +7,7 @@ work=$1
 input=$2
 netlist=$3
 cases=$(dirname "$0")
+spares=$(dirname "$input")/reports/spares.txt
 mkdir -p "$work"
 caught=0
 missed=0
@@ -14,7 +15,7 @@ missed=0
 # $1 name, $2 message, $3 constraints, $4 database
 expect() {
     local log=$work/$1.log
-    if FLOW_INPUT=$4 FLOW_SDC=$3 FLOW_OUTPUT=$work/$1 $LAYOUT_RUN flow/place_global.tcl > "$log" 2>&1; then
+    if FLOW_INPUT=$4 FLOW_SDC=$3 FLOW_OUTPUT=$work/$1 FLOW_SPARES=$spares $LAYOUT_RUN flow/place_global.tcl > "$log" 2>&1; then
         echo "missed $1: the stage passed"
         missed=$((missed + 1))
     elif grep -q "$2" "$log"; then
@@ -34,13 +35,15 @@ expect unmatched_constraint "constraints: .*not found" "$work/unmatched.sdc" "$i
 grep -v 'set_output_delay' constraints/func.sdc > "$work/unconstrained.sdc"
 expect unconstrained_endpoint "check_setup is not clean" "$work/unconstrained.sdc" "$input"
 
-for fault in overlapping_macro macro_outside_core open_supply_pin; do
+for fault in overlapping_macro macro_outside_core open_supply_pin moved_spare missing_spare; do
     FLOW_INPUT=$input FAULT=$fault FAULT_OUTPUT=$work/$fault.odb $LAYOUT_RUN "$cases/plant_fault.tcl" > "$work/$fault.plant.log" 2>&1 \
         || { echo "missed $fault: it could not be planted"; missed=$((missed + 1)); continue; }
 done
 [ -f "$work/overlapping_macro.odb" ] && expect overlapping_macro "macros: .*overlaps" constraints/func.sdc "$work/overlapping_macro.odb"
 [ -f "$work/macro_outside_core.odb" ] && expect macro_outside_core "macros: .*outside the core" constraints/func.sdc "$work/macro_outside_core.odb"
 [ -f "$work/open_supply_pin.odb" ] && expect open_supply_pin "supply pins not on a supply net" constraints/func.sdc "$work/open_supply_pin.odb"
+[ -f "$work/moved_spare.odb" ] && expect moved_spare "spares: .*spare_c000_nand1 moved to" constraints/func.sdc "$work/moved_spare.odb"
+[ -f "$work/missing_spare.odb" ] && expect missing_spare "spares: .*spare_c000_xor1 is missing" constraints/func.sdc "$work/missing_spare.odb"
 
 # A core with 40 sites of margin, from a copy of the flow with that one setting changed
 copy=$work/moved_core

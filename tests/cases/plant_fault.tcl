@@ -24,6 +24,21 @@ switch $::env(FAULT) {
         $moved setLocation [expr {[lindex $location 0] + 50000}] [lindex $location 1]
         $moved setPlacementStatus FIRM
     }
+    moved_spare {
+        set spare [$block findInst spare_c000_nand1]
+        set location [$spare getLocation]
+        $spare setPlacementStatus PLACED
+        $spare setLocation [expr {[lindex $location 0] + 480}] [lindex $location 1]
+        $spare setPlacementStatus FIRM
+        puts "fault: spare_c000_nand1 moved by one site"
+    }
+    missing_spare {
+        set spare [$block findInst spare_c000_xor1]
+        $spare setDoNotTouch 0
+        [$block findNet spare_c000_gate_lo] setDoNotTouch 0
+        odb::dbInst_destroy $spare
+        puts "fault: spare_c000_xor1 removed"
+    }
     open_supply_pin {
         foreach inst [$block getInsts] {
             if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
