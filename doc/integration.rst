@@ -270,9 +270,12 @@ the first rising edge after ``rst_n`` rises.
 
 From release 1.3 the synchronized reset reaches its 895 pins through a buffer
 tree built for it (the plan, section Reset tree), with the synchronizer at its
-root near the middle of the core, every pin four buffers deep and 156 buffers
+root, where the tree's first level balances (about 680, 740 um, in the north
+band above ``u_hp_q_ram``), every pin four buffers deep and 156 buffers
 in all. Up to release 1.2 the repairs had buffered the net as they found it.
-The tree only moves the release later within the cycle, so the cycles from
+Every reset pin still sees the release within the cycle of the
+synchronizer's edge (3.1 to 3.6 ns after the edge at the ``clk`` pin, at
+slow), so the cycles from
 ``rst_n`` to the first ``in_ready`` stay as in the table. The wire from the
 ``rst_n`` pin to the synchronizer is longer than before and is still bounded
 to 3.5 ns in mode ``func``.
