@@ -3,16 +3,18 @@
 .DEFAULT_GOAL := ci
 
 include tools/tools.mk
+include tools/eco.mk
 include flow/flow.mk
 include tb/tb.mk
 include tools/xcheck.mk
 include tools/wrappers.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 SIGNOFF_BUILD ?= build/signoff
-CI_TARGETS := check-tools ci-function ci-directed ci-flow ci-faults
+CI_TARGETS := check-tools ci-function ci-directed ci-flow ci-faults ci-eco1
 
-.PHONY: ci ci-function ci-directed phases-cases signoff-function
+.PHONY: ci ci-function ci-directed ci-eco1 phases-cases signoff-function
 
 # landing checks, with a closing count of passed and failed steps
 ci:
@@ -29,6 +31,12 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_BUILD)/function
 
+# late change 1: the patches applied to a copy, the ECO configuration's function checks on it, and the new
+# synthesis of the copy against 1.3's
+ci-eco1: eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_BUILD)/eco1-function
+	@$(MAKE) --no-print-directory eco1-compare
+
 # directed runs beside the locked testbench: the memory wrappers against the read delivery rule, the old wrapper,
 # which must fail, and the stall sweep through the whole pipeline
 ci-directed: wrapper-bench wrapper-bench-fault
@@ -40,14 +48,21 @@ ci-directed: wrapper-bench wrapper-bench-fault
 phases-cases:
 	python3 model/gen_phases.py
 
-# whole sign-off from synthesis to GDS, then the hand-off views and their plain timing, the layout, spare, scan and
-# four-state checks of the project, and the reset tree
-# SIGNOFF_FULL names the run's own folder, and SIGNOFF_FLAGS=--record renews runs/signoff.csv (--release for a release).
-# Every part runs, and the target fails if any of them does.
-.PHONY: signoff
+# whole sign-off from synthesis to GDS of release 1.3, then the hand-off views and their plain timing, the layout,
+# spare, scan and four-state checks of the project, and the reset tree; then the same for late change 1 on 1.3's
+# layout (eco/eco.mk)
+# SIGNOFF_FULL names the run's own folder (the ECO's gets -eco1 after it), and SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv (--release for a release). Every part runs, and the target fails if any of them does.
+.PHONY: signoff signoff-base
 SIGNOFF_FULL ?= $(SIGNOFF_BUILD)/full
 SIGNOFF_FLAGS ?=
-signoff: gds equivalence-final
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-base: gds equivalence-final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-timing HANDOFF_RUN=$(SIGNOFF_FULL) || status=1; \

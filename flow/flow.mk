@@ -187,6 +187,16 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds.py
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_TIMING := $(HANDOFF)/timing
 HANDOFF_RUN ?=
+# the layout that the views are written from, 1.3's by default
+HANDOFF_DB ?= $(FINAL_DB)
+HANDOFF_DEF ?= $(FLOW_BUILD)/final.def
+HANDOFF_NETLIST ?= $(FLOW_BUILD)/final.v
+HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_BENCH ?= bench
+HANDOFF_TB_LOGS ?= $(TB_BUILD)
+HANDOFF_TB_TESTS ?= $(TB_TESTS)
+HANDOFF_USED_SPARES ?=
+HANDOFF_EXTRA ?=
 HANDOFF_MODES := func shift
 HANDOFF_SLOW := slow_1p08V_125C
 HANDOFF_FAST := fast_1p32V_m40C
@@ -196,7 +206,7 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SLOW) $(HANDOFF_FAST),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v \
     $(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/latency.txt $(HANDOFF)/clones.rst \
-    $(HANDOFF)/spares.txt
+    $(HANDOFF)/spares.txt $(HANDOFF_EXTRA)
 HANDOFF_STA = sta -no_init -no_splash -threads 4 -exit
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
@@ -208,8 +218,8 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 define handoff_view
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "hand-off: $(2)"
-	@$(4) FLOW_VIEW=$(1) FLOW_HANDOFF=$(HANDOFF) FLOW_WORK=$(HANDOFF_WORK) FLOW_INPUT=$(FINAL_DB) \
-	    FLOW_DEF=$(FLOW_BUILD)/final.def $(3) flow/handoff.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
+	@$(4) FLOW_VIEW=$(1) FLOW_HANDOFF=$(HANDOFF) FLOW_WORK=$(HANDOFF_WORK) FLOW_INPUT=$(HANDOFF_DB) \
+	    FLOW_DEF=$(HANDOFF_DEF) $(3) flow/handoff.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
 	    || { tail -25 $(HANDOFF_WORK)/$(2).log; exit 1; }
 endef
 
@@ -223,21 +233,21 @@ endef
 
 handoff: $(HANDOFF)/manifest.txt
 
-$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).v: $(FLOW_BUILD)/final.v
+$(HANDOFF)/$(TOP).v: $(HANDOFF_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).pg.v: $(FINAL_DB) flow/handoff.tcl
+$(HANDOFF)/$(TOP).pg.v: $(HANDOFF_DB) flow/handoff.tcl
 	$(call handoff_view,netlist,netlist,$(LAYOUT_RUN))
 
-$(HANDOFF)/$(TOP).lef: $(FINAL_DB) flow/handoff.tcl
+$(HANDOFF)/$(TOP).lef: $(HANDOFF_DB) flow/handoff.tcl
 	$(call handoff_view,lef,lef,$(LAYOUT_RUN))
 
-$(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST) &: $(FLOW_BUILD)/final.def flow/handoff.tcl
+$(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST) &: $(HANDOFF_DEF) flow/handoff.tcl
 	$(call handoff_view,spef,spef,$(HANDOFF_OPENROAD))
 
 # Port budgets are first taken from the clock edge to measure the tree, and then from the register nearest its mean.
@@ -259,29 +269,30 @@ $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_WORK)/%/slow.arrivals $(HAN
 $(HANDOFF_WORK)/%.views.sdc: $(HANDOFF)/$(TOP)_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(TOP)_%_$(HANDOFF_SLOW).lib: $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_SPEF_SLOW) $(FINAL_DB) flow/handoff.tcl
+$(HANDOFF)/$(TOP)_%_$(HANDOFF_SLOW).lib: $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_SPEF_SLOW) $(HANDOFF_DB) flow/handoff.tcl
 	$(call handoff_view,model,$*_slow,$(LAYOUT_RUN),FLOW_MODE=$* FLOW_CORNER=slow FLOW_SDC=$< FLOW_SPEF=$(HANDOFF_SPEF_SLOW))
 
-$(HANDOFF)/$(TOP)_%_$(HANDOFF_FAST).lib: $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_SPEF_FAST) $(FINAL_DB) flow/handoff.tcl
+$(HANDOFF)/$(TOP)_%_$(HANDOFF_FAST).lib: $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_SPEF_FAST) $(HANDOFF_DB) flow/handoff.tcl
 	$(call handoff_view,model,$*_fast,$(LAYOUT_RUN),FLOW_MODE=$* FLOW_CORNER=fast FLOW_SDC=$< FLOW_SPEF=$(HANDOFF_SPEF_FAST))
 
 # The testbench runs again, so that the record follows the RTL as it stands.
-$(HANDOFF)/latency.txt: bench scripts/handoff_latency.py
+$(HANDOFF)/latency.txt: $(HANDOFF_BENCH) scripts/handoff_latency.py
 	@mkdir -p $(@D)
-	python3 -B scripts/handoff_latency.py --logs $(TB_BUILD) --tests $(TB_TESTS) --out $@
+	python3 -B scripts/handoff_latency.py --logs $(HANDOFF_TB_LOGS) --tests $(HANDOFF_TB_TESTS) --out $@
 
 $(HANDOFF)/clones.rst: runs/clones.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/spares.txt: $(FLOW_BUILD)/final.def scripts/spare_list.py
+$(HANDOFF)/spares.txt: $(HANDOFF_DEF) scripts/spare_list.py $(HANDOFF_USED_SPARES)
 	@mkdir -p $(@D)
-	python3 -B scripts/spare_list.py --def $< --lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --out $@
+	python3 -B scripts/spare_list.py --def $< --lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	    $(if $(HANDOFF_USED_SPARES),--used $(HANDOFF_USED_SPARES)) --out $@
 
 # Files that are no view of this hand-off, from an earlier one, are removed before the manifest lists the folder.
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 	@find $(HANDOFF) -maxdepth 1 -type f $(foreach view,$(HANDOFF_VIEWS) $@,! -name $(notdir $(view))) -print -delete
-	python3 -B scripts/handoff_manifest.py --views $(HANDOFF_VIEWS) --def $(FLOW_BUILD)/final.def \
+	python3 -B scripts/handoff_manifest.py --views $(HANDOFF_VIEWS) --def $(HANDOFF_DEF) \
 	    --release $(RELEASE) $(if $(HANDOFF_RUN),--run $(HANDOFF_RUN)) --out $@
 	@cat $@
 
