@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cells of the final layout: present and fixed as listed, tied, open, and within reach of every row."""
+"""Spare cells of the final layout: present and fixed as listed, tied and open unless an ECO used them, and within
+reach of every row."""
 
 import argparse
 import fnmatch
@@ -74,6 +75,28 @@ def read_list(path):
     return rows
 
 
+def read_used(path):
+    """{instance: (cell, kind, function, {pin: net})} of an ECO's record of used spares."""
+    used = {}
+    for number, line in enumerate(open(path), start=1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) < 5:
+            raise ReadError(f"{path}, line {number}: cannot read '{line.strip()}'")
+        name, cell, kind, function = fields[:4]
+        if name in used:
+            raise ReadError(f"{path}, line {number}: {name} is recorded twice")
+        connections = {}
+        for token in fields[4:]:
+            pin, equals, net = token.partition("=")
+            if not equals or not pin or not net or pin in connections:
+                raise ReadError(f"{path}, line {number}: cannot read the connection '{token}'")
+            connections[pin] = net
+        used[name] = (cell, kind, function, connections)
+    return used
+
+
 # standard-cell area
 
 def full_blockages(text):
@@ -145,23 +168,25 @@ def nearest(points, centres):
 
 # checks
 
-def check_placement(check, listed, components, pattern, kinds, units):
+def check_placement(check, listed, components, pattern, kinds, units, used):
     missing, wrong_cell, not_fixed, moved, disagree = [], [], [], [], []
+    used_missing, used_wrong_cell, used_not_fixed, used_moved = [], [], [], []
     for name, (cell, kind, x, y, orient, ties) in sorted(listed.items()):
         named = NAME.fullmatch(name)
         expected = TIES.get(kind) or kinds.get(kind, (None,))[0]
         if not fnmatch.fnmatchcase(name, pattern) or not named or named["kind"] != kind or cell != expected:
             disagree.append(name)
         if name not in components:
-            missing.append(name)
+            (used_missing if name in used else missing).append(name)
             continue
         placed_cell, status, placed_x, placed_y, placed_orient = components[name]
         if placed_cell != cell:
-            wrong_cell.append(f"{name} is {placed_cell}")
+            (used_wrong_cell if name in used else wrong_cell).append(f"{name} is {placed_cell}")
         if status != "FIXED":
-            not_fixed.append(f"{name} {status}")
+            (used_not_fixed if name in used else not_fixed).append(f"{name} {status}")
         if placed_x is not None and (placed_x, placed_y, placed_orient) != (round(x * units), round(y * units), orient):
-            moved.append(f"{name} at ({placed_x / units:.2f}, {placed_y / units:.2f}) {placed_orient}")
+            (used_moved if name in used else moved).append(
+                f"{name} at ({placed_x / units:.2f}, {placed_y / units:.2f}) {placed_orient}")
     unlisted = sorted(name for name in components if fnmatch.fnmatchcase(name, pattern) and name not in listed)
     check.fault(missing, "listed cells missing from COMPONENTS")
     check.fault(wrong_cell, "listed cells of another cell")
@@ -169,6 +194,25 @@ def check_placement(check, listed, components, pattern, kinds, units):
     check.fault(moved, "cells away from their listed place or orientation")
     check.fault(unlisted, f"components matching {pattern} that the list lacks")
     check.fault(disagree, "list rows whose name, kind and cell disagree with spare_kinds")
+    check.fault(used_missing, "used spares missing from COMPONENTS")
+    check.fault(used_wrong_cell, "used spares of another cell")
+    check.fault(used_not_fixed, "used spares not FIXED")
+    check.fault(used_moved, "used spares away from their listed place or orientation")
+
+
+def check_record(check, used, listed, pins):
+    """Every recorded spare is a listed spare cell of the same cell and kind, on pins that its cell has."""
+    unknown, disagree, no_pin = [], [], []
+    for name, (cell, kind, function, connections) in sorted(used.items()):
+        if name not in listed or listed[name][1] in TIES:
+            unknown.append(name)
+            continue
+        if (cell, kind) != listed[name][:2]:
+            disagree.append(f"{name} {cell} {kind}")
+        no_pin += [f"{name}/{pin}" for pin in connections if pin not in pins.get(listed[name][0], {})]
+    check.fault(unknown, "used spares that the spare list lacks")
+    check.fault(disagree, "used spares whose cell or kind differs from the spare list")
+    check.fault(no_pin, "used spare pins that the cell lacks")
 
 
 def spares_by_kind(components, pattern, kinds):
@@ -211,7 +255,7 @@ def check_clusters(check, listed, components, spares, pattern, kinds):
     return clusters
 
 
-def check_connections(check, listed, components, spares, nets, pins):
+def check_connections(check, listed, components, spares, nets, pins, used):
     net_of = {}
     for net, connections in nets.items():
         for instance, pin in connections:
@@ -227,12 +271,23 @@ def check_connections(check, listed, components, spares, nets, pins):
                 tie_nets.setdefault(net_of[(name, pin)], []).append(name)
 
     untied, other_tie, open_outputs, unconnected, no_chain = [], [], [], [], []
+    miswired, on_tie, unrecorded = [], [], []
     for name, (cluster, kind) in sorted(spares.items()):
         if kind in TIES:
             continue
         cell = components[name][0]
         if cell not in pins:
             raise ReadError(f"the LEF has no {cell}")
+
+        # used spare, connected as recorded
+        if used and name in used:
+            for pin, net in sorted(used[name][3].items()):
+                if net_of.get((name, pin)) != net:
+                    miswired.append(f"{name}/{pin} on {net_of.get((name, pin), 'no net')}, recorded {net}")
+            on_tie += [f"{name}/{pin} on {net_of[(name, pin)]}" for pin in pins[cell]
+                       if net_of.get((name, pin)) in tie_nets]
+            continue
+
         inputs = [pin for pin, (direction, use) in pins[cell].items() if direction == "INPUT" and use in ("SIGNAL", "")]
         outputs = [pin for pin, (direction, use) in pins[cell].items() if direction == "OUTPUT"]
         tied = [pin for pin in inputs if kind != FLOP or pin in FLOP_TIED]
@@ -244,6 +299,11 @@ def check_connections(check, listed, components, spares, nets, pins):
                 untied.append(f"{name}/{pin}")
             elif name in listed and not set(tie_nets[net]) & set(listed[name][5]):
                 other_tie.append(f"{name}/{pin} by {tie_nets[net][0]}")
+        on_logic = [pin for pin in tied if (name, pin) in net_of and net_of[(name, pin)] not in tie_nets]
+        if kind != FLOP:
+            on_logic += [pin for pin in outputs if (name, pin) in net_of]
+        if used is not None and on_logic:
+            unrecorded.append(" ".join([name] + [f"{pin}={net_of[(name, pin)]}" for pin in on_logic]))
         if kind != FLOP:
             open_outputs += [f"{name}/{pin} on {net_of[(name, pin)]}" for pin in outputs if (name, pin) in net_of]
             continue
@@ -257,7 +317,7 @@ def check_connections(check, listed, components, spares, nets, pins):
     stray = []
     for net, ties in sorted(tie_nets.items()):
         for instance, pin in nets[net]:
-            if instance in ties and len(ties) == 1:
+            if (instance in ties and len(ties) == 1) or (used and instance in used):
                 continue
             cell = components.get(instance, (None,))[0]
             spare_input = (instance in spares and spares[instance][1] not in TIES
@@ -271,6 +331,9 @@ def check_connections(check, listed, components, spares, nets, pins):
     check.fault(open_outputs, "spare gate outputs on a net")
     check.fault(unconnected, f"spare flop pins of {', '.join(FLOP_CONNECTED)} unconnected")
     check.fault(no_chain, f"spare flop outputs {FLOP_CHAIN} that drive no net")
+    check.fault(miswired, "used spare pins not on the net that the record gives")
+    check.fault(on_tie, "used spare pins on a tie net")
+    check.fault(unrecorded, "spares on logic nets that the record of used spares lacks")
 
 
 def check_reach(check, points, components, spares, kinds, sizes, units, reach):
@@ -307,12 +370,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell LEF, for sizes, sites and pin directions")
     parser.add_argument("--list", dest="spare_list", required=True, help="spare list of the spare stage")
     parser.add_argument("--settings", required=True, help="flow settings with spare_reach, spare_pattern and spare_kinds")
+    parser.add_argument("--used", metavar="FILE", help="an ECO's record of the spares it used and their connections")
     arguments = parser.parse_args()
 
     check = Check()
     try:
         reach, pattern, kinds = read_settings(arguments.settings)
         listed = read_list(arguments.spare_list)
+        used = read_used(arguments.used) if arguments.used else None
         sizes, sites = read_lef_sizes(arguments.lef)
         pins = read_lef_pins(arguments.lef)
         text = open(arguments.layout).read()
@@ -333,10 +398,19 @@ def main():
         unknown = sorted({components[name][0] for name in spares} - (set(sizes) & set(pins)))
         if unknown:
             raise ReadError(f"the LEF has no {', '.join(unknown)}")
-        check_placement(check, listed, components, pattern, kinds, units)
+        check_placement(check, listed, components, pattern, kinds, units, used or {})
+        if used is not None:
+            check_record(check, used, listed, pins)
         clusters = check_clusters(check, listed, components, spares, pattern, kinds)
-        check_connections(check, listed, components, spares, nets, pins)
+        check_connections(check, listed, components, spares, nets, pins, used)
+
+        # The reach judges the spares as placed, which an ECO leaves alone. A used spare is logic now, so the
+        # free spares' reach is given as well, unjudged, for the next change.
         worst = check_reach(check, points, components, spares, kinds, sizes, units, reach)
+        free_worst = None
+        if used:
+            free = {name: spare for name, spare in spares.items() if name not in used}
+            free_worst = check_reach(Check(), points, components, free, kinds, sizes, units, reach)
     except (OSError, ReadError, ValueError, KeyError) as error:
         print(f"FAIL  spares: cannot read the inputs: {error}")
         print("SPARES FAIL")
@@ -347,7 +421,12 @@ def main():
     listed_cells = sum(1 for row in listed.values() if row[1] not in TIES)
     print(f"spare list {arguments.spare_list}: {listed_cells} spare cells and {len(listed) - listed_cells} tie cells")
     print(f"DEF {arguments.layout}: {spare_cells} spare cells and {len(spares) - spare_cells} tie cells in {present} clusters")
+    if used is not None:
+        print(f"used spares {arguments.used}: {len(used)} recorded")
     print(f"reach over {len(points)} row positions, every {SAMPLE_SITES} sites, limit {reach:.1f} um (spare_reach)")
+    if free_worst:
+        print("reach of the free spares, not judged: " + ", ".join(
+            f"{kind} {distance:.1f} um" for kind, (_, distance, _) in free_worst.items()))
     print(f"  {'kind':<6} {'cells':>5} {'worst um':>9}  at")
     for kind, (count, distance, point) in worst.items():
         where = f"({point[0]:.2f}, {point[1]:.2f})" if point else "-"
@@ -361,7 +440,11 @@ def main():
         print(f"spares: {spare_cells} cells in {present} of {len(clusters)} clusters, faults of {len(check.faults)} kind{'s' if len(check.faults) > 1 else ''}; worst reach {reaches}")
         print("SPARES FAIL")
         return 1
-    print(f"spares: {spare_cells} cells in {present} clusters present, fixed, tied and open; worst reach {reaches}")
+    if used is None:
+        print(f"spares: {spare_cells} cells in {present} clusters present, fixed, tied and open; worst reach {reaches}")
+    else:
+        print(f"spares: {spare_cells - len(used)} cells in {present} clusters present, fixed, tied and open, "
+              f"{len(used)} used as recorded ({', '.join(sorted(used)) or 'none'}); worst reach {reaches}")
     print("SPARES PASS")
     return 0
 

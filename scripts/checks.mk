@@ -67,13 +67,15 @@ layout-check-clock-slew:
 
 layout-check-spares:
 	$(call check_run,spares,python3 -B scripts/check_spares.py $(CHECK_DEF) --list $(CHECK_SPARES) \
-	    --lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --settings flow/settings.tcl)
+	    --lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --settings flow/settings.tcl \
+	    $(if $(CHECK_USED_SPARES),--used $(CHECK_USED_SPARES)))
 
 # each check on bad copies of its inputs, where it must fail with its own message
 layout-checks-fail:
 	python3 tests/cases/layout_faults.py --work $(CHECKS_BUILD)/faults --make "$(MAKE) --no-print-directory" \
 	    --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --gds $(CHECK_GDS) --spef-slow $(CHECK_SPEF_SLOW) \
-	    --spef-fast $(CHECK_SPEF_FAST) --currents $(CHECK_CURRENTS) --sdcs $(CHECK_SDCS)
+	    --spef-fast $(CHECK_SPEF_FAST) --currents $(CHECK_CURRENTS) --sdcs $(CHECK_SDCS) \
+	    $(if $(CHECK_USED_SPARES),--used $(CHECK_USED_SPARES))
 
 # pin table of the final layout, included by the integration notes
 .PHONY: pin-table
@@ -86,7 +88,8 @@ layout-fault-plant:
 	@test -n "$(LAYOUT_FAULT)" || { echo "usage: make layout-fault-plant LAYOUT_FAULT=name"; exit 1; }
 	$(PYTHON_EXE) -B tests/cases/layout_faults.py --plant $(LAYOUT_FAULT) \
 	    --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --gds $(CHECK_GDS) --spef-slow $(CHECK_SPEF_SLOW) \
-	    --spef-fast $(CHECK_SPEF_FAST) --currents $(CHECK_CURRENTS) --sdcs $(CHECK_SDCS)
+	    --spef-fast $(CHECK_SPEF_FAST) --currents $(CHECK_CURRENTS) --sdcs $(CHECK_SDCS) \
+	    $(if $(CHECK_USED_SPARES),--used $(CHECK_USED_SPARES))
 
 # Power budget of a sign-off run and its final netlist, by part, memory, unit and line
 POWER_RUN ?= $(CHECK_SIGNOFF)

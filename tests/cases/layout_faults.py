@@ -179,27 +179,31 @@ def not_a_gds(inputs, folder):
 # spare cells
 
 SPARE_WINDOW = (295.0, 150.0, 595.0, 400.0)
+SPARE_PLACE = re.compile(r"\s*-\s+(spare_c\d+_\w+)\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+MOVE_SITES = 3
 
 
-def spares_region(inputs, folder):
-    """Every spare and tie cell with its corner in a 300 x 250 um window of the south band taken out, with its pins."""
-    text = read(inputs.layout)
+def def_sections(text):
     units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
     components = re.search(r"^COMPONENTS\s+(\d+)\s*;\n(.*?)^END COMPONENTS", text, re.S | re.M)
     nets = re.search(r"^NETS\s+(\d+)\s*;\n(.*?)^END NETS", text, re.S | re.M)
     if not units or not components or not nets:
         raise CannotPlant("no UNITS, COMPONENTS or NETS in the DEF")
-    left, bottom, right, top = (value * int(units.group(1)) for value in SPARE_WINDOW)
+    return int(units.group(1)), components, nets
 
+
+def without_spares(text, doomed):
+    """The DEF without the spare cells for which doomed(name, x, y) holds, nor their pins; the names taken out."""
+    _, components, nets = def_sections(text)
     kept, removed = [], set()
     for line in components.group(2).splitlines(keepends=True):
-        place = re.match(r"\s*-\s+(spare_c\d+_\w+)\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-        if place and left <= int(place.group(2)) < right and bottom <= int(place.group(3)) < top:
+        place = SPARE_PLACE.match(line)
+        if place and doomed(place.group(1), int(place.group(2)), int(place.group(3))):
             removed.add(place.group(1))
         else:
             kept.append(line)
     if not removed:
-        raise CannotPlant(f"no spare cell in the window {SPARE_WINDOW} um")
+        return text, removed
 
     # Nets left with no pin at all, the cluster's own tie nets, go with the cells.
     pin = re.compile(r"\(\s*(spare_c\d+_\w+)\s+\S+\s*\)\s*")
@@ -215,7 +219,62 @@ def spares_region(inputs, folder):
 
     text = (text[:components.start()] + f"COMPONENTS {len(kept)} ;\n" + "".join(kept) + text[components.end(2):nets.start()]
             + f"NETS {len(statements)} ;\n" + "".join(statements) + text[nets.end(2):])
+    return text, removed
+
+
+def spares_region(inputs, folder):
+    """Every spare and tie cell with its corner in a 300 x 250 um window of the south band taken out, with its pins."""
+    text = read(inputs.layout)
+    units = def_sections(text)[0]
+    left, bottom, right, top = (value * units for value in SPARE_WINDOW)
+    text, removed = without_spares(text, lambda name, x, y: left <= x < right and bottom <= y < top)
+    if not removed:
+        raise CannotPlant(f"no spare cell in the window {SPARE_WINDOW} um")
     return {"CHECK_DEF": write(os.path.join(folder, "spares_region.def"), text)}
+
+
+# spares used by an ECO
+
+def used_spares(inputs):
+    """Rows of the record of used spares, as (instance, line)."""
+    if not inputs.used:
+        raise CannotPlant("no record of used spares (CHECK_USED_SPARES)")
+    rows = [(line.split()[0], line) for line in read(inputs.used).splitlines(keepends=True)
+            if line.strip() and not line.lstrip().startswith("#")]
+    if not rows:
+        raise CannotPlant(f"no used spare in {inputs.used}")
+    return rows
+
+
+def used_spare_moved(inputs, folder):
+    """The first used spare of the record moved three sites to the east."""
+    name = used_spares(inputs)[0][0]
+    text = read(inputs.layout)
+    site = re.search(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+-?\d+\s+\w+\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.M)
+    if not site:
+        raise CannotPlant("no ROW with a site step in the DEF")
+    place = re.compile(rf"^(\s*-\s+{re.escape(name)}\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*)(-?\d+)", re.M)
+    text, count = place.subn(lambda match: match.group(1) + str(int(match.group(2)) + MOVE_SITES * int(site.group(1))),
+                             text, count=1)
+    if not count:
+        raise CannotPlant(f"{name} is not placed in the DEF")
+    return {"CHECK_DEF": write(os.path.join(folder, "used_spare_moved.def"), text)}
+
+
+def used_spare_missing(inputs, folder):
+    """The last used spare of the record taken out of the DEF, with its pins."""
+    name = used_spares(inputs)[-1][0]
+    text, removed = without_spares(read(inputs.layout), lambda instance, x, y: instance == name)
+    if not removed:
+        raise CannotPlant(f"{name} is not placed in the DEF")
+    return {"CHECK_DEF": write(os.path.join(folder, "used_spare_missing.def"), text)}
+
+
+def used_spare_unlisted(inputs, folder):
+    """The first used spare left out of the record, while the DEF keeps it connected."""
+    name, line = used_spares(inputs)[0]
+    text = read(inputs.used)
+    return {"CHECK_USED_SPARES": write(os.path.join(folder, "used_spare_unlisted.txt"), text.replace(line, "", 1))}
 
 
 # clock-path slew
@@ -251,15 +310,23 @@ FAULTS = [
      ("spares.txt", "from some row position")),
 ]
 
+# run only with an ECO's record of used spares
+USED_SPARE_FAULTS = [
+    (used_spare_moved, "layout-check-spares", "used spares away from their listed place or orientation", None),
+    (used_spare_missing, "layout-check-spares", "used spares missing from COMPONENTS", None),
+    (used_spare_unlisted, "layout-check-spares", "spares on logic nets that the record of used spares lacks", None),
+]
+
 
 # input that each make variable of a check names
 PLANTED_INPUTS = {"CHECK_NETLIST": "netlist", "CHECK_DEF": "layout", "CHECK_GDS": "gds", "CHECK_SPEF_SLOW": "spef_slow",
-                  "CHECK_SPEF_FAST": "spef_fast", "CHECK_CURRENTS": "currents", "CHECK_SDCS": "sdcs"}
+                  "CHECK_SPEF_FAST": "spef_fast", "CHECK_CURRENTS": "currents", "CHECK_SDCS": "sdcs",
+                  "CHECK_USED_SPARES": "used"}
 
 
 def plant_in_place(inputs, name):
     """Plants one fault over the check's own inputs, for a run of the check on a copy of the build."""
-    plants = {plant.__name__: plant for plant, *_ in FAULTS}
+    plants = {plant.__name__: plant for plant, *_ in FAULTS + USED_SPARE_FAULTS}
     if name not in plants:
         print(f"no fault {name}, only {', '.join(plants)}")
         return 1
@@ -301,6 +368,7 @@ def main():
     parser.add_argument("--spef-fast", required=True)
     parser.add_argument("--currents", required=True)
     parser.add_argument("--sdcs", nargs="+", required=True)
+    parser.add_argument("--used", help="an ECO's record of used spares, for the faults of used spares")
     inputs = parser.parse_args()
     if inputs.plant:
         return plant_in_place(inputs, inputs.plant)
@@ -308,7 +376,7 @@ def main():
         parser.error("--work and --make are needed to check the faults")
 
     caught = missed = 0
-    for plant, target, message, in_file in FAULTS:
+    for plant, target, message, in_file in FAULTS + (USED_SPARE_FAULTS if inputs.used else []):
         name = plant.__name__
         folder = os.path.join(inputs.work, name)
         shutil.rmtree(folder, ignore_errors=True)
@@ -319,6 +387,8 @@ def main():
             print(f"missed {name}: the fault could not be planted: {error}")
             missed += 1
             continue
+        if inputs.used:
+            planted = {"CHECK_USED_SPARES": inputs.used} | planted
         settings = [f"{key}={value}" for key, value in planted.items()] + [f"CHECKS_BUILD={folder}"]
         result = subprocess.run(inputs.make.split() + [target] + settings, capture_output=True, text=True)
         found = message in result.stdout
