@@ -438,6 +438,75 @@ We compared each of these three with the RTL over three random runs of
 300,000 cycles with resets, stalls, short and empty lines and random
 configuration, and the port traces were the same.
 
+Late change 1
+-------------
+
+Release 1.4 lets the host clear ``err_frame`` with a clear beat (the plan,
+section Late change 1). Its model, testbench and runs are patches in
+``eco/eco1/`` that make applies to a copy of 1.3's files in
+``build/eco1/src``, and the locked testbench and cases of 1.3 stay as they
+are. The ECO's sign-off configuration reads the copy, with the design file
+``build/eco1/design.json`` naming the copy's files from the repository root.
+
+The patched model marks every clear beat in the case files (bit 43 of an input
+word) as it marks an offending beat (bit 42), and the patched testbench moves
+its prediction of ``err_frame`` at the edge that accepts either. It keeps every
+check of 1.3's testbench and adds these.
+
+============================== =================================================
+Check                          Rule
+============================== =================================================
+``err_frame``                  high after an edge that accepts a beat marked as
+                               offending, low after one that accepts a beat
+                               marked as a clear, otherwise unchanged, checked
+                               at every falling edge
+Clear marks                    only on a configuration beat of target 10 with
+                               value bit 0 high, and never beside an error mark
+Waiting beat                   in runs that ask for it, the beat that waits for
+                               ``in_ready`` is offered on ``in_data`` with
+                               ``in_valid`` high in some of the waiting cycles,
+                               and must not be taken
+Counts                         at least the rises, falls after a wait on
+                               ``in_ready`` and changes on adjacent edges that
+                               the case file asks for
+============================== =================================================
+
+Three runs are added, twelve in all. The patched ``model/gen_cases.py``
+writes them with ``--only clear``, which ``make eco1-source`` runs in the copy.
+
+================= ==================================================================
+Run               Content
+================= ==================================================================
+``clear``         A clear as the first accepted beat after reset, in a first and in a
+                  second segment. Offending and clear beats on consecutive edges in
+                  both orders (a type 3 beat, a stray sample and a header that cuts a
+                  line), 8 falls right after a rise and 5 rises right after a fall.
+                  Target 10 with value bit 0 low, targets 11 to 15, and samples and
+                  headers that look like a clear, after an error. Two clears held
+                  behind a full configuration queue.
+``clear_stalls``  Clears and errors after input gaps, under a random ``out_ready``
+                  and three long output stalls. 12 falls after a wait on
+                  ``in_ready`` and 20 clears accepted with ``out_ready`` low.
+``clear_soak``    Random errors and clears within and between short, long and empty
+                  lines, 57 rises and 56 falls.
+================= ==================================================================
+
+The twelve runs take under a second of simulation. Three wrong RTLs were run
+against them: one that clears an edge late fails all three new runs, one that
+ignores value bit 0 fails ``clear`` and ``clear_soak``, and one that clears on
+``in_valid`` without ``in_ready`` fails the three new runs and, through the
+noise, ``framing``, ``soak1`` and ``soak2``. The first stands in the ECO's
+sign-off configuration as the fault ``eco1_clear_late``. The patched model's
+self-test covers the clear beat as well.
+
+The ECO's sign-off run 024 gives the patched bench the same figures as 1.3's:
+28 of 30 mutants caught over all modules and 19 of 20 in control logic, with
+the same three survivors, none in the clear logic, and 100% of lines and
+branches. The gate-level runs pass on the new synthesis and on the ECO's
+final netlist, and the scan shift and the reset check from an unknown state
+pass on the ECO's final netlist. ``make eco1-bench`` runs the patched bench
+outside the sign-off.
+
 Readings of the specification
 -----------------------------
 

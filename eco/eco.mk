@@ -214,3 +214,20 @@ signoff-eco1: eco1-gds eco1-equivalence-final
 	    XCHECK_BUILD=$(ECO1_BUILD)/verif/xcheck || status=1; \
 	$(MAKE) --no-print-directory reset-net RESET_DB=$(ECO1_FINAL_DB) RESET_SPEF=$(ECO1_FINAL).spef || status=1; \
 	exit $$status
+
+# pictures of the ECO: the changed nets and the rewired cells over the whole block, and around the patch
+ECO1_PICTURE_AREA ?= 0 150 700 420
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_BUILD)/$(TOP)_eco1.png $(ECO1_BUILD)/$(TOP)_eco1_patch.png
+$(ECO1_BUILD)/marks.txt: $(ECO1_EDITS)
+	@awk '$$1 == "spare" || $$1 == "rewire" { print $$2 }' $< > $@
+$(ECO1_BUILD)/$(TOP)_eco1.png $(ECO1_BUILD)/$(TOP)_eco1_patch.png &: $(ECO1_FINAL_DB) $(ECO1_BUILD)/marks.txt flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO1_FINAL).def FLOW_PICTURE=$(ECO1_BUILD)/$(TOP)_eco1.png FLOW_PICTURE_ECO=1 \
+	    FLOW_PICTURE_NETS=$(ECO1_FLOW)/changed_nets.txt FLOW_PICTURE_MARKS=$(ECO1_BUILD)/marks.txt FLOW_PICTURE_WIDTH=900 \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO1_BUILD)/picture.log 2>&1 \
+	    || { tail -25 $(ECO1_BUILD)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO1_FINAL).def FLOW_PICTURE=$(ECO1_BUILD)/$(TOP)_eco1_patch.png FLOW_PICTURE_ECO=1 \
+	    FLOW_PICTURE_NETS=$(ECO1_FLOW)/changed_nets.txt FLOW_PICTURE_MARKS=$(ECO1_BUILD)/marks.txt FLOW_PICTURE_WIDTH=1000 \
+	    FLOW_PICTURE_AREA="$(ECO1_PICTURE_AREA)" \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO1_BUILD)/picture_patch.log 2>&1 \
+	    || { tail -25 $(ECO1_BUILD)/picture_patch.log; exit 1; }

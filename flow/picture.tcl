@@ -8,6 +8,39 @@ foreach memory {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 read_def $::env(FLOW_DEF)
 set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 1200}]
 
+if {[info exists ::env(FLOW_PICTURE_ECO)]} {
+    # ECO view: only the changed nets' wiring, and a mark on TopMetal2 at each cell that the ECO rewired
+    set block [ord::get_db_block]
+    set keep {}
+    foreach name [split [string trim [read [open $::env(FLOW_PICTURE_NETS)]]] \n] {
+        if {$name ne "" && ![string match #* $name]} { dict set keep $name 1 }
+    }
+    foreach net [$block getNets] {
+        if {[dict exists $keep [$net getName]] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    set marks [odb::dbNet_create $block picture_eco_marks]
+    $marks setSpecial
+    $marks setSigType POWER
+    set wire [odb::dbSWire_create $marks ROUTED]
+    set layer [[ord::get_db_tech] findLayer TopMetal2]
+    set size [expr {4 * [$block getDbUnitsPerMicron]}]
+    foreach name [split [string trim [read [open $::env(FLOW_PICTURE_MARKS)]]] \n] {
+        set inst [$block findInst [string trim $name]]
+        if {$inst eq "NULL"} { error "picture: no instance $name" }
+        set box [$inst getBBox]
+        odb::dbSBox_create $wire $layer [expr {[$box xMin] - $size}] [expr {[$box yMin] - $size}] \
+            [expr {[$box xMax] + $size}] [expr {[$box yMax] + $size}] STRIPE
+    }
+    set options [list -width $width -display_option {Layers/* false} \
+        -display_option {Layers/Metal2 true} -display_option {Instances/StdCells/* false} \
+        -display_option {Layers/Metal3 true} -display_option {Layers/TopMetal2 true} \
+        -display_option {Misc/Instances/Names true}]
+    if {[info exists ::env(FLOW_PICTURE_AREA)]} { lappend options -area $::env(FLOW_PICTURE_AREA) }
+    save_image {*}$options $::env(FLOW_PICTURE)
+    exit
+}
+
 if {![info exists ::env(FLOW_PICTURE_PLAN)]} {
     save_image -width $width $::env(FLOW_PICTURE)
     exit
