@@ -130,6 +130,12 @@ name = "eco1_clear_late"
 patch = "eco/eco1/faults/clear_late.patch"
 fails = "bench"
 
+# So does the RTL without the clear, as 1.3 has it.
+[[fault]]
+name = "eco1_no_clear"
+patch = "eco/eco1/faults/no_clear.patch"
+fails = "bench"
+
 # The comparison stops on a changed cone that the change does not touch, after a new synthesis of the copy.
 [[fault]]
 name = "eco1_compare_unrelated_cone"
