@@ -60,7 +60,9 @@ def content(path, top):
     if name == "clones.rst":
         return "record of the register copies"
     if name == "spares.txt":
-        return "spare cells for metal-only changes: instance, cell, kind, location and tie cell"
+        return "spare cells for metal-only changes: instance, cell, kind, location, tie cell and use"
+    if re.fullmatch(r"eco\d+_record\.txt", name):
+        return "ECO record: used spares, replaced gates, changed nets and the masks that change"
     raise ReadError(f"{path} is no known view")
 
 
