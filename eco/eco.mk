@@ -203,7 +203,7 @@ ECO1_HANDOFF_VARIABLES := HANDOFF=$(ECO1_HANDOFF) HANDOFF_DB=$(ECO1_FINAL_DB) HA
     HANDOFF_TB_LOGS=$(ECO1_TB_BUILD) HANDOFF_TB_TESTS="$(ECO1_TB_TESTS)" HANDOFF_USED_SPARES=$(ECO1_USED) \
     HANDOFF_EXTRA=$(ECO1_RECORD) RELEASE=$(ECO1_RELEASE)
 .PHONY: signoff-eco1
-signoff-eco1: eco1-gds eco1-equivalence-final
+signoff-eco1: eco1-gds eco1-equivalence-final $(ECO1_DESIGN)
 	@status=0; \
 	signoff run $(ECO1_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO1) || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-timing $(ECO1_HANDOFF_VARIABLES) HANDOFF_RUN=$(SIGNOFF_ECO1) || status=1; \
@@ -231,3 +231,15 @@ $(ECO1_BUILD)/$(TOP)_eco1.png $(ECO1_BUILD)/$(TOP)_eco1_patch.png &: $(ECO1_FINA
 	    FLOW_PICTURE_AREA="$(ECO1_PICTURE_AREA)" \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO1_BUILD)/picture_patch.log 2>&1 \
 	    || { tail -25 $(ECO1_BUILD)/picture_patch.log; exit 1; }
+
+# worst paths through the patch on a sign-off run's parasitics (ECO1_PATHS_RUN, the ECO's run by default)
+ECO1_PATHS_RUN ?= $(SIGNOFF_ECO1)
+.PHONY: eco1-paths
+eco1-paths:
+	@for corner in slow fast; do \
+	  spef=$(ECO1_PATHS_RUN)/parasitics/$$(test $$corner = slow && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	  ECO_DB=$(ECO1_FINAL_DB) ECO_CELLS="$$(awk '/^spare /{print $$2}' $(ECO1_EDITS))" FLOW_SDC=$(FLOW_SDC) \
+	      ECO_CORNER=$$corner ECO_SPEF=$$spef $(LAYOUT_RUN) scripts/eco_paths.tcl > $(ECO1_BUILD)/paths_$$corner.log 2>&1 \
+	      || { tail -25 $(ECO1_BUILD)/paths_$$corner.log; exit 1; }; \
+	  grep '^eco paths:' $(ECO1_BUILD)/paths_$$corner.log; \
+	done
