@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each finding below came with a
 failing case, and the plan was fixed before the RTL was written. The plan's
 changes for release 1.2 (the read path through stalls, the gated macro clocks,
-the coil map's gate and the frozen outline) were reviewed the same way. The last
+the coil map's gate and the frozen outline) were reviewed the same way, and so
+was the plan of late change 1 (DR20 to DR25). The last
 column names the testbench run, assertion or layout run that covers it. The
 runs are described in the test plan (doc/verification.rst).
 
@@ -251,6 +252,76 @@ runs are described in the test plan (doc/verification.rst).
      - ``make reset-net`` and the final stage's report of every run, and
        the sign-off's recovery and removal figures of run 022 (+4.53 ns at
        slow, +0.44 ns at fast).
+   * - DR20
+     - From the review of late change 1. The plan left each gate that the
+       patch replaces in place with its output cut and its inputs on no net.
+       ``structure`` then finds undriven pins, and in silicon a floating
+       input draws crossover current. Tying those inputs to a spare tie net
+       trips the spare check instead.
+     - high
+     - The patch maps only the difference of the next state, so that the
+       clear gates the feedback term and no gate is replaced. A gate that
+       has to be replaced keeps its inputs on their nets and loses only its
+       output (plan, section Late change 1).
+     - ``structure`` of ``hussar_eca_eco1`` with no new allow entry (runs
+       025 and 026), and the ECO record view, which lists no replaced gate.
+   * - DR21
+     - No case of 1.3 has a clear beat after a framing error, and the
+       testbench clears its prediction only at reset. A patch that clears
+       one edge late, ignores ``in_ready`` or ignores value bit 0 passes the
+       bench, the gate-level runs and coverage, and a mutant that removes the
+       clear survives.
+     - high
+     - The patched testbench predicts the clear from each beat. Three new
+       runs (``clear``, ``clear_stalls``, ``clear_soak``) cover offending and
+       clear beats on consecutive edges in both orders, value bit 0 low and
+       targets 11 to 15 after an error, clears behind a full queue, a clear
+       at the first edge after reset, and clears under input and output
+       stalls. The bench has twelve runs.
+     - ``bench``, ``gatesim`` and ``mutants`` of ``hussar_eca_eco1``, and its
+       fault ``eco1_clear_late``, a patched RTL that clears one edge late
+       and fails the bench (runs 025 and 026).
+   * - DR22
+     - An incremental route on the routed database moves neighbouring nets
+       and clock trunks whatever their wire type, so Metal4 and Via3 change
+       and clock arrivals move under a fast hold margin of +0.096 ns. A
+       ``[frozen]`` layer list written after the route only names what was
+       left alone.
+     - high
+     - The changed nets are routed in a scratch session with every other net
+       held as special wiring, and their wiring is spliced into the edited
+       DEF. The held masks (Via3 and up) and ``clock_tree`` stand in
+       ``[frozen]`` before the first ECO route, and the edit stops on a
+       changed net with wiring on a held layer.
+     - ``frozen`` of ``hussar_eca_eco1`` (runs 025 and 026), the fault
+       ``eco1_edit_held_layer``, and the ECO record view's list of the masks
+       that change.
+   * - DR23
+     - The record file had rows only for ``hussar_eca``, so the first full
+       run of the ECO configuration would fail ``record``.
+     - low
+     - A first run with ``--record`` gives ``hussar_eca_eco1`` its own rows.
+     - ``record`` at the release run 026.
+   * - DR24
+     - ``in_data[0]`` and ``in_data[31:28]`` gain loads and a path to the
+       ``err_frame`` register, so the west interface's Liberty figures and
+       antenna areas change although the pins and TopMetal1 do not.
+     - low
+     - The integration notes say what the chip must time and check again.
+     - The LEF and Liberty models of 1.4 compared with 1.3's in the run
+       record of run 025.
+   * - DR25
+     - A flat synthesis of the patched RTL can restructure logic far from
+       the change, the product sums above all, where ``equiv`` then fails on
+       a point it can't decide.
+     - medium
+     - The new netlist is compared with 1.3's outside the ``err_frame``
+       cone first, and the ECO stops on any difference. Synthesis did build
+       3260 other cones of other gates, so the comparison proves every other
+       register, memory input and output equal in function.
+     - ``make eco1-compare`` in CI and in every ECO build, its fault
+       ``eco1_compare_unrelated_cone``, and ``equiv`` of
+       ``hussar_eca_eco1`` (runs 025 and 026).
 
 Two questions from the review were not faults. The bench figure
 ``latency_cycles`` gives the minimum and maximum latency over the runs, which

@@ -537,6 +537,107 @@ the smaller netlist starts at 52.3% in the same core (design review DR15).
 Release 1.3 changes no RTL. Its spare cells and reset tree are built by the
 flow, in the same outline.
 
+Release 1.4 changes the RTL of ``eca_ingress`` only, by a patch that make
+applies to a copy, and its layout is 1.3's with new metal (section Late
+change 1). 1.3's RTL, flow and sign-off configuration stay as they are.
+
+Late change 1
+-------------
+
+From release 1.4 the host can clear ``err_frame`` with a configuration beat
+of target 10 whose value bit 0 is 1, at the edge that accepts it, without a
+reset that would also clear the control register and the coil map. The
+interface document gives the rule. The change is made as a metal-only ECO on
+1.3's routed layout, with spare cells alone, so that the chip's base layers
+and its upper masks need not be made again.
+
+The change lives in ``eco/eco1/`` as patches to 1.3's files: the
+specification, the model and case generator, the testbench and its runs, and
+the RTL, applied in that order. ``make eco1-source`` copies 1.3's files to
+``build/eco1/src`` and applies them, and a patch that no longer applies stops
+the build. The locked testbench and cases under ``tb/`` and ``tests/`` stay
+1.3's, and ``make`` still rebuilds 1.3's routed layout exactly.
+
+The ECO is a chain of make stages on 1.3's final layout from the base build,
+and nothing in it is edited by hand.
+
+======================= ===================================================
+Stage                   Work
+======================= ===================================================
+``eco1-synth``          The patched copy is synthesized with 1.3's
+                        unchanged synthesis script.
+``eco1-compare``        The new netlist is compared with 1.3's outside the
+                        cone of the ``err_frame`` register, and the ECO
+                        stops on any difference of function there.
+``eco1-patch``          The difference of the register's next state is
+                        found and mapped onto free spares.
+``eco1`` (edit)         The spares and one pin of the base layout are
+                        rewired, and every net that gains or loses a pin
+                        loses its wiring.
+``eco1`` (route)        Those nets are routed on Metal1 to Metal3 in a
+                        scratch session, with every other net held.
+``eco1`` (final)        Their wiring is spliced into the edited DEF, and the
+                        final DEF, netlist, parasitics and GDS are written.
+======================= ===================================================
+
+Synthesis is flat, and it draws its random logic anew after any change of
+function. The new netlist therefore differs from 1.3's in the gates of many
+cones far from the change (3260 of 21,504 register, memory and output
+inputs), while every one of them computes what it did. The comparison holds
+the structure as a figure and judges the function: both netlists, with the
+``err_frame`` register's input cut into a port, must be proved equal
+register by register by the equivalence tool. A changed cone elsewhere, or
+a point the proof leaves open, stops the ECO, since the sign-off's
+equivalence of the final netlist with the new synthesis would fail there.
+
+The patch script tabulates the register's old and new next state over the
+registers and ports of both cones (11 of them) and asks for the smallest
+patch first: a gate on the feedback term, so that the old logic, with the
+register's own output gated, gives the new next state. Here the old next
+state is ``offend | err_frame`` and the new one ``offend | (err_frame &
+!clear)``, so the script gates the one pin where ``err_frame`` enters the old
+cone and replaces no gate. The clear is one product of eight literals
+(``in_valid``, ``in_ready``, ``in_data[33]``, ``in_data[31]``, ``!in_data[30]``,
+``in_data[29]``, ``!in_data[28]`` and ``in_data[0]``). The type's bit 32
+and the line state drop out, because a beat that offends sets the register
+whatever the gate gives. The layout already has ``in_valid & in_ready & in_data[33]`` as a
+net of the old cone, which the patch taps. The rest becomes six spares:
+two NAND, two NOR, an inverter and an AOI. A change that is no gate on the
+feedback, or whose gate is no single product, stops the script, to be mapped
+by hand. Before it writes the edit, the script evaluates the patched cone of
+the layout on every row of the table against the new netlist.
+
+Each patch gate goes to the free spare of its kind with the least wire to
+its drivers and loads, the places of the patch's own nets following the
+spares already chosen. Among spares within 5% of the best, the one nearest
+the register's feedback pin is taken, since the new paths end there. The
+input taps are the nets behind each port's buffer chain, so that the hold
+delay of the port's own path also lies on the new path.
+
+The edit rewires only the spares' pins and the feedback pin. The used spares
+lose their tie connections and keep their cells, places and ``dont_touch``.
+No cell is added, removed, moved or resized, filler, taps and antenna diodes
+included, and the stage stops if one is. A net that gains or loses a pin is
+routed again whole, so it must have no wire on a held layer, and the stage
+stops if it has.
+
+The router moves neighbours and clock trunks in an incremental route of a
+routed database, whatever their wire type. The changed nets are therefore
+routed in a scratch session built from the edited DEF, in which every other
+net's wiring is held as special wiring of that net. Only the changed nets'
+wiring leaves the session, and a script splices it into the edited DEF,
+keeping every other line. The held masks are fixed before the first route:
+TopMetal1, TopVia1, Metal5, Via4, Metal4 and Via3, so that only Metal1 to
+Metal3 with Via1 and Via2 may change. No layer had to be released.
+
+The ECO's own sign-off configuration, ``signoff/hussar_eca_eco1.toml``,
+includes the same locked limits, judges the patched RTL and testbench, and
+holds the layout to 1.3's with its ``[frozen]`` table (ports, pins, pin
+order, outline, clock tree and base layers, with the held masks) and its own
+goals: no cell added, removed, moved or resized, and at most 20 nets routed
+again. The patch changes 16 nets, and the ceiling leaves room for two spare
+buffers of timing repair. ``make signoff`` runs both configurations.
+
 Hierarchy
 ---------
 

@@ -499,7 +499,7 @@ noise, ``framing``, ``soak1`` and ``soak2``. The first stands in the ECO's
 sign-off configuration as the fault ``eco1_clear_late``. The patched model's
 self-test covers the clear beat as well.
 
-The ECO's sign-off run 024 gives the patched bench the same figures as 1.3's:
+The ECO's sign-off run 025 gives the patched bench the same figures as 1.3's:
 28 of 30 mutants caught over all modules and 19 of 20 in control logic, with
 the same three survivors, none in the clear logic, and 100% of lines and
 branches. The gate-level runs pass on the new synthesis and on the ECO's
