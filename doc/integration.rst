@@ -9,15 +9,17 @@ the acquisition buffer. Signals inside the block use Metal1 to Metal5, its
 power grid uses Metal1 rails with Metal5 and TopMetal1 straps, and TopMetal2
 is left to the chip.
 
-This is release 1.3. Its outline, pins, pin order and TopMetal1 straps are
-exactly those of releases 1.0 to 1.2, so a chip floorplan made for them needs
-no change. Run 022 built the delivered layout of release 1.3 and signed it
-off, and ran our own layout, clock, spare and scan checks on it. Every figure
-here comes from run 022. The release run 023 repeated the sign-off on the same
-layout from a clean checkout of commit ``95a4428``, with the same figures.
-Each table names the report that its figures were read from.
+This is release 1.4. Its layout is release 1.3's with new wiring on Metal1
+to Metal3 and Via1 and Via2 only: every cell, the clock tree, the pins and
+every mask from Via3 up are exactly 1.3's (see Release 1.4). Release 1.3's
+outline, pins, pin order and TopMetal1 straps are in turn exactly those of
+releases 1.0 to 1.2, so a chip floorplan made for them needs no change. Run
+022 built and signed off the layout of release 1.3, and the tables below
+give its figures, each naming the report that it was read from. Run 025
+signed off the layout of 1.4 with the ECO's own configuration, and the
+section Release 1.4 gives what differs.
 
-What changed for the chip from release 1.2 is the contents of the views, not
+What changed for the chip from release 1.2 to 1.3 is the contents of the views, not
 their shape. The abstract LEF has the same 95 pins with the same shapes and
 layers and the same obstructions, and only the antenna figures of 74 pins
 differ (see Checks left to the chip). The block now carries spare cells for
@@ -25,6 +27,58 @@ a change in metal only (see Spare cells) and a buffer tree for its reset (see
 Reset). The power figure for supply planning is 89.60 mW (see Supply), the
 clock insertion delay is 0.136 ns shorter at slow (see Clock), and the scan
 chains are 784 or 785 flops long instead of 767 or 768.
+
+Release 1.4
+-----------
+
+Release 1.4 lets the host clear ``err_frame`` without a reset: a
+configuration beat of target 10 with value bit 0 high clears it at the edge
+that accepts it (interface, section Framing and ``err_frame``). The change was
+made as a metal-only ECO on release 1.3's routed layout with six of its spare
+gates. It tapped the nets behind the input buffers of ``in_data[0]`` and
+``in_data[31:28]``, and an existing net of the ``err_frame`` logic. No cell was
+added, removed, moved or resized, and 16 nets were routed again, 6 of them
+new. The hand-off view ``eco1_record.txt`` lists them, with the used spares and
+the masks.
+
+The chip must do the following for 1.4.
+
+- Make the masks Metal1, Via1, Metal2, Via2 and Metal3 again. Via3, Metal4,
+  Via4, Metal5, TopVia1 and TopMetal1, and every base layer, are exactly
+  1.3's, and TopMetal2 stays empty.
+- Time the west interface again with the 1.4 Liberty models.
+  ``in_data[0]`` and ``in_data[31:28]`` now reach the ``err_frame`` register,
+  so their setup constraints grew by up to 1.37 ns at slow (``in_data[0]``,
+  from -0.79 to +0.58 ns) and their hold constraints fell. ``in_data[33]`` and
+  ``in_valid``, which already reached it, moved by up to 0.45 ns and 0.05 ns,
+  and ``in_data[25:27]`` and ``in_data[32]`` by 6 ps at most, through the
+  coupling of the new wires. The budgets of the interface still hold with
+  room: the new paths have +1.03 ns of setup at slow and +0.30 ns of hold at
+  fast, counted from the port under its budget.
+- Time the east output ``err_frame`` again too. Its register now also drives
+  the patch, and its clock-to-output grew by 0.07 to 0.16 ns at slow.
+- Run the chip's antenna check again on the merged layout. The new loads hang
+  behind the ports' input buffers, so the LEF's antenna figures of all 95
+  pins, ``in_data`` among them, are exactly 1.3's, and the check should find
+  what it found before. The block's own antenna check of its new wiring
+  passed.
+- Take the new spare list. It marks the six spares now in use, which are no
+  longer free for a later change.
+
+============================== ================= ================= ===============================
+Figure                         1.3 (run 022)     1.4 (run 025)     Source
+============================== ================= ================= ===============================
+Worst setup slack, func        +0.934 ns slow    +0.934 ns slow    sign-off report
+Worst hold slack, func         +0.096 ns fast    +0.096 ns fast    sign-off report
+New paths through the patch    none              +1.03 ns setup at ``make eco1-paths`` and the
+                                                 slow, +0.30 ns    sign-off's setup report
+                                                 hold at fast
+Power, macros counted          89.60 mW          89.61 mW          sign-off report
+Static IR drop, worst rail     0.108%            0.108%            sign-off report
+Nets routed again, new nets    none              16, 6             sign-off report, ECO record
+Pin shapes, antenna figures    shapes as in 1.2  both as in 1.3    LEF compared by
+                                                                   ``scripts/compare_views.py``
+============================== ================= ================= ===============================
 
 Outline
 -------
@@ -42,8 +96,8 @@ Core         2241.12 x 1111.32 um, 2,490,601 um2           sign-off report
 Core margins 13.44 um west and east, 11.34 um south and    final DEF
              north
 Die grid     4725 sites of 0.48 um by 300 rows of 3.78 um  final DEF
-Utilization  52.3% of the core at the start (53.5% with the  floorplan, spare
-             spares), 60.3% placed                         stage, sign-off
+Utilization  52.3% of the core at the start (53.5% with     floorplan, spare
+             the spares), 60.3% placed                     stage, sign-off
                                                            report
 ============ ============================================= =================
 

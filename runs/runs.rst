@@ -8,7 +8,9 @@ held-back capacity of global routing, the area is that of the cells and the
 memories, and a commit with ``+`` ran with the changes of its record on top,
 before they were committed. There is no run 010: the sign-off folder of run
 008 was ``build/signoff/run010-full``, and from run 011 on each run's
-sign-off folder carries its number.
+sign-off folder carries its number. The ECO's first run, 024, ran in
+``build/signoff/eco1-trial``, and from run 025 on the ECO's folder is the
+run's folder with ``-eco1`` after it.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
@@ -35,4 +37,6 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 021 sign-off PASS, record        6ddf9b5  +0.641      0       +0.105   0        0      1,502,251
 022 sign-off PASS, record        92a0c3b  +0.934      0       +0.096   0        0      1,501,538
 023 release run, clean checkout  95a4428  +0.934      0       +0.096   0        0      1,501,538
+024 ECO 1, sign-off FAIL record  fd3058f+ +0.934      0       +0.096   0        0      1,501,538
+025 ECO 1, PASS, record          c0dfb05  +0.934      0       +0.096   0        0      1,501,538
 === ============================ ======== =========== ======= ======== ======== ====== ===========

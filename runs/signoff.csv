@@ -19,3 +19,23 @@ hussar_eca,setup_slack_ns,0.933528
 hussar_eca,synth_cells,32305
 hussar_eca,timed_endpoints,27646
 hussar_eca,wire_length_um,2.5167e+06
+hussar_eca_eco1,bench_cycles,6358
+hussar_eca_eco1,bench_latency_cycles,37
+hussar_eca_eco1,bench_line_cycles,257
+hussar_eca_eco1,bench_window_coils,3
+hussar_eca_eco1,cell_area_um2,749922
+hussar_eca_eco1,core_area_um2,2.4906e+06
+hussar_eca_eco1,die_area_um2,2.57191e+06
+hussar_eca_eco1,die_aspect,2
+hussar_eca_eco1,excepted_endpoints,1804
+hussar_eca_eco1,exceptions,8
+hussar_eca_eco1,hold_slack_ns,0.096375
+hussar_eca_eco1,latency_over_bound,-11
+hussar_eca_eco1,latency_spread,0
+hussar_eca_eco1,max_delays_ns,23.5
+hussar_eca_eco1,period_ns,7.14
+hussar_eca_eco1,power_mw,89.6132
+hussar_eca_eco1,setup_slack_ns,0.933528
+hussar_eca_eco1,synth_cells,32395
+hussar_eca_eco1,timed_endpoints,27646
+hussar_eca_eco1,wire_length_um,2.51871e+06

@@ -6,7 +6,7 @@ one line of 256 complex samples at a time, puts each line into geometric order,
 calibrates it, cancels the support-plate signal, removes the axial and
 circumferential baselines and interpolates the helical scan onto a regular
 grid. It is one flat block (`hussar_eca`) on IHP SG13G2 with a 140 MHz core
-clock, about 32,000 standard cells, eight SRAMs and 1620 spare cells.
+clock, about 32,000 standard cells, eight SRAMs and 1620 spare cells, six of them in use since release 1.4.
 
 ![Plan view of the routed block](runs/hussar_eca.png)
 
@@ -15,6 +15,54 @@ black with their names, the standard-cell area in grey, the TopMetal1 supply
 straps in blue, the signal pins as pink marks on the west, north and east
 edges and the 135 spare clusters as pink squares. `runs/hussar_eca_routed.png`
 shows every layer.
+
+Release 1.4 adds one function, as a metal-only ECO on release 1.3: the host
+can clear `err_frame` with a configuration beat of target 10 whose value
+bit 0 is 1, at the edge that accepts it, without a reset that would also
+clear the control register and the coil map (interface, section Framing and
+`err_frame`). Release 1.3's RTL, flow, testbench and sign-off configuration
+stay as they are, and `make` still rebuilds its routed layout exactly. The
+change stands as patches in `eco/eco1/` (specification, model, testbench and
+RTL) that make applies to a copy, and as make stages on 1.3's routed
+database (`eco/eco.mk`, the plan, section Late change 1): a new synthesis of
+the patched copy, proved equal to 1.3's outside the `err_frame` cone, the
+difference of that register's next state mapped onto six spare gates, an
+edit that rewires only spare pins and one feedback pin, and a route of the 16
+changed nets on Metal1 to Metal3 with every other net held. No cell was
+added, removed, moved or resized, and only Metal1, Via1, Metal2, Via2 and
+Metal3 change. The ECO has its own sign-off configuration,
+`signoff/hussar_eca_eco1.toml`, with the same locked limits, a `[frozen]`
+table against 1.3's final layout and goals of its own, and `make signoff`
+signs off both 1.3 and the ECO.
+
+![The ECO's patch: changed nets and used spares](runs/hussar_eca_eco1_patch.png)
+
+The picture shows the west part of the block where the patch lies (x 0 to
+700 um, y 150 to 420 um), from run 025: the wiring of the 16 changed nets on
+Metal2 (red) and Metal3 (green) and the seven rewired cells as pink squares,
+the six spares in clusters 23, 25 and 27 and the gate whose feedback pin
+moved. `runs/hussar_eca_eco1.png` shows the same over the whole block.
+
+The ECO's whole sign-off run (run 025 on commit `c0dfb05`, `runs/024-eco1.rst`), with all 862
+DRC rules, is SIGNOFF PASS: 31 checks passed, `frozen`, `goals`, `equiv` and
+`faults` among them, and nothing is open. Its hand-off views, their plain
+timing and the project's layout, spare, scan and four-state checks passed on
+the same build, and the manifest names release 1.4. The run was made in a
+fresh clone, which rebuilt 1.3's layout with run 022's DEF and netlist hashes
+and the ECO's layout byte for byte as in the build where it was made.
+
+| Release 1.4 against 1.3 | 1.3 (run 022) | 1.4 (run 025) |
+|---|---|---|
+| Cells, placed and their places | 41,709 | the same; 0 added, removed, moved or resized |
+| Spares in use | none | 6 of 1620: two NAND, two NOR, an inverter and an AOI |
+| Nets routed again | | 16 (10 existing, 6 new), 2284 um of wire |
+| Masks that change | | Metal1, Via1, Metal2, Via2, Metal3 |
+| Worst setup slack, slow and fast | +0.934, +2.657 ns | +0.934, +2.657 ns |
+| Worst hold slack, slow and fast | +0.336, +0.096 ns | +0.336, +0.096 ns |
+| Worst path through the new logic | | `in_valid` to `err_frame`, setup +1.026 ns at slow; hold +0.304 ns at fast from `in_data[29]` |
+| Power at typical, macros counted | 89.60 mW | 89.61 mW |
+| Static IR drop, VDD and VSS | 0.088%, 0.108% | 0.088%, 0.108% |
+| DRC (862 rules), LVS, antennas | 0, clean, 0 | 0, clean, 0 |
 
 Release 1.3 is commit `95a4428`. Its release run from a clean checkout,
 with the specification's locked limits and the locked testbench beside it
@@ -120,8 +168,13 @@ for the reasons above.
 ## Targets and results
 
 Figures are from run 022 (`runs/020-spares-reset-tree.rst`, recorded in
-`runs/signoff.csv`) on the tree of commit `92a0c3b`, unless the last column
-says otherwise.
+`runs/signoff.csv`) on the tree of commit `92a0c3b`, the layout of release
+1.3, unless the last column says otherwise. Release 1.4's layout is 1.3's with
+the ECO's wiring, and its run 025 (`runs/024-eco1.rst`, recorded in
+`runs/signoff.csv` as `hussar_eca_eco1`) gives the same figure in every row,
+with these differences: 32,395 cells after the new synthesis, 6 of the 1620
+spares in use, power 89.61 mW, and the new paths through the patch met with
++1.026 ns of setup at slow and +0.304 ns of hold at fast.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -150,8 +203,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, testbench and mutant checks, the memory wrapper
 testbench and the testbench's stall sweep, then the flow through global
 placement with the equivalence proof, the early sign-off run and the floorplan
-check, and then shows that those checks fail on planted faults. It takes a few
-minutes on 8 threads.
+check, and then shows that those checks fail on planted faults. Last it
+applies the ECO's patches to a copy, runs the ECO configuration's function
+checks on it and compares its new synthesis with 1.3's, so a patch that no
+longer applies fails the landing. It takes about six minutes on 8 threads.
 
 | Target | What it does |
 |---|---|
@@ -160,7 +215,9 @@ minutes on 8 threads.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make wrapper-bench`, `make ci-directed` | the memory wrapper testbench, and with it the four stall sweeps through the whole pipeline |
 | `make synth`, `make floorplan`, `make place`, `make gds` | the flow stages under `build/flow/` |
-| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, spare, scan and four-state checks; 15 to 30 minutes |
+| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, spare, scan and four-state checks, for release 1.3 and then for the ECO of 1.4 (`NAME-eco1`); 30 to 60 minutes |
+| `make signoff-base`, `make signoff-eco1` | the same for 1.3 alone, or for the ECO alone |
+| `make eco1-source`, `make eco1-compare`, `make eco1` | the patched copy, the new synthesis against 1.3's, and the ECO's layout in `build/eco1/` (`eco/README.rst` lists the rest) |
 | `make layout-checks CHECK_SIGNOFF=build/signoff/NAME` | the project's checks of the final layout, the spare check (`layout-check-spares`) among them |
 | `make reset-net`, `make clock-stages` | the reset tree and the clock tree of a layout, level by level |
 | `make rebuild-check REBUILD_COMMIT=COMMIT` | rebuilds a commit's layout from that commit alone and compares its DEF and netlist with `build/flow/` |
@@ -192,7 +249,8 @@ what each view leaves out. None of the views is committed.
 ## Tools
 
 The project needs the `signoff` command, which is the sign-off of this block
-(`signoff/hussar_eca.toml`, with the specification's limits in
+(`signoff/hussar_eca.toml` for release 1.3 and `signoff/hussar_eca_eco1.toml`
+for the ECO of 1.4, both with the specification's limits in
 `signoff/hussar_eca.limits.toml`). Synthesis, placement and routing,
 simulation and equivalence use the team's tools, whose versions and steps are
 in `tools/README.rst`. OpenROAD extracts the hand-off parasitics and draws the
@@ -213,12 +271,15 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 - 78 of the RTL comparison's 21,281 compare points, all in the product sums, rest on its random runs rather than on proof.
 - The sign-off's own macro power weighs each macro clock edge by the share of all cycles in which the enables are high, so it undercounts the memories, whose clocks are gated by their accesses. The configuration's `[power]` setting adds the difference counted by `scripts/power_budget.py` (17.80 mW), which carries it into the power figure and the IR analysis. The setting is one figure a memory cell, so each memory gets its cell's average: `u_lb3_ram` is given 1.05 mW too much and `u_lb0_ram` 0.51 mW too little. The setting also reaches neither the report's internal power nor its power table.
 - The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 217 ps less setup slack at slow (+0.717 ns) and 38 ps less hold slack at fast (+0.059 ns), both still met.
-- No change has brought a spare into use yet, so the metal-only path is planned and checked for reach, ties and scan, but not run. The spare gates' inputs are tied low, so the gate-level runs see them only as constants.
+- Late change 1 brought six spare gates into use, so the metal-only path has run for gates. No spare flop has been used: all 135 are still free, and a flop brought into use, with its reset leaf and its place on a scan chain, is still untried. The free spare gates' inputs are tied low, so the gate-level runs see them only as constants.
+- With six spares in use, the free AOI nearest the west part of the ingress lies 131.2 um from some row positions, over the 100 um that the spare plan gives. The spare check judges the spares as placed and prints the free spares' reach unjudged.
+- The ECO's comparison of its new synthesis with 1.3's judges function, not structure. Synthesis rebuilt 3260 cones far from the change with other gates, which the comparison proves equal register by register. The patch script maps only a gate on a register's feedback term that is one product of inputs, and stops on any other change.
+- The west interface's Liberty figures changed in 1.4 (`in_data[0]` and `in_data[31:28]` reach `err_frame`), so a chip that timed 1.3 must time it again with the 1.4 models.
 - The spare flops sit on the ungated clock, which costs 0.87 mW at their clock pins and about 1.2 mW more in the clock network, and the worst hold path at fast (+0.096 ns) is the scan data from one of them to its chain successor behind a clock gate.
 - Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
 - The stall sweeps (`phases` to `phases4`) count for the sign-off's coverage and mutants but not for its `bench` check or a release, since the design's nine runs are locked. They stall every memory read of lines back to back at every beat with one to three cycles, in each slot of its stream, but the baselined reads of banks 1 and 2 in only one of the high-pass rotations that go with their slot, and reads after an odd number of echoes or bubbles only near the line boundaries (`doc/verification.rst`, section Not covered).
 - Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as `doc/integration.rst` says.
-- The ECO stage on the routed database found nothing to repair, so its repair path has only run on a test with a forced hold margin.
+- The ECO stage on the routed database found nothing to repair, so its repair path has only run on a test with a forced hold margin. Late change 1 needed no timing repair, so repair with spare buffers and inverters is untried too.
 - The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments beside the memory halos are fed from one side only.
 - A release run leaves out the kit's extra DRC rules, as the sign-off command does for a release of more than 10,000 cells. Run 022 ran all 862 rules on the layout of release 1.3 with no marker.
 - The current-density check has no planted fault in the sign-off run, because it reads the sign-off run's own supply currents, which the copy that plants the faults lacks. `make layout-checks-fail` plants them instead.
