@@ -17,7 +17,9 @@ releases 1.0 to 1.2, so a chip floorplan made for them needs no change. Run
 022 built and signed off the layout of release 1.3, and the tables below
 give its figures, each naming the report that it was read from. Run 025
 signed off the layout of 1.4 with the ECO's own configuration, and the
-section Release 1.4 gives what differs.
+section Release 1.4 gives what differs. The release run 026 repeated both
+sign-offs from a clean checkout of commit ``d3ae7c1`` with the same figures,
+and its hand-off views are those of release 1.4.
 
 What changed for the chip from release 1.2 to 1.3 is the contents of the views, not
 their shape. The abstract LEF has the same 95 pins with the same shapes and

@@ -39,4 +39,5 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 023 release run, clean checkout  95a4428  +0.934      0       +0.096   0        0      1,501,538
 024 ECO 1, sign-off FAIL record  fd3058f+ +0.934      0       +0.096   0        0      1,501,538
 025 ECO 1, PASS, record          c0dfb05  +0.934      0       +0.096   0        0      1,501,538
+026 release run, clean checkout  d3ae7c1  +0.934      0       +0.096   0        0      1,501,538
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -16,6 +16,17 @@ straps in blue, the signal pins as pink marks on the west, north and east
 edges and the 135 spare clusters as pink squares. `runs/hussar_eca_routed.png`
 shows every layer.
 
+Release 1.4 is commit `d3ae7c1`. Its release run from a clean checkout, with
+the specification's locked limits and the locked testbench beside it (run
+026, `runs/026-release.rst`), is SIGNOFF PASS in both configurations:
+`hussar_eca` (release 1.3, rebuilt) and `hussar_eca_eco1` (the ECO) each passed
+32 checks, `lock`, `frozen` and `record` among them, and nothing is open. The
+hand-off views of the ECO's layout, their plain timing and the project's
+layout, spare, scan and four-state checks passed on the same build, and the
+manifest names release 1.4, its commit and run 026. The run rebuilt 1.3's
+layout of run 022 and the ECO's layout of run 025 exactly, DEF and netlist
+byte for byte.
+
 Release 1.4 adds one function, as a metal-only ECO on release 1.3: the host
 can clear `err_frame` with a configuration beat of target 10 whose value
 bit 0 is 1, at the edge that accepts it, without a reset that would also
@@ -264,6 +275,7 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 - `doc/integration.rst`: what the chip team needs to integrate the block.
 - `doc/verification.rst`: the testbench runs and what each covers.
 - `doc/design_review.rst`: the findings of the plan's review and how each is covered.
+- `eco/README.rst`: the patches and make targets of the ECO of release 1.4.
 - `runs/runs.rst`: the table of runs, with a record of each.
 
 ## Open items
