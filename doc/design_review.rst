@@ -8,7 +8,7 @@ changes for release 1.2 (the read path through stalls, the gated macro clocks,
 the coil map's gate and the frozen outline) were reviewed the same way, and so
 was the plan of late change 1 (DR20 to DR25). The last
 column names the testbench run, assertion or layout run that covers it. The
-runs are described in the test plan (doc/verification.rst).
+runs are described in the test plan.
 
 .. list-table::
    :header-rows: 1

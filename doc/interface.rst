@@ -304,7 +304,7 @@ and configuration burst, and it is at most ``42 + 2*W`` cycles (52 at
 ``W = 5``). It holds while ``out_ready`` has stayed high since reset. After
 ``out_ready`` has been low, the output runs later by the cycles the pipeline
 was stopped, until input gaps let it catch up. ``L`` is defined for full lines
-``n+1`` only, and doc/plan.rst gives its value.
+``n+1`` only, and the plan gives its value (section Latency and throughput).
 
 Reset
 -----

@@ -10,8 +10,8 @@ baselines and interpolates the helical scan onto a regular grid. It is one
 flat block (level ``hussar_eca``) on IHP SG13G2 with one clock, ``clk``, at
 140 MHz, about 32,000 standard cells and eight SRAMs.
 
-What is seen at the ports and registers is in the interface specification
-(doc/interface.rst). This document is the design behind it, with the sizes,
+What is seen at the ports and registers is in the interface specification.
+This document is the design behind it, with the sizes,
 budgets and margins that the layout depends on.
 
 Data flow

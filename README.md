@@ -289,8 +289,8 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 - The west interface's Liberty figures changed in 1.4 (`in_data[0]` and `in_data[31:28]` reach `err_frame`), so a chip that timed 1.3 must time it again with the 1.4 models.
 - The spare flops sit on the ungated clock, which costs 0.87 mW at their clock pins and about 1.2 mW more in the clock network, and the worst hold path at fast (+0.096 ns) is the scan data from one of them to its chain successor behind a clock gate.
 - Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
-- The stall sweeps (`phases` to `phases4`) count for the sign-off's coverage and mutants but not for its `bench` check or a release, since the design's nine runs are locked. They stall every memory read of lines back to back at every beat with one to three cycles, in each slot of its stream, but the baselined reads of banks 1 and 2 in only one of the high-pass rotations that go with their slot, and reads after an odd number of echoes or bubbles only near the line boundaries (`doc/verification.rst`, section Not covered).
-- Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as `doc/integration.rst` says.
+- The stall sweeps (`phases` to `phases4`) count for the sign-off's coverage and mutants but not for its `bench` check or a release, since the design's nine runs are locked. They stall every memory read of lines back to back at every beat with one to three cycles, in each slot of its stream, but the baselined reads of banks 1 and 2 in only one of the high-pass rotations that go with their slot, and reads after an odd number of echoes or bubbles only near the line boundaries (test plan, section Not covered).
+- Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as the integration notes say.
 - The ECO stage on the routed database found nothing to repair, so its repair path has only run on a test with a forced hold margin. Late change 1 needed no timing repair, so repair with spare buffers and inverters is untried too.
 - The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments beside the memory halos are fed from one side only.
 - A release run leaves out the kit's extra DRC rules, as the sign-off command does for a release of more than 10,000 cells. Run 022 ran all 862 rules on the layout of release 1.3 with no marker.
