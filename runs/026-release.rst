@@ -37,6 +37,9 @@ of runs 024 and 025, so both layouts rebuild exactly from the commit. The
 release bars leave out the kit's extra DRC rules (590 rules in place of 862)
 and the extra bench. Run 025 ran all 862 rules on the same ECO layout with no
 marker, and the ``phases`` runs passed in ``make ci`` on the same commit.
+Afterwards ``make rebuild-check`` rebuilt release 1.3's own commit
+``95a4428`` in a folder of its own, and its final DEF and netlist equal those
+of the 1.4 tree, so the ECO's work changed nothing of 1.3's layout.
 
 The ECO's hand-off views were built from this build, and their manifest names
 release 1.4, commit ``d3ae7c1`` and run ``run026-full-eco1``, with the verdict

@@ -231,7 +231,7 @@ longer applies fails the landing. It takes about six minutes on 8 threads.
 | `make eco1-source`, `make eco1-compare`, `make eco1` | the patched copy, the new synthesis against 1.3's, and the ECO's layout in `build/eco1/` (`eco/README.rst` lists the rest) |
 | `make layout-checks CHECK_SIGNOFF=build/signoff/NAME` | the project's checks of the final layout, the spare check (`layout-check-spares`) among them |
 | `make reset-net`, `make clock-stages` | the reset tree and the clock tree of a layout, level by level |
-| `make rebuild-check REBUILD_COMMIT=COMMIT` | rebuilds a commit's layout from that commit alone and compares its DEF and netlist with `build/flow/` |
+| `make rebuild-check REBUILD_COMMIT=COMMIT` | rebuilds a commit's layout, and its ECO's where it has one, from that commit alone and compares their DEF and netlist with `build/flow/` and `build/eco1/` |
 | `make handoff`, `make handoff-timing` | the hand-off views, and their timing in plain sta beside a sign-off run |
 | `make picture-plan`, `make picture-final` | the pictures of the routed block |
 | `make frozen-start` | rebuilds release 1.0 and writes the start view of the sign-off's `[frozen]` check |
