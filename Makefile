@@ -10,6 +10,7 @@ include tools/xcheck.mk
 include tools/wrappers.mk
 include scripts/checks.mk
 include eco/eco.mk
+include grade166/grade166.mk
 
 SIGNOFF_BUILD ?= build/signoff
 CI_TARGETS := check-tools ci-function ci-directed ci-flow ci-faults ci-eco1

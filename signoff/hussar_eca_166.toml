@@ -1,0 +1,88 @@
+# Hussar-ECA speed grade 166: release 1.4's function hardened at 6.0 ns beside the 140 MHz part
+include = "signoff/hussar_eca_166.limits.toml"
+name = "hussar_eca_166"
+design = "build/g166/design.json"
+
+# The grade is built in a tree of its own (grade166/grade166.mk), whose builds lie in build/g166/build.
+[files]
+synth = "build/g166/build/flow/synth/hussar_eca.v"
+def = "build/g166/build/flow/final.def"
+gds = "build/g166/build/flow/final.gds"
+
+# The flow builds with the kit's own LEF, whose via rules the layout uses.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["grade166/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The fast corner times the macros with the kit's -55 C views, the only fast SRAM views it has.
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after the floorplan"
+
+# Stalls of one to three cycles at every beat of a line and in every rotation of the line buffers, from the main
+# testbench with the phases cases
+[[extra_bench]]
+top = "hussar_eca_tb"
+files = ["build/g166/src/tb/hussar_eca_tb.sv"]
+plusargs = ["+test=phases +cases=build/g166/src/tests/cases", "+test=phases2 +cases=build/g166/src/tests/cases",
+    "+test=phases3 +cases=build/g166/src/tests/cases", "+test=phases4 +cases=build/g166/src/tests/cases"]
+
+# The outside reset clears both stages of the synchronizer at once, and only its second stage releases the block.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stages"]
+modes = ["func"]
+reason = "outside reset, asserted at once and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizer, so the tester drives the reset directly while shifting"
+
+# The chip places either part in the same hole: the outline, the ports and the pins (edge, layer, position and order,
+# the TopMetal1 supply pins included) and the TopMetal1 straps stay as release 1.0 has them.
+[frozen]
+start = "signoff/hussar_eca_1.0_start.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
+reason = "the chip's floorplan and supply grid are built on release 1.0's outline, pins and TopMetal1 straps"
+
+# The outline is fixed at RTL freeze (the plan, section Floorplan), and the layout keeps it exactly: the die is 4725
+# sites by 300 rows, twice as wide as tall, and the core leaves 28 sites and 3 rows free on each side.
+[[goal]]
+figure = "core_width_um"
+min = 2241.12
+max = 2241.12
+
+[[goal]]
+figure = "core_height_um"
+min = 1111.32
+max = 1111.32
+
+[[goal]]
+figure = "die_width_um"
+min = 2268.0
+max = 2268.0
+
+[[goal]]
+figure = "die_height_um"
+min = 1134.0
+max = 1134.0
