@@ -10,7 +10,8 @@ before they were committed. There is no run 010: the sign-off folder of run
 008 was ``build/signoff/run010-full``, and from run 011 on each run's
 sign-off folder carries its number. The ECO's first run, 024, ran in
 ``build/signoff/eco1-trial``, and from run 025 on the ECO's folder is the
-run's folder with ``-eco1`` after it.
+run's folder with ``-eco1`` after it. Speed grade 166 runs from 027 on,
+built in ``build/g166`` and judged in ``build/signoff/g166-*``.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
@@ -40,4 +41,5 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 024 ECO 1, sign-off FAIL record  fd3058f+ +0.934      0       +0.096   0        0      1,501,538
 025 ECO 1, PASS, record          c0dfb05  +0.934      0       +0.096   0        0      1,501,538
 026 release run, clean checkout  d3ae7c1  +0.934      0       +0.096   0        0      1,501,538
+027 grade 166 base, slack only  120dd3b+ +0.071      0       +0.079   0        0      -
 === ============================ ======== =========== ======= ======== ======== ====== ===========
