@@ -23,7 +23,7 @@ def copy_path(source, target):
         shutil.copytree(source, target, symlinks=True, dirs_exist_ok=True)
     else:
         os.makedirs(os.path.dirname(target) or '.', exist_ok=True)
-        shutil.copyfile(source, target)
+        shutil.copy(source, target)
 
 
 def tracked(base, paths):
@@ -81,7 +81,7 @@ def main():
 
         # Only files whose content changed get a new date, so that the flow's date rules redo nothing else.
         os.makedirs(args.tree, exist_ok=True)
-        subprocess.run(['rsync', '-rlc', '--delete', '--exclude', '/build', f'{stage}/', f'{args.tree}/'], check=True)
+        subprocess.run(['rsync', '-rlpc', '--delete', '--exclude', '/build', f'{stage}/', f'{args.tree}/'], check=True)
     finally:
         shutil.rmtree(stage)
 
