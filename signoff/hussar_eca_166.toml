@@ -86,3 +86,58 @@ max = 2268.0
 figure = "die_height_um"
 min = 1134.0
 max = 1134.0
+
+# Faults of the grade's new pipeline stages, each a register group that loads while advance is low. A clock
+# mutant fails stalls, soak1, soak2, clear_stalls and clear_soak. A valid bit shows only where a stall meets a bubble
+# at its stage, which few runs bring, so its runs are named.
+
+# calibration sum stage, the valid bit caught by soak2 alone, through the line buffers' assertion
+[[fault]]
+name = "g166_calibration_valid"
+patch = "grade166/faults/calibration_valid.patch"
+fails = "bench"
+
+[[fault]]
+name = "g166_calibration_item"
+patch = "grade166/faults/calibration_item.patch"
+fails = "bench"
+
+[[fault]]
+name = "g166_calibration_sum"
+patch = "grade166/faults/calibration_sum.patch"
+fails = "bench"
+
+# mixing sum stage, the valid bit caught by stalls, soak1 and clear_stalls
+[[fault]]
+name = "g166_mixing_valid"
+patch = "grade166/faults/mixing_valid.patch"
+fails = "bench"
+
+[[fault]]
+name = "g166_mixing_kind"
+patch = "grade166/faults/mixing_kind.patch"
+fails = "bench"
+
+[[fault]]
+name = "g166_mixing_sum"
+patch = "grade166/faults/mixing_sum.patch"
+fails = "bench"
+
+# interpolation split difference, the valid bit caught by stalls and soak2
+[[fault]]
+name = "g166_interpolation_valid"
+patch = "grade166/faults/interpolation_valid.patch"
+fails = "bench"
+
+[[fault]]
+name = "g166_interpolation_step"
+patch = "grade166/faults/interpolation_step.patch"
+fails = "bench"
+
+# The grade's scan stitch stops when the fix-up of copied flops moves a chain's chosen last flop.
+[[fault]]
+name = "g166_stitch_tail_moved"
+patch = "grade166/faults/stitch_tail_moved.patch"
+command = "make -C build/g166/src check-reset-stitch"
+says = "no longer ends on"
+needs = ["build/g166/build/flow/5_place_first.odb", "build/g166/build/flow/reports/spares.txt"]
