@@ -59,3 +59,8 @@ include grade166/verify/verify.mk
 ci-g166: g166-source
 	signoff run $(G166_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_BUILD)/g166-function
 	@$(MAKE) --no-print-directory g166-stall-cover
+
+# power budget of the grade's layout from a sign-off run with power, ir and slack (POWER_RUN, a folder of the tree)
+.PHONY: g166-power-budget
+g166-power-budget: g166-source
+	@$(G166_MAKE) power-budget POWER_RUN=$(POWER_RUN) CHECKS_BUILD=build/checks

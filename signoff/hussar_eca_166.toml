@@ -29,6 +29,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # The fast corner times the macros with the kit's -55 C views, the only fast SRAM views it has.
 
+# The sign-off's macro power weighs each macro clock edge by the share of cycles in which each enable is high, and
+# misses most of the power of memories whose clock is gated by the access. The power budget (scripts/power_budget.py,
+# make g166-power-budget) counts each memory's reads, writes and idle edges at their Liberty energies, and these add
+# the counted power less the reported one, averaged over the instances of each cell. Derived from the grade's own
+# workload at 6.0 ns, on the layout that run 029 signed off.
+[power]
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 2.75
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 2.34
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

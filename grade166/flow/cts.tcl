@@ -11,6 +11,9 @@ unset_case_analysis [get_ports scan_en]
 # before the registers'. Asked for 0.9, the tree gave 0.88 to 0.93 at slow. The kit's Liberty allows a fanout of 8,
 # on clock nets too, so no cluster of sinks is larger.
 set memory_offset 0.85
+# The tree builder took a small buffer for the root in one build, which no skew figure shows but which made every
+# clock pin 0.45 ns later. The chip clocks the block at 1.3's mean insertion, so the root is as strong as 1.3's.
+set_cts_config -root_buf sg13g2_buf_16
 set memory_clocks [get_pins -of_objects [memory_instances] -filter "name == A_CLK || name == B_CLK"]
 flow_clock_tree $memory_clocks $memory_offset 8
 

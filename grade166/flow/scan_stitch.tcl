@@ -49,16 +49,6 @@ foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     if {$flop eq $first_stage} { lappend order $second_stage }
 }
 
-set total [llength $order]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set end [expr {($chain + 1) * $total / $scan_chains}]
-    if {[lindex $order $end-1] eq $first_stage} { incr end }
-    lappend chains [lrange $order $start $end-1]
-    set start $end
-}
-
 # chain ends
 # In functional mode a scan output is timed like every other output, within 2.2 ns of the mean clock arrival, so each
 # chain ends on the free flop nearest its scan_out pin, taken from wherever the walk had put it.
@@ -83,10 +73,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend tails $tail
     puts "scan: chain $chain ends on [$tail getName], [expr {$tail_length / $dbu}] um from scan_out\[$chain\]"
 }
+
+# The walk without the chain ends is cut into equal chains, and each chain's end joins it last.
+set walk [lmap flop $order { expr {$flop in $tails ? [continue] : $flop} }]
+set total [llength $walk]
+set chains {}
+set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set members [lmap flop [lindex $chains $chain] { expr {$flop in $tails ? [continue] : $flop} }]
-    lappend members [lindex $tails $chain]
-    lset chains $chain $members
+    set end [expr {($chain + 1) * $total / $scan_chains}]
+    if {[lindex $walk $end-1] eq $first_stage} { incr end }
+    lappend chains [concat [lrange $walk $start $end-1] [list [lindex $tails $chain]]]
+    set start $end
 }
 
 # predecessors of copied flops
