@@ -1,4 +1,5 @@
-# Worst setup and hold slack of each port group and of the reset, on a routed layout with the kit's Liberty
+# Worst setup and hold slack of each port group and of the reset (recovery and removal), on a routed layout with the
+# kit's Liberty
 # PORT_DB, PORT_SDC and PORT_SPEF_SLOW, PORT_SPEF_FAST (parasitics of each corner)
 set ::env(FLOW_INPUT) $::env(PORT_DB)
 set ::env(FLOW_SDC) $::env(PORT_SDC)
@@ -20,13 +21,14 @@ proc worst {kind corner args} {
 
 set groups [list \
     "west inputs" -from [get_ports {in_valid in_data[*]}] \
+    "err_frame in" -to [get_pins u_front.u_ingress.err_frame*/D] \
     "east input" -from [get_ports out_ready] \
     "test inputs" -from [get_ports {scan_en test_mode scan_in[*]}] \
     "west output" -to [get_ports in_ready] \
     "east outputs" -to [get_ports {out_valid out_data[*]}] \
     "err_frame" -to [get_ports err_frame] \
     "scan outputs" -to [get_ports {scan_out[*]}] \
-    "reset recovery" -to [get_pins -hierarchical */RESET_B] \
+    "reset" -to [get_pins -hierarchical */RESET_B] \
 ]
 puts [format "%-15s %-6s %9s  %s" group corner "slack ns" path]
 foreach {name direction objects} $groups {

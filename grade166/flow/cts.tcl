@@ -15,7 +15,9 @@ set memory_offset 0.85
 # clock pin 0.45 ns later. The chip clocks the block at 1.3's mean insertion, so the root is as strong as 1.3's.
 set_cts_config -root_buf sg13g2_buf_16
 set memory_clocks [get_pins -of_objects [memory_instances] -filter "name == A_CLK || name == B_CLK"]
-flow_clock_tree $memory_clocks $memory_offset 8
+# Leaf clusters of six, not the Liberty's fanout of eight, load each leaf less and brought the mean insertion at slow
+# from 2.01 to 1.95 ns with the sign-off's parasitics, back within 0.1 ns of 1.3's.
+flow_clock_tree $memory_clocks $memory_offset 6
 
 # timing with the tree
 set ::clock_tree_built 1

@@ -2,9 +2,10 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 
-# The repair keeps 0.25 ns of setup on extracted wires, for the kit's own Liberty revision of the hand-off views, and
-# the hold margin of the placed stages.
-set setup_margin 0.25
+# The repair keeps 0.45 ns of setup on the flow's extracted wires and the hold margin of the placed stages. The kit's
+# own Liberty revision of the hand-off views takes about 0.2 ns from every path, and on the long nets from the
+# calibration memory's read registers the sign-off's extraction reads about 0.2 ns worse than the flow's.
+set setup_margin 0.45
 set hold_margin 0.05
 unset_case_analysis [get_ports scan_en]
 read_spef $::env(FLOW_SPEF)
