@@ -6,7 +6,8 @@ it and saw only the requirements and the plan. Each finding below came with a
 failing case, and the plan was fixed before the RTL was written. The plan's
 changes for release 1.2 (the read path through stalls, the gated macro clocks,
 the coil map's gate and the frozen outline) were reviewed the same way, and so
-was the plan of late change 1 (DR20 to DR25). The last
+was the plan of late change 1 (DR20 to DR25) and that of speed grade 166
+(DR30 to DR33). The last
 column names the testbench run, assertion or layout run that covers it. The
 runs are described in the test plan.
 
@@ -322,6 +323,59 @@ runs are described in the test plan.
      - ``make eco1-compare`` in CI and in every ECO build, its fault
        ``eco1_compare_unrelated_cone``, and ``equiv`` of
        ``hussar_eca_eco1`` (runs 025 and 026).
+   * - DR30
+     - The plan gave a west input about 4 ns by adding the port registers'
+       clock arrival to the period. The port budgets count from the mean
+       clock arrival, so the arrival cancels and an input has about 2.8 ns.
+       The paths from ``in_valid``, ``in_data[0]`` and ``in_data[31:28]``
+       through the clear decode to ``err_frame`` had +1.03 ns at 7.14 ns, so
+       about -0.11 ns at 6.0 ns as placed in 1.4.
+     - high
+     - Both port budgets are derived from the mean arrival. The framing
+       decode and the ``err_frame`` register sit beside the west pins.
+     - The grade's input slacks at slow from the sign-off and from the
+       hand-off views with the kit's Liberty, and the ``err_frame``
+       register's place, in the run records of runs 030 and 031.
+   * - DR31
+     - The worst output path of 1.3 in mode ``func`` is a line-buffer flop
+       that ends chain 5 and drives ``scan_out[5]`` (1.93 ns of
+       clock-to-output and wire). At 6.0 ns it keeps +0.27 ns, and the kit's
+       Liberty takes about 0.22 ns of that. ``err_frame`` crosses the die to
+       its east pin within the same 2.2 ns.
+     - high
+     - Outputs get 2.2 ns of clock-to-output and wire from the mean
+       arrival. Each scan chain ends on the flop nearest its ``scan_out``
+       pin, and ``err_frame`` runs from the west to its east pin as a
+       buffered route that the repair builds and the record times.
+     - The grade's output slacks of every output group at slow, with both
+       Liberty revisions, in the run records of runs 030 and 031, and the
+       scan stitch's own check that every chain still ends on its chosen
+       flop.
+   * - DR32
+     - The chip clocks the block and its neighbours at the block's mean
+       register insertion (1.883 ns at slow). A lower insertion or a larger
+       memory offset in the grade moves that mean, and a chip that only
+       re-times the grade loses the difference from its port budgets.
+     - medium
+     - The memory offset stays 1.3's, and the grade's mean register
+       insertion stays within 0.1 ns of 1.3's at slow and fast. The grade's
+       clock tree has a strong root cell and leaf clusters of six to keep it
+       there.
+     - The project's clock check (``make layout-check-clocks``) on the
+       grade's layout in every whole run, with the figures in the
+       integration notes.
+   * - DR33
+     - Making the grade's settings variables of 1.3's scripts, with 1.3's
+       values as defaults, edits scripts that a frozen design keeps as they
+       are, and a matching layout hash would no longer show that 1.3's own
+       scripts build 1.3.
+     - high
+     - The grade builds in a tree of its own, in which its own stage scripts
+       and RTL files lie over 1.3's and 1.4's. 1.3's RTL, constraints, flow
+       scripts and settings and synthesis script stay byte for byte as in
+       1.4's commit ``d3ae7c1``.
+     - ``make frozen-sources`` in the release run, besides the rebuilt
+       layouts' hashes.
 
 Two questions from the review were not faults. The bench figure
 ``latency_cycles`` gives the minimum and maximum latency over the runs, which

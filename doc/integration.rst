@@ -9,7 +9,9 @@ the acquisition buffer. Signals inside the block use Metal1 to Metal5, its
 power grid uses Metal1 rails with Metal5 and TopMetal1 straps, and TopMetal2
 is left to the chip.
 
-This is release 1.4. Its layout is release 1.3's with new wiring on Metal1
+This is release 1.5, which adds a faster part, speed grade 166 (see Speed
+grade 166), beside the 140 MHz part of release 1.4. The 140 MHz part's layout
+is release 1.3's with new wiring on Metal1
 to Metal3 and Via1 and Via2 only: every cell, the clock tree, the pins and
 every mask from Via3 up are exactly 1.3's (see Release 1.4). Release 1.3's
 outline, pins, pin order and TopMetal1 straps are in turn exactly those of
@@ -81,6 +83,68 @@ Nets routed again, new nets    none              16, 6             sign-off repo
 Pin shapes, antenna figures    shapes as in 1.2  both as in 1.3    LEF compared by
                                                                    ``scripts/compare_views.py``
 ============================== ================= ================= ===============================
+
+Speed grade 166 (release 1.5)
+-----------------------------
+
+Release 1.5 adds a second part, speed grade 166: release 1.4's function
+hardened anew at a 6.0 ns clock (166.7 MHz) with its own views. Release 1.4
+stays the 140 MHz part. The chip takes either part in the same hole: the
+outline, the 95 pins with their edges, layers, positions and order, and the
+TopMetal1 supply straps are release 1.0's in both, so the floorplan, the
+supply grid and the pin routing need no change. The grade's tables below come
+from its run 031, and the rest of this document, from section Outline on,
+holds for the grade as it is written, with these differences.
+
+======================================= ================ ================ ====================
+Figure                                  1.4 (run 025)    Grade (run 031)  Source
+======================================= ================ ================ ====================
+Clock ``clk`` in mode ``func``          7.14 ns          6.0 ns           constraints
+Insertion delay, mean at the registers  1.883 / 0.836    1.946 / 0.871    clock check
+at slow / fast, ns
+Register skew at slow / fast, ns        0.133 / 0.080    0.179 / 0.108    clock check
+SRAM clock offset at slow / fast, ns    0.824 / 0.352    0.806 / 0.351    clock check
+Latency, cycles                         37               40               testbench, hand-off
+                                                                          ``latency.txt``
+Worst setup slack, func, slow           +0.934 ns        +0.437 ns        sign-off report
+Worst hold slack, func, fast            +0.096 ns        +0.110 ns        sign-off report
+Power on the workload at typical,       89.61 mW         111.72 mW        sign-off report
+memories counted
+Energy per accepted line                339 nJ           355 nJ           power budget
+Static IR drop, VDD / VSS               0.088% / 0.108%  0.157% / 0.124%  sign-off report
+Worst supply current of the LEF limit   24.5%            28.4%            current check
+Scan chains                             784 or 785       837 flops each   scan check
+                                        flops
+======================================= ================ ================ ====================
+
+The chip must do the following to take the grade.
+
+- Clock the block at 6.0 ns and balance it as a sink with the grade's mean
+  insertion (1.946 ns at slow, 0.871 ns at fast). It is within 0.1 ns of
+  1.4's at both corners, so a tree built for 1.4 serves with the difference
+  taken from the port budgets, 0.063 ns at slow.
+- Time both interfaces again with the grade's Liberty models. The budgets
+  stay 2.9 ns at the inputs and 3.6 ns at the outputs from the mean arrival,
+  and the block meets them with the kit's Liberty: +0.495 ns into the west
+  input registers, +0.551 ns from ``out_ready``, +1.129 ns to the east
+  outputs and +0.823 ns to ``err_frame`` at slow. The setup constraints of
+  ``in_data`` reach 0.84 ns at slow, and the clock to output of the outputs
+  moved by -1.02 to +0.13 ns against 1.4.
+- Allow for a latency of 40 cycles in place of 37. The output header of a
+  line leaves three cycles later than in 1.4, in every configuration, while
+  the rate stays one line every 257 cycles.
+- Plan the supply for 111.7 mW on the workload at typical, 25% more than 1.4,
+  with the block's own static drop at 0.157% of the 3% budget.
+- Run the antenna check of the merged layout again. The grade's LEF has the
+  same pins and obstructions as 1.4's, but other antenna figures on 78 pins.
+- Take the grade's own spare list and record of register copies, which
+  differ from 1.4's, and its scan chains of 837 flops. Each chain ends on the
+  flop nearest its ``scan_out`` pin, seven of them on spare flops.
+
+The grade's hand-off views are its own set, named as 1.4's: a GDS, LEF,
+netlists, SPEF, Liberty models of both modes and corners at 6.0 ns, the SDCs,
+the latency record, the spare list and the copies record, with a manifest
+that names release ``1.5/hussar_eca_166``, its commit and its sign-off run.
 
 Outline
 -------

@@ -638,6 +638,99 @@ goals: no cell added, removed, moved or resized, and at most 20 nets routed
 again. The patch changes 16 nets, and the ceiling leaves room for two spare
 buffers of timing repair. ``make signoff`` runs both configurations.
 
+Speed grade 166
+---------------
+
+Release 1.5 adds a faster part beside the 140 MHz one: release 1.4's
+function, 1.3 with late change 1, hardened again at a 6.0 ns clock
+(166.7 MHz). Release 1.4 stays as it was released. The grade keeps the die,
+the ports, the pins and their order and the TopMetal1 straps of release 1.0,
+so the chip places either part in the same hole on the same grid and only
+re-times it. The window stays at ``W = 3``, and throughput, modes, scan,
+spares and reset tree are those of 1.3.
+
+The uncertainty (0.2 ns for setup, 0.05 ns for hold), the 5% derate and the
+port budgets stay. The inputs get 2.9 ns and the outputs 3.6 ns from the mean
+register clock arrival, as they are the demodulator's clock-to-output and
+the acquisition buffer's setup, which do not shrink with the period. That
+leaves about 2.8 ns from a west pin into its register and 2.2 ns of
+clock-to-output and wire out of an output register. Memory reads keep 1.3's
+clock offset of about 0.82 ns at slow, which leaves them about 0.7 ns, and the
+mean register insertion stays within 0.1 ns of 1.3's 1.883 ns at slow and
+0.836 ns at fast, so that the chip changes nothing in its clock tree.
+
+The RTL gets three stages, each in every configuration, so the latency rises
+from 37 to 40 edges at ``W = 3`` against the bound of 48:
+
+====================== ===================================================
+Unit                   New stage
+====================== ===================================================
+Calibration, mixing    The product sums get a register between the
+                       partial products and the final adder. The base and
+                       both products, with their signs, are compressed by
+                       three levels of full adders to a sum and a carry
+                       word, which are registered. The next stage adds
+                       them, and the last one rounds and saturates as
+                       before. The items beside the arithmetic get the
+                       same stage, and calibration still requests the
+                       mixing table two stages ahead of its item.
+Interpolation          The axial step ``previous - current`` is split at
+                       bit 12. The low half and its borrow are registered
+                       with the high halves, and the next stage finishes
+                       the subtraction. The back delays the axial weight
+                       and its controls by one more edge to match.
+====================== ===================================================
+
+The baseline's worst placed path kept about 0.25 ns, so it got no stage.
+A fourth stage, a register for the calibration's operands behind its table
+mux, cut the path from the memory's read registers, but its copies crowded
+the corner of the calibration memory where the datapath turns into the gap,
+and global routing overflowed there (run 030). So one edge of the four that
+the grade may spend is left. In the latency
+budget above, calibration and mixing now take 4 and 5 edges and
+interpolation 8, so the front places a header on the internal stream 14
+edges after the last sample and the total is ``2W + 34``.
+
+Built at 6.0 ns with 1.3's settings alone, 1.4's RTL routed with only
+0.07 ns of setup left (run 027), without room for the kit's own Liberty
+revision, which takes about 0.22 ns from every path of the hand-off views.
+So the grade's layout differs from 1.3's in four stage scripts:
+
+- The placed and clock-tree stages repair setup to 0.3 ns past zero, and
+  the repair on extracted wires to 0.45 ns. The flow's own extraction reads
+  the long nets from the calibration memory's read registers about 0.2 ns
+  better than the sign-off's, and the kit's Liberty takes another 0.2 ns.
+- The clock tree has a strong buffer at its root and leaf clusters of six
+  sinks, which keep its mean register insertion within 0.1 ns of 1.3's. With
+  the root that the tree builder picked in one build, every clock pin came
+  0.45 ns later.
+- The scan stitch ends each chain on the free flop nearest its ``scan_out``
+  pin, which is mostly a spare flop fixed on the spare grid, so that no
+  output of mode ``func`` depends on where the walk of the rows ends. The
+  stage stops if the fix-up of copied flops moves a chosen tail.
+- The framing decode and the ``err_frame`` register stand beside the west
+  pins, where placement puts them, and the register's output runs across the
+  die to its east pin as a buffered route built by the repair. The run
+  record times it with both Liberty revisions.
+
+The grade is built in a tree of its own (``grade166/grade166.mk``).
+``make g166-source`` copies the repository's build files to
+``build/g166/src``, lays 1.4's patched copy over them and then the grade's own
+files from ``grade166/``: its RTL modules, its stage scripts and its
+functional constraints. The tree's own make rules, which are 1.3's, then
+build the grade in ``build/g166/build``, so every stage of the grade runs 1.3's
+scripts except those that the grade replaces, and ``diff`` of a file in
+``grade166/`` against 1.4's patched copy shows each change. 1.3's RTL,
+constraints, flow scripts and synthesis script stay byte for byte as in
+1.4's commit ``d3ae7c1`` (``make frozen-sources``), and ``make`` still
+rebuilds 1.3's and 1.4's layouts exactly.
+
+The grade's testbench is 1.4's: the locked testbench and cases with late
+change 1's patches, which are locked too. The grade is signed off in its own
+configuration, ``signoff/hussar_eca_166.toml``, with its own locked limits,
+a ``[frozen]`` table against release 1.0's start view and 1.3's outline
+goals, and ``make signoff`` signs off 1.3, the ECO and the grade.
+
 Hierarchy
 ---------
 

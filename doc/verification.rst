@@ -507,6 +507,44 @@ final netlist, and the scan shift and the reset check from an unknown state
 pass on the ECO's final netlist. ``make eco1-bench`` runs the patched bench
 outside the sign-off.
 
+Speed grade 166
+---------------
+
+The grade (the plan, section Speed grade 166) runs 1.4's testbench as it
+stands: the locked bench and cases with late change 1's patches, all twelve
+runs and the four stall sweeps, with a 6.0 ns clock. The three new stages add
+three edges in every configuration, so the latency is 40 where 1.4's is 37,
+the same in every run and under the bound of 48. The product sum's new
+carry-save stage was compared with 1.4's product sum delayed by one edge over
+all four sign settings, on random and corner values (8 million results, none
+different), and the split axial step with the whole subtraction on a million
+pairs. Neither comparison is part of the build.
+
+Every new stage must hold with the rest of the pipeline while ``advance`` is
+low. A checker bound into ``eca_calibration``, ``eca_mixing`` and
+``eca_back`` (``grade166/verify/``) records, for each new stage, the slots of
+its stream in which it held a valid item across a stalled edge: the header,
+the 256 sample positions counted from it, and one slot for every
+configuration echo. It also counts stalled edges across which a stage's
+registers change. ``make g166-stall-cover`` runs the four sweeps with it and
+fails on any stage and slot that no sweep stalled, on a changed register, and
+on a missing or unreadable run. The four sweeps stall all three stages in all
+258 slots, ``phases`` alone covering the echo slot, so the grade needs no
+sweeps of its own. The target runs in CI, and with a single sweep it fails and
+names the echo slot of every stage.
+
+Eight mutants let one register group of a new stage load during a stall,
+either the valid bit or the stage's registers on the free clock. They stand
+in the grade's sign-off configuration as faults that the testbench must fail.
+The five clock mutants fail the ``stalls``, ``soak1``, ``soak2``,
+``clear_stalls`` and ``clear_soak`` runs and all four sweeps. A valid bit that
+loads during a stall shows only where the stall meets a bubble at that stage,
+and the sweeps bring no such stall at the new stages. So the valid mutants are
+caught only by the random stalls of the other runs: mixing's by ``stalls``,
+``soak1`` and ``clear_stalls``, interpolation's by ``stalls`` and ``soak2``,
+and calibration's by ``soak2`` alone, through the line buffers' assertion
+rather than an output mismatch. A change to that case could let it pass.
+
 Readings of the specification
 -----------------------------
 
@@ -543,7 +581,7 @@ Not covered
   the minimum and the initial three edges, are not run.
 - Power-up memory contents are never relied on, but the model does not check
   that the design ignores them beyond the random start values above.
-- Clock periods other than 7.14 ns are not run.
+- Clock periods other than 7.14 ns and the grade's 6.0 ns are not run.
 - The wrapper testbench resets only at its start and holds ``scan_en`` low,
   so a reset with a word outstanding and the wrappers in shift are not run
   there. It compares ``read_data`` once a cycle, at the falling edge, in a

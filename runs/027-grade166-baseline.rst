@@ -64,23 +64,24 @@ placement-estimated wires and left it alone. The worst output is the
 line-buffer flop that ends chain 5, as finding DR31 has it, and ``err_frame``
 keeps +0.68 ns at its east pin behind six inverters that the repair put in.
 
-=========================================== ============== ============
-Figure                                      1.4 (run 025)  Run 027
-=========================================== ============== ============
-Clock period                                7.14 ns        6.0 ns
-Cells after synthesis                       32,395         32,385
-Utilization at the start, without spares    52.30%         55.84%
-Placed cells after the clock tree           about 41,700   42,372
-Setup, slow, flow extraction / sign-off     +0.890 / +0.934 +0.142 / +0.071
-Worst output, slow                          +1.41          +0.659
-Hold, slow / fast                           +0.336 / +0.096 +0.344 / +0.079
-=========================================== ============== ============
+======================================== =============== ===============
+Figure                                   1.4 (run 025)   Run 027
+======================================== =============== ===============
+Clock period                             7.14 ns         6.0 ns
+Cells after synthesis                    32,395          32,385
+Utilization at the start, without spares 52.30%          55.84%
+Placed cells after the clock tree        about 41,700    42,372
+Setup, slow, flow extraction / sign-off  +0.890 / +0.934 +0.142 / +0.071
+Worst output, slow                       +1.41           +0.659
+Hold, slow / fast                        +0.336 / +0.096 +0.344 / +0.079
+======================================== =============== ===============
 
 So 1.4 nearly closes at 6.0 ns as it stands, but with no margin for the kit's
 own Liberty revision, which takes about 0.22 ns from every path of the hand-off
 views. The grade needs margin more than a rescue. The product sums get their
 register stage as the plan asks, the layout repairs setup to a margin, the
-chains end at their pins, and the memory read registers get drive.
+chains end at their pins, and the repair must reach the paths from the
+memory read registers.
 
 Not run here: the whole sign-off, the testbench on the grade's tree, the
 clock check and the hand-off views.

@@ -41,5 +41,9 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 024 ECO 1, sign-off FAIL record  fd3058f+ +0.934      0       +0.096   0        0      1,501,538
 025 ECO 1, PASS, record          c0dfb05  +0.934      0       +0.096   0        0      1,501,538
 026 release run, clean checkout  d3ae7c1  +0.934      0       +0.096   0        0      1,501,538
-027 grade 166 base, slack only  120dd3b+ +0.071      0       +0.079   0        0      -
+027 grade 166 base, slack only   120dd3b+ +0.071      0       +0.079   0        0      -
+028 grade 166 stages, FAIL rec   d115729  +0.189      0       +0.116   0        0      1,557,640
+029 grade 166 PASS, clock high   a314089  +0.392      0       +0.110   0        0      1,554,913
+030 grade 166 tree trials        a314089+ +0.437      0       +0.110   0        0      -
+031 grade 166 PASS, record       9ab943a  +0.437      0       +0.110   0        0      1,546,434
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -19,6 +19,26 @@ hussar_eca,setup_slack_ns,0.933528
 hussar_eca,synth_cells,32305
 hussar_eca,timed_endpoints,27646
 hussar_eca,wire_length_um,2.5167e+06
+hussar_eca_166,bench_cycles,6361
+hussar_eca_166,bench_latency_cycles,40
+hussar_eca_166,bench_line_cycles,257
+hussar_eca_166,bench_window_coils,3
+hussar_eca_166,cell_area_um2,794818
+hussar_eca_166,core_area_um2,2.4906e+06
+hussar_eca_166,die_area_um2,2.57191e+06
+hussar_eca_166,die_aspect,2
+hussar_eca_166,excepted_endpoints,1810
+hussar_eca_166,exceptions,8
+hussar_eca_166,hold_slack_ns,0.110246
+hussar_eca_166,latency_over_bound,-8
+hussar_eca_166,latency_spread,0
+hussar_eca_166,max_delays_ns,23.5
+hussar_eca_166,period_ns,6
+hussar_eca_166,power_mw,111.721
+hussar_eca_166,setup_slack_ns,0.43713
+hussar_eca_166,synth_cells,32892
+hussar_eca_166,timed_endpoints,29324
+hussar_eca_166,wire_length_um,2.54766e+06
 hussar_eca_eco1,bench_cycles,6358
 hussar_eca_eco1,bench_latency_cycles,37
 hussar_eca_eco1,bench_line_cycles,257

@@ -16,6 +16,90 @@ straps in blue, the signal pins as pink marks on the west, north and east
 edges and the 135 spare clusters as pink squares. `runs/hussar_eca_routed.png`
 shows every layer.
 
+## Release 1.5: speed grade 166
+
+Release 1.5 adds a faster part beside the 140 MHz one: speed grade 166,
+release 1.4's function hardened anew at a 6.0 ns clock (166.7 MHz), with
+the same die, pins, pin order and TopMetal1 straps, so the chip takes either
+part in the same hole and only re-times it (plan and integration notes,
+section Speed grade 166). Release 1.4 stays as it was released, and `make`
+still rebuilds 1.3's and 1.4's layouts exactly from files that are byte for
+byte those of 1.4's commit `d3ae7c1`. The grade is built in a tree of its own
+(`grade166/`): 1.4's patched copy with the grade's RTL modules, stage scripts
+and 6.0 ns constraints over it. Its sign-off configuration is
+`signoff/hussar_eca_166.toml`, with its own locked limits.
+
+![Plan view of speed grade 166](runs/hussar_eca_166.png)
+
+The picture shows the grade's routed block of run 031, drawn as the one
+above: the floorplan, memories, straps and pins are those of 1.3.
+
+The grade's whole sign-off run (run 031 on commit `9ab943a`,
+`runs/031-grade166-record.rst`), with all 862 DRC rules, is SIGNOFF PASS: 31
+checks passed, `frozen`, `goals` and nine faults among them, and nothing is
+open. Its hand-off views, their plain timing with the kit's Liberty and the
+project's layout, spare, scan, four-state and reset checks passed on the same
+build, and the manifest names release `1.5/hussar_eca_166`.
+
+- The RTL gets three register stages, one in the product sums of calibration
+  and of mixing (carry-save partial sums registered ahead of the final adder)
+  and one in the interpolation's axial step, so the latency is 40 in place
+  of 37 in every configuration. Every new stage holds with the pipeline's
+  stall, the four stall sweeps stall each of them in all 258 slots of its
+  stream (`make g166-stall-cover`), and eight mutants that let a stage load
+  during a stall are faults that the testbench kills.
+- The layout repairs setup past zero by 0.3 ns at placement and 0.45 ns on
+  the routed wires, for the kit's own Liberty revision of the hand-off views.
+  The clock tree has a strong root and leaf clusters of six, which keep its
+  mean register insertion within 0.1 ns of 1.3's. Each scan chain ends on the
+  free flop nearest its `scan_out` pin, and `err_frame` is registered 36 um
+  from the west edge and runs to its east pin as a buffered route.
+- Run 027 built 1.4's RTL at 6.0 ns with 1.3's settings (+0.071 ns), runs 028
+  to 030 record the stages, the faults the project's checks found (a weak
+  clock root that made the tree 0.45 ns late, unequal chains) and the trials
+  on the clock insertion and on the calibration's read path, and run 031
+  gave the grade its rows in `runs/signoff.csv`.
+
+| Target of the grade | Specification | Measured (run 031, `9ab943a`) |
+|---|---|---|
+| Core clock | 6.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty | setup +0.437 ns at slow (the calibration memory's read register into the product sum), +1.639 ns at fast, TNS 0 |
+| Hold | met at slow and fast, 0.05 ns uncertainty | +0.374 ns at slow, +0.110 ns at fast |
+| Hand-off views, kit's Liberty | met in both modes and corners | setup +0.232 ns, hold +0.076 ns in mode `func`; shift +16.73 and +0.076 ns |
+| Shift mode | 25 MHz on eight chains | setup +16.75 ns; eight chains of 837 flops, each ending beside its pin, shifted end to end |
+| I/O | 2.9 ns in (west), 3.6 ns out (east), from the mean arrival | with the kit's Liberty: west inputs +0.495 ns, into `err_frame` +0.758 ns, `out_ready` +0.551 ns, east outputs +1.129 ns, `err_frame` +0.823 ns, scan outputs +1.215 ns |
+| Clock insertion | mean within 0.1 ns of 1.3's 1.883 ns slow and 0.836 ns fast | 1.946 and 0.871 ns; SRAM offset 0.806 ns at slow, 0.351 ns at fast |
+| Throughput, latency | one line every 257 cycles; constant, at most 48 | 257; 40 in every run |
+| Size | ceiling 64,000 cells | 32,892 after synthesis, 44,941 placed; 56.91% at the start (58.09% with spares), 62.1% placed |
+| Fanout | at most 24 sinks per flop output | at most 21 |
+| Layers | signals Metal1 to Metal5, no TopMetal2 | no net above Metal5, no shape on TopMetal2 |
+| IR drop, current | at most 3% per rail; within the LEF's DC limits | 0.157% VDD, 0.124% VSS; worst 28.4% of the Metal1 limit |
+| DRC, LVS, antennas | no waiver | 0 on all 862 rules, clean, 0 |
+| Spares, reset tree | as 1.3 | 135 clusters, every kind within 84.7 um; reset tree of 156 buffers, recovery +3.310 ns |
+| Power | on the workload, memories counted by access | 111.72 mW at typical, 355 nJ per line |
+| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 |
+
+Open for the grade:
+
+- The path from the calibration memory's read register into the first stage
+  of its product sums is the worst of the grade, and its slack moved from
+  +0.19 to +0.44 ns over layouts of the same RTL. A register for the
+  calibration's operands cut it, but its copies overflowed global routing at
+  the corner of the calibration memory, so it was dropped (run 030).
+- The flow's own extraction reads the long nets from the memories' read
+  registers about 0.2 ns better than the sign-off's, so the repair on routed
+  wires aims 0.45 ns past zero to keep the sign-off and the kit's Liberty
+  met.
+- The valid bits of the new stages load during a stall only where that stall
+  meets a bubble, which the stall sweeps never bring, so the three valid-bit
+  mutants are caught only by the random stalls of other runs, calibration's
+  by `soak2` alone (test plan, section Speed grade 166).
+- The product sum's new stage and the split axial step were compared with
+  1.4's on random and corner values outside the build; the sign-off's RTL
+  comparison leaves 33 of 22,536 compare points, in the product sums, to its
+  random runs.
+- The items open for 1.3 and 1.4 below hold for the grade as well, but for
+  the spare reach, which the grade's own spares meet.
+
 Release 1.4 is commit `d3ae7c1`. Its release run from a clean checkout, with
 the specification's locked limits and the locked testbench beside it (run
 026, `runs/026-release.rst`), is SIGNOFF PASS in both configurations:
@@ -217,7 +301,9 @@ placement with the equivalence proof, the early sign-off run and the floorplan
 check, and then shows that those checks fail on planted faults. Last it
 applies the ECO's patches to a copy, runs the ECO configuration's function
 checks on it and compares its new synthesis with 1.3's, so a patch that no
-longer applies fails the landing. It takes about six minutes on 8 threads.
+longer applies fails the landing. Then it builds speed grade 166's tree, runs
+its configuration's function checks and the stall coverage of its new
+stages. It takes about eight minutes on 8 threads.
 
 | Target | What it does |
 |---|---|
@@ -226,8 +312,10 @@ longer applies fails the landing. It takes about six minutes on 8 threads.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make wrapper-bench`, `make ci-directed` | the memory wrapper testbench, and with it the four stall sweeps through the whole pipeline |
 | `make synth`, `make floorplan`, `make place`, `make gds` | the flow stages under `build/flow/` |
-| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, spare, scan and four-state checks, for release 1.3 and then for the ECO of 1.4 (`NAME-eco1`); 30 to 60 minutes |
-| `make signoff-base`, `make signoff-eco1` | the same for 1.3 alone, or for the ECO alone |
+| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, spare, scan and four-state checks, for release 1.3, then for the ECO of 1.4 (`NAME-eco1`) and for speed grade 166 (in `build/g166/build/signoff/NAME`), and last `make frozen-sources`; about an hour |
+| `make signoff-base`, `make signoff-eco1`, `make signoff-g166` | the same for 1.3 alone, for the ECO alone or for the grade alone |
+| `make g166-source`, `make g166-TARGET`, `make g166-stall-cover` | the grade's tree in `build/g166/src`, any target of that tree built in `build/g166/build` (such as `g166-gds`), and the stall coverage of its new stages (`grade166/README.rst`) |
+| `make frozen-sources` | 1.3's RTL, constraints, flow scripts and synthesis script against release 1.4's commit |
 | `make eco1-source`, `make eco1-compare`, `make eco1` | the patched copy, the new synthesis against 1.3's, and the ECO's layout in `build/eco1/` (`eco/README.rst` lists the rest) |
 | `make layout-checks CHECK_SIGNOFF=build/signoff/NAME` | the project's checks of the final layout, the spare check (`layout-check-spares`) among them |
 | `make reset-net`, `make clock-stages` | the reset tree and the clock tree of a layout, level by level |
@@ -255,14 +343,16 @@ a supply-connected netlist for LVS, SPEF at maximum RC (slow) and minimum RC
 mode, the latency and clone records, the spare list, and `manifest.txt`, which lists every
 file with its size, the release, the commit and the sign-off run. `doc/integration.rst`
 tells the chip team how to place, supply, clock, reset and test the block and
-what each view leaves out. None of the views is committed.
+what each view leaves out. None of the views is committed. `make signoff-g166` writes
+speed grade 166's views the same way into `build/g166/build/handoff/`.
 
 ## Tools
 
 The project needs the `signoff` command, which is the sign-off of this block
 (`signoff/hussar_eca.toml` for release 1.3 and `signoff/hussar_eca_eco1.toml`
 for the ECO of 1.4, both with the specification's limits in
-`signoff/hussar_eca.limits.toml`). Synthesis, placement and routing,
+`signoff/hussar_eca.limits.toml`, and `signoff/hussar_eca_166.toml` for speed
+grade 166 with `signoff/hussar_eca_166.limits.toml`). Synthesis, placement and routing,
 simulation and equivalence use the team's tools, whose versions and steps are
 in `tools/README.rst`. OpenROAD extracts the hand-off parasitics and draws the
 pictures, OpenSTA times the hand-off views, KLayout merges the GDS, Verilator
@@ -276,6 +366,7 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 - `doc/verification.rst`: the testbench runs and what each covers.
 - `doc/design_review.rst`: the findings of the plan's review and how each is covered.
 - `eco/README.rst`: the patches and make targets of the ECO of release 1.4.
+- `grade166/README.rst`: the files and make targets of speed grade 166.
 - `runs/runs.rst`: the table of runs, with a record of each.
 
 ## Open items
