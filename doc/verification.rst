@@ -545,6 +545,13 @@ caught only by the random stalls of the other runs: mixing's by ``stalls``,
 and calibration's by ``soak2`` alone, through the line buffers' assertion
 rather than an output mismatch. A change to that case could let it pass.
 
+The grade's sign-off run 031 draws its mutants in the grade's RTL and
+catches 28 of 30, and 19 of 20 in control logic, with the same three
+survivors as 1.3 and none in the new stages. Lines and branches are covered
+in full (774 and 296). The twelve runs pass on the grade's synthesized and
+final netlists, and the scan shift through all eight chains and the reset
+check from an unknown state pass on its final netlist.
+
 Readings of the specification
 -----------------------------
 

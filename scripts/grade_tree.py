@@ -15,7 +15,7 @@ BASE_PATHS = ['Makefile', 'design.json', 'tools', 'flow', 'scripts', 'constraint
               'runs/clones.rst']
 PATCHED_PATHS = ['design.json', 'rtl', 'doc', 'model', 'tb', 'tests/cases']
 # grade folder to tree folder
-OVERLAYS = {'rtl': 'rtl', 'flow': 'flow', 'constraints': 'constraints'}
+OVERLAYS = {'rtl': 'rtl', 'flow': 'flow', 'constraints': 'constraints', 'runs': 'runs'}
 
 
 def copy_path(source, target):
