@@ -75,3 +75,22 @@ signoff-base: gds equivalence-final
 	$(MAKE) --no-print-directory scan-check xcheck || status=1; \
 	$(MAKE) --no-print-directory reset-net || status=1; \
 	exit $$status
+
+# release 1.3's layout and the ECO's on it rebuilt from a commit of release 1.4 or later alone, in a folder of its
+# own, and compared byte for byte with build/flow/ and build/eco1/ (1.3's own rebuild check is in flow/flow.mk)
+REBUILD_ECO1_WORK := build/rebuild-eco1
+.PHONY: rebuild-check-eco1
+rebuild-check-eco1:
+	rm -rf $(REBUILD_ECO1_WORK)
+	mkdir -p $(REBUILD_ECO1_WORK)
+	git archive $(REBUILD_COMMIT) | tar -x -C $(REBUILD_ECO1_WORK)
+	@test -f $(REBUILD_ECO1_WORK)/eco/eco.mk || { echo "rebuild: $(REBUILD_COMMIT) has no ECO"; exit 1; }
+	$(MAKE) -C $(REBUILD_ECO1_WORK) gds eco1-gds > $(REBUILD_ECO1_WORK).log 2>&1 \
+	    || { tail -25 $(REBUILD_ECO1_WORK).log; exit 1; }
+	@status=0; \
+	for file in flow/final.def flow/final.v eco1/final.def eco1/final.v; do \
+	  if cmp -s $(REBUILD_ECO1_WORK)/build/$$file build/$$file; then \
+	    echo "rebuild: $$file of $(REBUILD_COMMIT) equals build/$$file"; \
+	  else echo "rebuild: $$file of $(REBUILD_COMMIT) differs from build/$$file"; status=1; fi; \
+	done; \
+	exit $$status

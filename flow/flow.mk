@@ -445,9 +445,8 @@ frozen-start:
 	python3 -B scripts/frozen_start.py --release $(FROZEN_RELEASE) --commit $(FROZEN_COMMIT) \
 	    $(FROZEN_WORK)/build/flow/final.def $(FROZEN_START)
 
-# A release's routed layout, and from release 1.4 on its ECO's, rebuilt from its commit alone in a folder of its own
-# and compared byte for byte with the layouts in build/. The GDS carries the time it was written, so the DEF and the
-# netlist stand for it.
+# A release's routed layout rebuilt from its commit alone, in a folder of its own, and compared byte for byte with the
+# layout in FLOW_BUILD. The GDS carries the time it was written, so the DEF and the netlist stand for it.
 REBUILD_COMMIT ?= HEAD
 REBUILD_WORK := build/rebuild
 .PHONY: rebuild-check
@@ -455,14 +454,12 @@ rebuild-check:
 	rm -rf $(REBUILD_WORK)
 	mkdir -p $(REBUILD_WORK)
 	git archive $(REBUILD_COMMIT) | tar -x -C $(REBUILD_WORK)
-	@files="flow/final.def flow/final.v"; targets=gds; \
-	if [ -f $(REBUILD_WORK)/eco/eco.mk ]; then files="$$files eco1/final.def eco1/final.v"; targets="gds eco1-gds"; fi; \
-	$(MAKE) -C $(REBUILD_WORK) $$targets > $(REBUILD_WORK).log 2>&1 || { tail -25 $(REBUILD_WORK).log; exit 1; }; \
-	status=0; \
-	for file in $$files; do \
-	  if cmp -s $(REBUILD_WORK)/build/$$file build/$$file; then \
-	    echo "rebuild: $$file of $(REBUILD_COMMIT) equals build/$$file"; \
-	  else echo "rebuild: $$file of $(REBUILD_COMMIT) differs from build/$$file"; status=1; fi; \
+	$(MAKE) -C $(REBUILD_WORK) gds > $(REBUILD_WORK).log 2>&1 || { tail -25 $(REBUILD_WORK).log; exit 1; }
+	@status=0; \
+	for file in final.def final.v; do \
+	  if cmp -s $(REBUILD_WORK)/build/flow/$$file $(FLOW_BUILD)/$$file; then \
+	    echo "rebuild: $$file of $(REBUILD_COMMIT) equals $(FLOW_BUILD)/$$file"; \
+	  else echo "rebuild: $$file of $(REBUILD_COMMIT) differs from $(FLOW_BUILD)/$$file"; status=1; fi; \
 	done; \
 	exit $$status
 

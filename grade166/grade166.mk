@@ -45,7 +45,7 @@ signoff-g166: g166-source
 # The make rules of the flow are no part of this: the rebuild check in flow/flow.mk was widened after 1.4 to rebuild
 # the ECO too.
 FROZEN_SOURCES_COMMIT := d3ae7c1
-FROZEN_SOURCES := rtl constraints 'flow/*.tcl' 'flow/*.py' 'flow/*.sh' design.json tools/synth.tcl eco/eco1
+FROZEN_SOURCES := rtl constraints 'flow/*.tcl' 'flow/*.py' 'flow/*.sh' 'flow/*.mk' design.json tools/synth.tcl eco/eco1
 .PHONY: frozen-sources
 frozen-sources:
 	@git diff --exit-code --stat $(FROZEN_SOURCES_COMMIT) -- $(FROZEN_SOURCES) \

@@ -315,11 +315,12 @@ stages. It takes about eight minutes on 8 threads.
 | `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, spare, scan and four-state checks, for release 1.3, then for the ECO of 1.4 (`NAME-eco1`) and for speed grade 166 (in `build/g166/build/signoff/NAME`), and last `make frozen-sources`; about an hour |
 | `make signoff-base`, `make signoff-eco1`, `make signoff-g166` | the same for 1.3 alone, for the ECO alone or for the grade alone |
 | `make g166-source`, `make g166-TARGET`, `make g166-stall-cover` | the grade's tree in `build/g166/src`, any target of that tree built in `build/g166/build` (such as `g166-gds`), and the stall coverage of its new stages (`grade166/README.rst`) |
-| `make frozen-sources` | 1.3's RTL, constraints, flow scripts and synthesis script against release 1.4's commit |
+| `make frozen-sources` | 1.3's RTL, constraints, flow scripts and make include, synthesis script and `eco/eco1/` against release 1.4's commit |
 | `make eco1-source`, `make eco1-compare`, `make eco1` | the patched copy, the new synthesis against 1.3's, and the ECO's layout in `build/eco1/` (`eco/README.rst` lists the rest) |
 | `make layout-checks CHECK_SIGNOFF=build/signoff/NAME` | the project's checks of the final layout, the spare check (`layout-check-spares`) among them |
 | `make reset-net`, `make clock-stages` | the reset tree and the clock tree of a layout, level by level |
-| `make rebuild-check REBUILD_COMMIT=COMMIT` | rebuilds a commit's layout, and its ECO's where it has one, from that commit alone and compares their DEF and netlist with `build/flow/` and `build/eco1/` |
+| `make rebuild-check REBUILD_COMMIT=COMMIT` | rebuilds a commit's layout of release 1.3 from that commit alone and compares its DEF and netlist with `build/flow/` |
+| `make rebuild-check-eco1 REBUILD_COMMIT=COMMIT` | the same for a commit of release 1.4 or later, with the ECO's layout on it compared with `build/eco1/` |
 | `make handoff`, `make handoff-timing` | the hand-off views, and their timing in plain sta beside a sign-off run |
 | `make picture-plan`, `make picture-final` | the pictures of the routed block |
 | `make frozen-start` | rebuilds release 1.0 and writes the start view of the sign-off's `[frozen]` check |
