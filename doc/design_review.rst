@@ -375,7 +375,7 @@ runs are described in the test plan.
        scripts and settings and synthesis script stay byte for byte as in
        1.4's commit ``d3ae7c1``.
      - ``make frozen-sources`` in the release run, besides the rebuilt
-       layouts' hashes.
+       layouts' hashes (run 034).
 
 Two questions from the review were not faults. The bench figure
 ``latency_cycles`` gives the minimum and maximum latency over the runs, which

@@ -84,4 +84,4 @@ views of run 026 against the grade's of run 031:
   most. ``minimum_period`` is 5.768 ns at slow and 2.428 ns at fast.
 
 Not done here: the release run, which repeats this from the release commit
-with the 1.3 and 1.4 configurations (run 032).
+with the 1.3 and 1.4 configurations (runs 032 to 034).

@@ -11,7 +11,9 @@ before they were committed. There is no run 010: the sign-off folder of run
 sign-off folder carries its number. The ECO's first run, 024, ran in
 ``build/signoff/eco1-trial``, and from run 025 on the ECO's folder is the
 run's folder with ``-eco1`` after it. Speed grade 166 runs from 027 on,
-built in ``build/g166`` and judged in ``build/signoff/g166-*``.
+built in ``build/g166`` and judged in ``build/signoff/g166-*``. The
+release runs from 032 on sign off 1.3, the ECO and the grade, and their rows
+give the grade's figures.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
@@ -46,4 +48,7 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 029 grade 166 PASS, clock high   a314089  +0.392      0       +0.110   0        0      1,554,913
 030 grade 166 tree trials        a314089+ +0.437      0       +0.110   0        0      -
 031 grade 166 PASS, record       9ab943a  +0.437      0       +0.110   0        0      1,546,434
+032 release run, 1.3 copy record f7e356a  +0.437      0       +0.110   0        0      1,546,434
+033 release, flow.mk unchecked   8131903  +0.437      0       +0.110   0        0      1,546,434
+034 release run, clean checkout  1438fa1  +0.437      0       +0.110   0        0      1,546,434
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -7,6 +7,8 @@ calibrates it, cancels the support-plate signal, removes the axial and
 circumferential baselines and interpolates the helical scan onto a regular
 grid. It is one flat block (`hussar_eca`) on IHP SG13G2 with a 140 MHz core
 clock, about 32,000 standard cells, eight SRAMs and 1620 spare cells, six of them in use since release 1.4.
+From release 1.5 the same function also comes as speed grade 166, hardened at
+166.7 MHz in the same outline.
 
 ![Plan view of the routed block](runs/hussar_eca.png)
 
@@ -29,10 +31,20 @@ byte those of 1.4's commit `d3ae7c1`. The grade is built in a tree of its own
 and 6.0 ns constraints over it. Its sign-off configuration is
 `signoff/hussar_eca_166.toml`, with its own locked limits.
 
-![Plan view of speed grade 166](runs/hussar_eca_166.png)
+`runs/hussar_eca_166.png` shows the grade's routed block of run 031, drawn as
+the picture above: the floorplan, memories, straps and pins are those of 1.3.
 
-The picture shows the grade's routed block of run 031, drawn as the one
-above: the floorplan, memories, straps and pins are those of 1.3.
+Release 1.5 is commit `1438fa1`. Its release run from a clean checkout, with
+the locked limits and testbench beside it (run 034, `runs/034-release.rst`),
+is SIGNOFF PASS in all three configurations: `hussar_eca` (release 1.3,
+rebuilt), `hussar_eca_eco1` (release 1.4) and `hussar_eca_166` each passed 32
+checks, `lock`, `frozen` and `record` among them, and nothing is open. The
+run rebuilt the DEF and netlists of 1.3 (run 022), of the ECO (run 025) and
+of the grade (run 031) byte for byte, and `make frozen-sources` found 1.3's
+RTL, constraints, flow scripts and synthesis script and `eco/eco1/` equal to
+those of `d3ae7c1`. The grade's hand-off manifest names release
+`1.5/hussar_eca_166`, commit `1438fa1` and run 034. The release bars run 590
+of the 862 DRC rules, and run 031 ran all of them on the same layout.
 
 The grade's whole sign-off run (run 031 on commit `9ab943a`,
 `runs/031-grade166-record.rst`), with all 862 DRC rules, is SIGNOFF PASS: 31
