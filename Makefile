@@ -11,6 +11,7 @@ include tools/wrappers.mk
 include scripts/checks.mk
 include eco/eco.mk
 include grade166/grade166.mk
+-include c128/c128.mk
 
 SIGNOFF_BUILD ?= build/signoff
 CI_TARGETS := check-tools ci-function ci-directed ci-flow ci-faults ci-eco1 ci-g166

@@ -1,0 +1,49 @@
+# Derivative C128: release 1.4's function on 512-channel lines and 512-word memories, built in a source tree of its own
+
+C128 := c128
+C128_BUILD ?= build/c128
+C128_TREE := $(C128_BUILD)/src
+C128_CONFIG := signoff/hussar_eca_c128.toml
+C128_DESIGN := $(C128_BUILD)/design.json
+C128_MAKE = $(MAKE) --no-print-directory -C $(C128_TREE) RELEASE=1.6/hussar_eca_c128
+
+.PHONY: c128-source
+
+# The tree is release 1.4's patched copy with the derivative's patches applied and its files over it.
+c128-source: eco1-source
+	@python3 -B scripts/c128_tree.py --base . --patched $(ECO1_SRC) --derivative $(C128) \
+	    --tree $(C128_TREE) --design $(C128_DESIGN)
+
+# any target of the tree, such as make c128-place or c128-gds
+c128-%: c128-source
+	@$(C128_MAKE) $*
+
+# The derivative's testbench runs are 1.4's twelve.
+C128_TB_TESTS := workload stalls config framing reset index soak1 soak2 testmode clear clear_stalls clear_soak
+C128_MAKE += TB_TESTS="$(C128_TB_TESTS)"
+
+# Whole sign-off of the derivative, then its hand-off views and their plain timing and the project's layout, spare,
+# scan, four-state and reset checks, each in the derivative's tree, whose build folder holds the sign-off folder.
+C128_RUN = build/signoff/$(notdir $(SIGNOFF_FULL))
+C128_SIGNOFF = $(C128_BUILD)/$(C128_RUN)
+C128_GIT := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR)
+.PHONY: signoff-c128
+signoff-c128: c128-source
+	@$(C128_MAKE) gds equivalence-final
+	@status=0; \
+	signoff run $(C128_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(C128_SIGNOFF) || status=1; \
+	$(C128_GIT) $(C128_MAKE) handoff handoff-timing HANDOFF_RUN=$(C128_RUN) || status=1; \
+	$(C128_MAKE) layout-checks CHECK_SIGNOFF=$(C128_RUN) || status=1; \
+	$(C128_MAKE) scan-check xcheck || status=1; \
+	$(C128_MAKE) reset-net || status=1; \
+	exit $$status
+
+# function checks of the derivative's configuration, for the landing checks
+.PHONY: ci-c128
+ci-c128: c128-source
+	signoff run $(C128_CONFIG) --only lock,design,bench -j 8 --out $(SIGNOFF_BUILD)/c128-function
+
+# power budget of the derivative's layout from a sign-off run with power, ir and slack (POWER_RUN, a folder of the tree)
+.PHONY: c128-power-budget
+c128-power-budget: c128-source
+	@$(C128_MAKE) power-budget POWER_RUN=$(POWER_RUN) CHECKS_BUILD=build/checks
