@@ -47,3 +47,14 @@ ci-c128: c128-source
 .PHONY: c128-power-budget
 c128-power-budget: c128-source
 	@$(C128_MAKE) power-budget POWER_RUN=$(POWER_RUN) CHECKS_BUILD=build/checks
+
+# The stall sweeps' completeness check, seen to fail when the drop lengths follow 1.3's rule (1 + k mod 3), which
+# reaches only a third of the length and position pairs of a 513-beat line
+.PHONY: c128-sweep-rule-fails
+c128-sweep-rule-fails: c128-source
+	@cd $(C128_TREE) && rm -rf build/sweep-rule && mkdir -p build/sweep-rule && \
+	if python3 -B model/gen_phases.py --lengths drop --out build/sweep-rule > build/sweep-rule.log 2>&1; then \
+	  echo "sweep rule: 1.3's drop lengths passed the completeness check"; exit 1; \
+	elif grep -q "the sweep misses" build/sweep-rule.log; then \
+	  echo "sweep rule: 1.3's drop lengths fail as they must: $$(grep -o 'the sweep misses.*' build/sweep-rule.log)"; \
+	else cat build/sweep-rule.log; exit 1; fi
