@@ -8,6 +8,7 @@ include flow/flow.mk
 include tb/tb.mk
 include tools/xcheck.mk
 include tools/wrappers.mk
+include tools/clones.mk
 include scripts/checks.mk
 include eco/eco.mk
 include grade166/grade166.mk
