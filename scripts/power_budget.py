@@ -426,8 +426,9 @@ def workload_lines(run, figures):
     if start > 0.0 or end < finished:
         raise BudgetError(f"activity window {start}..{end} ns is shorter than the run, so the case's lines cannot be counted")
 
-    # The run's own checkout may be gone, and then this checkout's case must hold the same word counts.
-    stem = Path("tests") / "cases" / test
+    # The run's own checkout may be gone, and then this checkout's case must hold the same word counts. A tree of its
+    # own names its cases with +cases.
+    stem = Path(plusarg(words, "cases") or Path("tests") / "cases") / test
     for base in (checkout, Path(__file__).resolve().parent.parent):
         if (base / f"{stem}.in.hex").exists():
             break
