@@ -195,6 +195,17 @@ puts [format "floorplan: gaps %s, south band %.1f to %.1f um, north band %.1f to
 
 # keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# The memories' Metal1 obstruction counts as a wide line, from which the kit's rule M1.e asks 0.22 um, while the
+# router keeps 0.18 um. Metal1 wires ran along the calibration memory's pin edge 0.18 um from it, so Metal1 stays
+# 0.3 um away from every memory.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+dict for {wrapper placement} $placements {
+    dict with placement {
+        odb::dbObstruction_create $block $metal1 \
+            [expr {round(($x - 0.3) * $dbu)}] [expr {round(($y - 0.3) * $dbu)}] \
+            [expr {round(($right + 0.3) * $dbu)}] [expr {round(($top + 0.3) * $dbu)}]
+    }
+}
 dict for {wrapper placement} $placements {
     dict with placement {
         create_blockage -region [list [expr {max($x - $macro_halo, 0)}] [expr {max($y - $macro_halo, 0)}] \
