@@ -15,7 +15,7 @@ include grade166/grade166.mk
 -include c128/c128.mk
 
 SIGNOFF_BUILD ?= build/signoff
-CI_TARGETS := check-tools ci-function ci-directed ci-flow ci-faults ci-eco1 ci-g166
+CI_TARGETS := check-tools ci-function ci-directed ci-flow ci-faults ci-eco1 ci-g166 ci-c128
 
 .PHONY: ci ci-function ci-directed ci-eco1 phases-cases signoff-function
 
@@ -53,10 +53,11 @@ phases-cases:
 
 # whole sign-off from synthesis to GDS of release 1.3, then the hand-off views and their plain timing, the layout,
 # spare, scan and four-state checks of the project, and the reset tree; then the same for late change 1 on 1.3's
-# layout (eco/eco.mk); then speed grade 166 from synthesis to GDS in its own tree, with the same checks
-# (grade166/grade166.mk), and 1.3's frozen sources against release 1.4's commit
-# SIGNOFF_FULL names the run's own folder (the ECO's gets -eco1 after it, and the grade's has its name in
-# build/g166/build/signoff), and SIGNOFF_FLAGS=--record renews
+# layout (eco/eco.mk); then speed grade 166 and derivative C128 from synthesis to GDS, each in its own tree, with the
+# same checks (grade166/grade166.mk, c128/c128.mk); then 1.3's frozen sources against release 1.4's commit and the
+# grade's against release 1.5's
+# SIGNOFF_FULL names the run's own folder (the ECO's gets -eco1 after it, and the grade's and the derivative's have
+# its name in build/g166/build/signoff and build/c128/build/signoff), and SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv (--release for a release). Every part runs, and the target fails if any of them does.
 .PHONY: signoff signoff-base
 SIGNOFF_FULL ?= $(SIGNOFF_BUILD)/full
@@ -66,7 +67,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-g166 || status=1; \
-	$(MAKE) --no-print-directory frozen-sources || status=1; \
+	$(MAKE) --no-print-directory signoff-c128 || status=1; \
+	$(MAKE) --no-print-directory frozen-sources frozen-sources-g166 || status=1; \
 	exit $$status
 
 signoff-base: gds equivalence-final

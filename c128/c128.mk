@@ -29,7 +29,7 @@ C128_SIGNOFF = $(C128_BUILD)/$(C128_RUN)
 C128_GIT := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR)
 .PHONY: signoff-c128
 signoff-c128: c128-source
-	@$(C128_MAKE) gds equivalence-final
+	@$(C128_MAKE) gds equivalence-final clone-proof clone-proof-fails
 	@status=0; \
 	signoff run $(C128_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(C128_SIGNOFF) || status=1; \
 	$(C128_GIT) $(C128_MAKE) handoff handoff-timing HANDOFF_RUN=$(C128_RUN) || status=1; \
@@ -38,10 +38,13 @@ signoff-c128: c128-source
 	$(C128_MAKE) reset-net || status=1; \
 	exit $$status
 
-# function checks of the derivative's configuration, for the landing checks
+# function checks of the derivative's configuration, its memory wrappers and the stall sweeps' rule, for the landing
+# checks
 .PHONY: ci-c128
 ci-c128: c128-source
 	signoff run $(C128_CONFIG) --only lock,design,bench -j 8 --out $(SIGNOFF_BUILD)/c128-function
+	@$(C128_MAKE) wrapper-bench wrapper-bench-fault
+	@$(MAKE) --no-print-directory c128-sweep-rule-fails
 
 # power budget of the derivative's layout from a sign-off run with power, ir and slack (POWER_RUN, a folder of the tree)
 .PHONY: c128-power-budget
@@ -58,3 +61,13 @@ c128-sweep-rule-fails: c128-source
 	elif grep -q "the sweep misses" build/sweep-rule.log; then \
 	  echo "sweep rule: 1.3's drop lengths fail as they must: $$(grep -o 'the sweep misses.*' build/sweep-rule.log)"; \
 	else cat build/sweep-rule.log; exit 1; fi
+
+# The grade's tree and configuration stay as release 1.5 has them, beside 1.3's sources (make frozen-sources). Files
+# that only the derivative added are no part of the grade's build.
+FROZEN_GRADE_COMMIT := 1438fa1
+FROZEN_GRADE_SOURCES := grade166 signoff/hussar_eca_166.toml signoff/hussar_eca_166.limits.toml scripts/grade_tree.py
+.PHONY: frozen-sources-g166
+frozen-sources-g166:
+	@git diff --exit-code --stat $(FROZEN_GRADE_COMMIT) -- $(FROZEN_GRADE_SOURCES) \
+	    || { echo "frozen sources: the grade's differ from $(FROZEN_GRADE_COMMIT)"; exit 1; }
+	@echo "frozen sources: $(FROZEN_GRADE_SOURCES) equal $(FROZEN_GRADE_COMMIT)"
