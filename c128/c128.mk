@@ -71,3 +71,22 @@ frozen-sources-g166:
 	@git diff --exit-code --stat $(FROZEN_GRADE_COMMIT) -- $(FROZEN_GRADE_SOURCES) \
 	    || { echo "frozen sources: the grade's differ from $(FROZEN_GRADE_COMMIT)"; exit 1; }
 	@echo "frozen sources: $(FROZEN_GRADE_SOURCES) equal $(FROZEN_GRADE_COMMIT)"
+
+# read paths of all eight memories at slow, with the kit's Liberty and with the sign-off's (READ_RUN, the sign-off
+# folder of the tree whose parasitics and Liberty copies are read)
+READ_RUN ?= build/signoff/full
+READ_KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+READ_SIGNOFF_LIBS = $(shell sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' \
+    $(C128_BUILD)/$(READ_RUN)/timing/func/slow_1p08V_125C/sta.tcl 2>/dev/null | tr -d '"')
+.PHONY: c128-read-paths
+c128-read-paths: c128-source
+	@test -n "$(READ_SIGNOFF_LIBS)" || { echo "read paths: no Liberty list in $(READ_RUN)"; exit 1; }
+	@cd $(C128_TREE) && for label in kit signoff; do \
+	  libs="$(READ_KIT_LIBS)"; [ $$label = signoff ] && libs="$(READ_SIGNOFF_LIBS)"; \
+	  READ_DEF=build/flow/final.def READ_SDC=constraints/func.sdc READ_LABEL=$$label READ_LIBS="$$libs" \
+	  READ_SPEF=$(READ_RUN)/parasitics/slow_1p08V_125C.spef $(LAYOUT_RUN) scripts/read_paths.tcl \
+	    > build/read_paths_$$label.log 2>&1 || { tail -20 build/read_paths_$$label.log; exit 1; }; \
+	  grep "^read paths\|^memory \|u_macro " build/read_paths_$$label.log; \
+	done
