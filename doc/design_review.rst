@@ -6,8 +6,8 @@ it and saw only the requirements and the plan. Each finding below came with a
 failing case, and the plan was fixed before the RTL was written. The plan's
 changes for release 1.2 (the read path through stalls, the gated macro clocks,
 the coil map's gate and the frozen outline) were reviewed the same way, and so
-was the plan of late change 1 (DR20 to DR25) and that of speed grade 166
-(DR30 to DR33). The last
+was the plan of late change 1 (DR20 to DR25), that of speed grade 166
+(DR30 to DR33) and that of derivative C128 (DR34 to DR39). The last
 column names the testbench run, assertion or layout run that covers it. The
 runs are described in the test plan.
 
@@ -376,6 +376,70 @@ runs are described in the test plan.
        1.4's commit ``d3ae7c1``.
      - ``make frozen-sources`` in the release run, besides the rebuilt
        layouts' hashes (run 034).
+
+   * - DR34
+     - The stall sweeps gave drop ``k`` the length ``1 + (k mod 3)``, which
+       reaches every length at every beat position only because 257 is prime.
+       A line of 513 beats is a multiple of 3, so a sweep would reach 513 of
+       its 1,539 length and position pairs, its own check would stop the
+       generator, and about 1,580 drops would overflow the testbench's table
+       of 1,024.
+     - medium
+     - The drop length follows the sweep's pass, so each pass of 513 drops,
+       two beats apart, reaches every position once. The drop table holds
+       2,048.
+     - The four sweeps at 128 coils pass with the generator's completeness
+       check, and ``make c128-sweep-rule-fails`` sees that check fail on
+       1.3's rule (1,026 pairs missed), in CI.
+   * - DR35
+     - With 1.3's memory clock offset of 0.82 ns, a read of the 512-word
+       high-pass memory at its slowest load keeps about 0.31 ns at slow
+       (0.45 ns for the single-port memories), of which the kit's Liberty
+       takes 0.2 ns, on a path with no logic to repair.
+     - low
+     - The clock tree clocks the memories about 1.0 ns before the registers
+       at slow from its first build. Address, data and enables keep about
+       4.6 ns.
+     - The project's clock check (``make layout-check-clocks``) on the
+       derivative's layout, and the read-register paths of all eight
+       memories at slow with both Liberty revisions in the record of run 038.
+   * - DR36
+     - A coil map write at index 261 (bit 19 set, bits 27:20 = 5) must change
+       nothing. A decode that checks only bit 27 writes ``map[5]``, and the
+       config run's out-of-range write at index 200 does not catch it.
+     - medium
+     - The index run writes the map at ``128 + g`` and ``256 + g``, and a
+       fault ignores bit 19 in the map decode.
+     - The ``index`` run, and the fault ``c128_map_decode_bit19`` of
+       ``hussar_eca_c128``, which ``index`` and ``soak2`` fail.
+   * - DR37
+     - 1.4's config run sends 0xA in bits 19:16, which 1.4 ignored. The
+       derivative reads bit 19 as index bit 8, so a 64-coil host's beat can
+       land 256 channels away.
+     - low
+     - The interface says that a host must send 0 in bit 19, and bits 18:16
+       stay ignored. The derivative's config run sends 0x7 there.
+     - The interface (section Configuration) and the integration notes
+       (section Derivative C128).
+   * - DR38
+     - 1.3's reset tree has 125 leaves for about 900 sinks. The derivative
+       has about 1,500, so the same rule builds a larger tree with new
+       recovery figures.
+     - low
+     - The plan gives the tree's size (three levels of six below the root,
+       259 buffers for 1506 sinks), and recovery and removal are checked
+       again.
+     - The project's reset check (``make reset-net``) on the derivative's
+       layout in every whole run.
+   * - DR39
+     - With 1.3's margins, 87 grid units give 53.2% at 0.59 mm2 of cells,
+       and at 0.60 mm2 no margin at 87 units reaches 53.0%.
+     - low
+     - The die is the grid unit that comes within 0.05 points of 53.0% with
+       equal side margins of at least 10 sites.
+     - The derivative's floorplan check at RTL freeze (run 035), with its
+       fault ``c128_floorplan_start_utilization``, and the locked outline
+       goals.
 
 Two questions from the review were not faults. The bench figure
 ``latency_cycles`` gives the minimum and maximum latency over the runs, which

@@ -9,8 +9,9 @@ the acquisition buffer. Signals inside the block use Metal1 to Metal5, its
 power grid uses Metal1 rails with Metal5 and TopMetal1 straps, and TopMetal2
 is left to the chip.
 
-This is release 1.5, which adds a faster part, speed grade 166 (see Speed
-grade 166), beside the 140 MHz part of release 1.4. The 140 MHz part's layout
+This is release 1.6, which adds derivative C128 for 128-coil probes (see
+Derivative C128), beside the 140 MHz part of release 1.4 and the faster part
+of release 1.5, speed grade 166 (see Speed grade 166). The 140 MHz part's layout
 is release 1.3's with new wiring on Metal1
 to Metal3 and Via1 and Via2 only: every cell, the clock tree, the pins and
 every mask from Via3 up are exactly 1.3's (see Release 1.4). Release 1.3's
@@ -145,6 +146,109 @@ The grade's hand-off views are its own set, named as 1.4's: a GDS, LEF,
 netlists, SPEF, Liberty models of both modes and corners at 6.0 ns, the SDCs,
 the latency record, the spare list and the copies record, with a manifest
 that names release ``1.5/hussar_eca_166``, its commit and its sign-off run.
+
+Derivative C128 (release 1.6)
+-----------------------------
+
+Release 1.6 adds a third part, derivative C128, for chips that serve
+128-coil, four-frequency array probes: release 1.4's function on lines of
+512 channels, on 512-word memories, at the same 140 MHz clock. It is not a
+drop-in for the 64-coil parts. It needs a hole of its own, its views are its
+own, and a host must follow the index rule below. Releases 1.4 and 1.5 stay
+as they were released. The derivative's tables below come from its run 038,
+and the rest of this document, from section Outline on, holds for it as it is
+written where this section does not say otherwise.
+
+The hole
+~~~~~~~~
+
+============== ============================================ ================
+Item           C128                                         64-coil parts
+============== ============================================ ================
+Die            2630.88 x 1315.44 um, 3,460,765 um2, 87 grid 2268.00 x 1134.00
+               units of 63 sites by 4 rows                  um
+Core margins   5.76 um (12 sites) west and east, 11.34 um   13.44 um, 11.34
+               (3 rows) south and north                     um
+Die grid       5481 sites of 0.48 um by 348 rows of 3.78 um 4725 by 300
+Memories       8, 1.20 mm2, 1.3's four rows                 8, 0.75 mm2
+============== ============================================ ================
+
+The block has 1.3's 95 pins, names, edges, layers and order. The input bus
+(``in_data``, ``in_valid``, ``in_ready``) lies on the west edge on Metal3 at
+3.36 um pitch, from y = 256.2 to 373.8 um, in the logic band between the
+south memory row and the spine. The output bus (``out_data``, ``out_valid``,
+``out_ready``, ``err_frame``) lies on the east edge on Metal3, from y = 939.5
+to 1060.5 um, in the north band. Clock, reset, test and scan pins lie on the
+north edge on Metal2 at 4.8 um pitch from x = 40.32 to 131.52 um. The supply
+grid is 1.3's: Metal1 rails, Metal5 straps at 90.72 um pitch and TopMetal1
+straps at 98.4 um pitch that carry the supply pins, with TopMetal2 left to
+the chip. The pin table of the derivative is its LEF; positions differ from
+the 64-coil parts', since the bands moved with the larger memories.
+
+Host rule for bit 19
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration beat's index has nine bits: beat bits 27:20 carry index bits
+7:0 and beat bit 19 carries index bit 8 (interface, section Configuration).
+The 64-coil parts ignored bits 19:16. A host written for them must send 0 in
+bit 19, or its table writes land 256 channels higher and its coil map writes
+change nothing. Bits 18:16 stay ignored. Channels 256 to 511 are written with
+bit 19 high, and the coil map has 128 entries, of which a write with index 128
+or more changes none.
+
+What differs for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= ================ ================ ====================
+Figure                                  1.4 (run 025)    C128 (run 038)   Source
+======================================= ================ ================ ====================
+Line, samples and cycles                256, 257         512, 513         interface, testbench
+Die, um                                 2268.00 x        2630.88 x        sign-off report
+                                        1134.00          1315.44
+Insertion delay, mean at the registers  1.883 / 0.836    2.185 / 0.985    clock check
+at slow / fast, ns
+Register skew at slow / fast, ns        0.133 / 0.080    0.175 / 0.129    clock check
+SRAM clock offset at slow / fast, ns    0.824 / 0.352    1.034 / 0.448    clock check
+Latency, cycles                         37               37               testbench, hand-off
+                                                                          ``latency.txt``
+Worst setup slack, func, slow           +0.934 ns        +0.611 ns        sign-off report
+Worst hold slack, func, fast            +0.096 ns        +0.117 ns        sign-off report
+Power on the workload at typical,       89.61 mW         107.04 mW        sign-off report
+memories counted
+Energy per accepted line                339 nJ           751 nJ           power budget
+Static IR drop, VDD / VSS               0.088% / 0.108%  0.164% / 0.094%  sign-off report
+Worst supply current of the LEF limit   24.5%            30.8%            current check
+Scan chains                             784 or 785       859 or 860       scan check
+                                        flops            flops
+======================================= ================ ================ ====================
+
+The chip must do the following to take the derivative.
+
+- Make a hole of the derivative's outline, with the input bus on the west and
+  the output bus on the east at the positions above, and clock, reset and
+  scan on the north edge.
+- Clock the block at 7.14 ns and balance it as a sink with its own mean
+  insertion, 2.185 ns at slow and 0.985 ns at fast, 0.30 ns and 0.15 ns
+  later than the 64-coil parts'. Inside the block the memories are clocked
+  1.034 ns ahead of the registers at slow, so that their slower reads fit,
+  which the chip sees only through the Liberty models.
+- Time both interfaces with the derivative's Liberty models. The budgets are
+  1.3's, 2.9 ns in and 3.6 ns out from the mean arrival, and the block meets
+  them with the kit's Liberty: +0.742 ns into the west input registers,
+  +1.199 ns from ``out_ready``, +1.341 ns to the east outputs and +1.765 ns
+  to ``err_frame`` at slow.
+- Send lines of 512 samples and expect one line every 513 cycles. The
+  latency is 37 cycles, the same as 1.4's.
+- Plan the supply for 107.0 mW on the derivative's workload at typical,
+  with the block's own static drop at 0.164% of the 3% budget.
+- Take the derivative's own spare list (169 clusters), record of
+  register copies (83 flops, 228 copies) and scan chains of 859 or 860 flops.
+
+The derivative's hand-off views are its own set, named after its top
+``hussar_eca_c128``: a GDS, LEF, netlists, SPEF, Liberty models of both modes
+and corners, the SDCs, the latency record, the spare list and the copies
+record, with a manifest that names release ``1.6/hussar_eca_c128``, its
+commit and its sign-off run.
 
 Outline
 -------

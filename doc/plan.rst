@@ -731,6 +731,121 @@ configuration, ``signoff/hussar_eca_166.toml``, with its own locked limits,
 a ``[frozen]`` table against release 1.0's start view and 1.3's outline
 goals, and ``make signoff`` signs off 1.3, the ECO and the grade.
 
+Derivative C128
+---------------
+
+Release 1.6 adds a derivative for 128-coil, four-frequency probes beside the
+64-coil parts: release 1.4's function on lines of 512 channels, hardened at
+140 MHz on the kit's 512-word memories in an outline of its own. Releases 1.3,
+1.4 and 1.5 stay as they were released. Everything that this section does not
+name is 1.4's: the beat format, the stages and their arithmetic, ``W = 3``,
+the clock, modes, uncertainty, derate, port budgets, scan, clock gating,
+spares and reset tree.
+
+Function
+~~~~~~~~
+
+A line is a header and 512 samples, channel ``4*m + f`` for coil ``m`` from
+0 to 127, one line every 513 cycles. A configuration beat's index gets a
+ninth bit from beat bit 19, which 1.4 ignored, so a host of the 64-coil part
+must send 0 there (interface, section Configuration). The coil map has 128
+seven-bit entries, and a map write with an index of 128 or more changes
+nothing. The baseline and interpolation clamp at coil 127, and framing closes
+a line at its 512th sample.
+
+The RTL changes widths, not structure. The package derives the coil,
+position and bank word widths from ``COILS = 128``, and one function,
+``beat_index``, decodes the nine-bit index for every unit. The ingress counts
+512 samples and models the reorder's backlog with two more bits, and the
+line buffers keep two lines in slots of 256 words with 1.3's schedule. The
+one new circuit is the coil map read. The position counter now selects one
+of 128 entries for the table address ``4*map[g] + f`` and the reorder read,
+and a seven-level decode from the counter would sit in front of 896 register
+bits. So two one-hot select registers (8 and 16 bits) move with the
+position, and the map is read through their AND, with no decode between the
+counter and the map. An assertion holds the selects to the position.
+
+The latency stays 37 edges at ``W = 3`` (bound 48), since the look-ahead
+counts coils, not channels, and every run measures the same figure.
+
+Memories and clock offset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight memories keep 1.3's instance names and uses. Calibration, mixing
+and the four line buffers take RM_IHPSG13_1P_512x64_c2_bm_bist
+(784.48 x 191.34 um), and the high-pass state takes
+RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77 um), 1.20 mm2 in all against
+0.75 mm2. The wrappers register the read data at once at the macro pins, as
+in 1.3.
+
+The 512-word macros are slower. At slow their clock to read data is 6.42 to
+6.70 ns over the Liberty's loads, 6.74 to 7.03 ns with the derate, against
+5.15 to 5.43 ns for the 256-word ones. With 1.3's offset of 0.82 ns, a
+high-pass state read would keep about 0.31 ns, of which the kit's own
+Liberty revision takes 0.2 ns, on a path with no logic to repair. So the
+clock tree is asked for a memory offset of 1.05 ns and gives 1.03 ns at slow
+(run 038), and the project's clock check plans 1.0 ns. The reads then keep
+0.59 to 0.80 ns with the kit's Liberty. Address, data and
+enables still have about 4.6 ns from their flops, and hold at the memory
+inputs gains from the offset. The clock tree has the grade's strong root
+buffer, and setup is repaired 0.3 ns past zero at the clock tree stage for
+the kit's Liberty revision.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows 1.0's rule on 1.3's grid: a 2:1 die of whole units of 63
+sites by 4 rows, three free rows south and north, and equal whole-site
+margins of at least 10 sites west and east, chosen for 53.0% starting
+utilization with the cells of the first synthesis of the frozen RTL,
+without spares, and the memories. The first synthesis gave 34,600 cells and
+592,687 um2 (run 035). At 87 units (2630.88 x 1315.44 um, 3.46 mm2) margins of
+12 sites give a core of 2619.36 x 1292.76 um and 53.00%, and 88 units stay
+under 52% with any margin. The floorplan stops on any other core.
+
+A row of this core holds three memories, so the first placement compared
+1.3's four rows, scaled, with three rows in the order of the data flow (run
+036). Both routed with more than 0.5 ns of setup left and the same wire
+length, but the three rows began global routing with three times the
+overflow, around the high-pass memories in the middle row, and lost
+0.12 to 0.17 ns in calibration and mixing. We kept 1.3's four rows:
+
+====================== ===================================================
+Row                    Memories
+====================== ===================================================
+North edge             LB1 and LB2, LB2 against the east edge, R0
+Spine, upper           HPQ west, LB3 east, MX
+Spine, lower           CAL west, HPI east, R0
+South edge             LB0 against the west edge, MIX 40 um east of it, MX
+====================== ===================================================
+
+The spine gap is now 1050 um wide and the logic bands 185 um tall. Pins,
+halos, the 20 um spine gap, the power grid and the signal layers are 1.3's.
+
+Spares and reset tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare rule is 1.3's, every kind within 100 um of every row position, and
+gives 169 clusters (157 on the grid) on the larger core. The reset tree is
+built by 1.3's rule for 1506 sinks, 512 of them the new coil map bits: three
+levels of six branches below the root, 259 buffers, every sink at depth 4.
+
+Build
+~~~~~
+
+The derivative is built in a tree of its own (``c128/c128.mk``).
+``make c128-source`` copies the repository's build files to
+``build/c128/src``, lays 1.4's patched copy over them, applies the
+derivative's two patches (the interface, then the model, case generators and
+testbench), and lays the derivative's own RTL modules, stage scripts and
+checks from ``c128/`` over that. It renames the top to ``hussar_eca_c128`` in
+the flow, hand-off and equivalence scripts and the testbenches, and the
+memory cells in every script, and makes the cases with the derivative's
+model. The tree's own make rules then build the derivative in
+``build/c128/build``. 1.3's, the ECO's and the grade's sources stay as
+released (``make frozen-sources``), and ``make`` still rebuilds their
+layouts exactly.
+
 Hierarchy
 ---------
 

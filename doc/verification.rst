@@ -552,6 +552,78 @@ in full (774 and 296). The twelve runs pass on the grade's synthesized and
 final netlists, and the scan shift through all eight chains and the reset
 check from an unknown state pass on its final netlist.
 
+Derivative C128
+---------------
+
+The derivative (the plan, section Derivative C128) runs the locked testbench
+and model with late change 1's patches and one patch of its own
+(``c128/patches/02-model-testbench.patch``): lines of 512 samples, 128 coils
+and the nine-bit index. Its cases come from the patched model. The runs are
+1.4's twelve, and all twelve together take about 3 s in the simulator, far
+under the bench's 40 s. Every run measures a latency of 37 edges and the
+``workload`` run one line every 513 cycles.
+
+The ``index`` run was rewritten for the wider index:
+
+- every channel's table entries are loaded, channels 256 to 511 through beat
+  bit 19, with pairs of writes 256 channels apart and the upper one last;
+- coil map entries 64 to 127 are written with value bit 6 set, and with
+  bits 15:7 set, which must be ignored;
+- map writes at index ``128 + g``, ``256 + g`` and ``384 + g`` must change
+  nothing;
+- a short line of 300 samples with every stage on, so that the window and
+  the interpolation reach the clamp at coil 127.
+
+The generator stops if the run's expected output would stay the same under
+any of six wrong decodes: table index bit 8 dropped, a map decode that
+ignores bit 19, a map decode of seven bits, six-bit map entries, the clamp at
+63, and a wrap at 127. The ``config`` run sends 0x7 in beat bits 18:16 and 0
+in bit 19, since the derivative reads bit 19 as index bit 8 and 1.4's 0xA
+would move its table write by 256 channels.
+
+The stall sweeps take the drop length from the sweep's pass rather than from
+``1 + (k mod 3)``: a line of 513 beats is a multiple of 3, so 1.3's rule would
+reach only a third of the length and position pairs. Each pass of 513 drops,
+two beats apart, reaches every position once. The generator's completeness
+check stays, and ``make c128-sweep-rule-fails`` builds the sweeps with 1.3's
+rule and passes only if that check stops them (it reports 1,026 pairs
+missed). The testbench's drop table holds 2,048 drops, and the first sweep
+uses 1,785. The ``clear_soak`` run got five fixed groups of clears and errors
+before its first four lines, since the longer lines left its random stream
+with too few falls right after a rise for its own count.
+
+Four faults stand in the derivative's sign-off configuration, each a patch
+of its RTL that the testbench must fail:
+
+================================= =======================================
+Fault                             Runs that fail
+================================= =======================================
+``c128_index_bit8_dropped``       11 of 12, all but ``testmode``
+``c128_map_decode_bit19``         ``index`` and ``soak2``
+``c128_clamp_at_63``              all 12
+``c128_map_entry_6bit``           all 12
+================================= =======================================
+
+The derivative's sign-off draws its mutants in the derivative's RTL and
+catches 28 of 30, and 19 of 20 in control logic, with 1.3's three survivors
+(``stream_valid`` in mixing, ``base_after_valid`` in the line buffers and
+``capture_header`` in ingress) and none in the changed logic. Lines and
+branches are covered in full. The wrapper testbench runs at nine address bits
+with each fill word carrying its own address, so a dropped address bit 8 fails
+it. The twelve runs pass on the derivative's synthesized and final netlists,
+and the scan shift through all eight chains (859 or 860 flops each) and the
+reset check from an unknown state pass on its final netlist.
+
+The layout's register copies are proved twice. The equivalence target folds
+every copy into its source, after checking that both have the same inputs, and
+proves the final netlist equal to the RTL. ``make c128-clone-proof`` proves
+the netlist after the clone stage equal to the one before it from the reset,
+copies unfolded, and fails on a copy that takes its source's output as its
+data input. The sign-off's own RTL comparison could not pair the copy of the
+output buffer's write pointer, so that pointer is listed under
+``[[retimed]]`` in the configuration, and what it feeds rests on the
+comparison's random runs.
+
 Readings of the specification
 -----------------------------
 
@@ -589,6 +661,11 @@ Not covered
 - Power-up memory contents are never relied on, but the model does not check
   that the design ignores them beyond the random start values above.
 - Clock periods other than 7.14 ns and the grade's 6.0 ns are not run.
+- The derivative's stall sweeps are judged by their generator's completeness
+  check of lengths and positions. No checker records which slots of the
+  derivative's 513-beat stream held an item across a stall, as the grade's
+  does for its new stages, and the pair phase that the later sweeps rely on
+  was seen on 1.4 and not probed again at 512 samples.
 - The wrapper testbench resets only at its start and holds ``scan_en`` low,
   so a reset with a word outstanding and the wrappers in shift are not run
   there. It compares ``read_data`` once a cycle, at the falling edge, in a

@@ -13,7 +13,9 @@ sign-off folder carries its number. The ECO's first run, 024, ran in
 run's folder with ``-eco1`` after it. Speed grade 166 runs from 027 on,
 built in ``build/g166`` and judged in ``build/signoff/g166-*``. The
 release runs from 032 on sign off 1.3, the ECO and the grade, and their rows
-give the grade's figures.
+give the grade's figures. Derivative C128 runs from 035 on, built in
+``build/c128`` and judged in ``build/c128/build/signoff``; its first sign-off
+folder was ``c128-try1``.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
@@ -51,4 +53,8 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 032 release run, 1.3 copy record f7e356a  +0.437      0       +0.110   0        0      1,546,434
 033 release, flow.mk unchecked   8131903  +0.437      0       +0.110   0        0      1,546,434
 034 release run, clean checkout  1438fa1  +0.437      0       +0.110   0        0      1,546,434
+035 C128 synthesis, outline      2aadbcf  -0.02 (est) 0 (est) -        -        -      1,794,602
+036 C128 arrangements, route     2aadbcf+ +0.571      0       +0.100   0        -      -
+037 C128 sign-off FAIL           aebb6ed+ +0.611      0       +0.117   0        6      2,023,613
+038 C128 sign-off PASS, record   60fd892  +0.611      0       +0.117   0        0      2,023,611
 === ============================ ======== =========== ======= ======== ======== ====== ===========

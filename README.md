@@ -8,7 +8,9 @@ circumferential baselines and interpolates the helical scan onto a regular
 grid. It is one flat block (`hussar_eca`) on IHP SG13G2 with a 140 MHz core
 clock, about 32,000 standard cells, eight SRAMs and 1620 spare cells, six of them in use since release 1.4.
 From release 1.5 the same function also comes as speed grade 166, hardened at
-166.7 MHz in the same outline.
+166.7 MHz in the same outline, and from release 1.6 as derivative C128
+(`hussar_eca_c128`) for 128-coil probes, on lines of 512 samples and 512-word
+SRAMs in an outline of its own.
 
 ![Plan view of the routed block](runs/hussar_eca.png)
 
@@ -17,6 +19,88 @@ black with their names, the standard-cell area in grey, the TopMetal1 supply
 straps in blue, the signal pins as pink marks on the west, north and east
 edges and the 135 spare clusters as pink squares. `runs/hussar_eca_routed.png`
 shows every layer.
+
+## Release 1.6: derivative C128
+
+Release 1.6 adds a derivative for 128-coil, four-frequency probes: release
+1.4's function on lines of 512 channels, with a nine-bit configuration index
+(beat bit 19 is index bit 8, so a host of the 64-coil part must send 0 there),
+a coil map of 128 seven-bit entries, the clamp at coil 127 and framing at the
+512th sample, on the kit's 512-word SRAMs, at 140 MHz in an outline of its own
+(plan and integration notes, section Derivative C128). Releases 1.3 to 1.5
+stay as released. The derivative is built in a tree of its own (`c128/`):
+1.4's patched copy with two patches of its own (the interface, then the
+model, case generators and testbench) and its RTL modules and stage scripts
+over it. Its sign-off configuration is `signoff/hussar_eca_c128.toml`, with its
+own locked limits.
+
+![Plan view of the derivative's routed block](runs/hussar_eca_c128.png)
+
+The picture shows the derivative's routed block of run 038, drawn as the one
+above: the eight 512-word SRAMs in 1.3's four rows with the spine gap, now
+1050 um wide, the TopMetal1 straps, the pins and the 169 spare clusters.
+
+The derivative's whole sign-off run (run 038 on commit `60fd892`,
+`runs/038-c128-record.rst`), with all 862 DRC rules, is SIGNOFF PASS: 30
+checks passed, `goals` and eleven faults among them, and nothing is open. Its
+hand-off views, their plain timing with the kit's Liberty and the project's
+layout, spare, scan, four-state and reset checks passed on the same build, and
+the manifest names release `1.6/hussar_eca_c128`.
+
+- The first synthesis gave 34,600 cells against the plan's estimate of about
+  33,500 (run 035): the coil map grows from 384 to 896 register bits. The
+  outline is 87 grid units of 63 sites by 4 rows with 12-site side margins,
+  2630.88 x 1315.44 um, at 53.00% starting utilization.
+- The memories stay in 1.3's four rows. A three-row arrangement in the order of
+  the data flow routed with the same wire but three times the first-pass
+  overflow (run 036).
+- The tree clocks the memories 1.03 ns ahead of the registers at slow, so the
+  512-word reads keep 0.59 to 0.80 ns with the kit's Liberty. Metal1 keeps
+  0.3 um from every memory, after run 037 found six M1.e markers where the
+  router had run Metal1 0.18 um from the calibration memory's wide Metal1.
+- The latency stays 37 cycles, one line every 513 cycles. The stall sweeps take
+  their drop length from the pass, since 1.3's rule reaches only a third of
+  the pairs of a 513-beat line, and `make c128-sweep-rule-fails` sees their
+  check fail on that rule.
+
+| Target of the derivative | Specification | Measured (run 038, `60fd892`) |
+|---|---|---|
+| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty | setup +0.611 ns at slow (the high-pass memory's read into its read register), +2.596 ns at fast, TNS 0 |
+| Hold | met at slow and fast, 0.05 ns uncertainty | +0.362 ns at slow, +0.117 ns at fast |
+| Hand-off views, kit's Liberty | met in both modes and corners; memory reads listed | setup +0.561 ns, hold +0.085 ns in mode `func`; shift +16.81 and +0.085 ns; reads of all eight memories +0.593 to +0.802 ns (sign-off's Liberty +0.611 to +0.824 ns) |
+| Shift mode | 25 MHz on eight chains | setup +16.84 ns; eight chains of 859 or 860 flops, shifted end to end |
+| I/O | 2.9 ns in (west), 3.6 ns out (east), from the mean arrival | with the kit's Liberty: west inputs +0.742 ns, `out_ready` +1.199 ns, east outputs +1.341 ns, `err_frame` +1.765 ns, scan outputs +1.322 ns |
+| Throughput, latency | one line every 513 cycles; constant, at most 48 | 513; 37 in every run, as 1.4 |
+| Size | ceiling 67,000 cells | 34,592 after synthesis, 45,329 placed; 53.00% at the start, 59.8% placed |
+| Outline | 2:1, 87 to 89 units, 3.40 to 3.65 mm2 | 87 units, 2630.88 x 1315.44 um, 3.461 mm2 |
+| Fanout | at most 24 sinks per flop output | at most 20 |
+| Layers | signals Metal1 to Metal5, no TopMetal2 | no net above Metal5, no shape on TopMetal2 |
+| IR drop, current | at most 3% per rail; within the LEF's DC limits | 0.164% VDD, 0.094% VSS; worst 30.8% of the Metal1 limit |
+| DRC, LVS, antennas | no waiver | 0 on all 862 rules, clean, 0 |
+| Spares, reset tree | as 1.3 | 169 clusters, every kind within 90.1 um; reset tree of 259 buffers for 1506 sinks, recovery +4.767 ns, removal +0.384 ns at fast |
+| Power | on the workload, memories counted by access | 107.04 mW at typical, 751 nJ per accepted line |
+| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 27 of 30 and 19 of 20 |
+
+Open for the derivative:
+
+- The sign-off's RTL comparison cannot pair the layout's copy of the output
+  buffer's write pointer (`u_back.u_egress.tail[1]`, 22 sinks), and then
+  fails nearly every register behind it. The pointer is listed under
+  `[[retimed]]`, so what it feeds rests on the comparison's random runs, and
+  the equivalence tool proves the clone stage from the reset
+  (`make c128-clone-proof`) and the final netlist with its copies folded.
+- Mutant 1 of the record run, in the egress's occupancy, is equivalent (it
+  changes 2 to 3 and 4 to 5 in a comparison with 3). The function run proved
+  it so, but the record run's prover ran out of time beside a landing check,
+  so the figure there is 27 of 30. 1.3's three surviving mutants survive here
+  too.
+- No checker records which slots of the 513-beat stream each stall sweep
+  held, as the grade's does for its new stages. The sweeps are judged by
+  their generator's completeness check of lengths and positions.
+- The 1.3 and 1.4 items below hold for the derivative as well: no density
+  check or fill, the per-instance error of the memory power setting, one-side
+  fed rails beside the memory halos, and the Liberty revision gap (50 ps on
+  the derivative's worst path).
 
 ## Release 1.5: speed grade 166
 
@@ -315,7 +399,9 @@ applies the ECO's patches to a copy, runs the ECO configuration's function
 checks on it and compares its new synthesis with 1.3's, so a patch that no
 longer applies fails the landing. Then it builds speed grade 166's tree, runs
 its configuration's function checks and the stall coverage of its new
-stages. It takes about eight minutes on 8 threads.
+stages, and builds derivative C128's tree with its function checks, its
+wrapper testbench and the check that its stall sweeps fail on 1.3's rule. It
+takes about eleven minutes on 8 threads.
 
 | Target | What it does |
 |---|---|
@@ -324,9 +410,11 @@ stages. It takes about eight minutes on 8 threads.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make wrapper-bench`, `make ci-directed` | the memory wrapper testbench, and with it the four stall sweeps through the whole pipeline |
 | `make synth`, `make floorplan`, `make place`, `make gds` | the flow stages under `build/flow/` |
-| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, spare, scan and four-state checks, for release 1.3, then for the ECO of 1.4 (`NAME-eco1`) and for speed grade 166 (in `build/g166/build/signoff/NAME`), and last `make frozen-sources`; about an hour |
-| `make signoff-base`, `make signoff-eco1`, `make signoff-g166` | the same for 1.3 alone, for the ECO alone or for the grade alone |
+| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, spare, scan and four-state checks, for release 1.3, then for the ECO of 1.4 (`NAME-eco1`), for speed grade 166 (in `build/g166/build/signoff/NAME`) and for derivative C128 (in `build/c128/build/signoff/NAME`), and last `make frozen-sources frozen-sources-g166`; about an hour |
+| `make signoff-base`, `make signoff-eco1`, `make signoff-g166`, `make signoff-c128` | the same for 1.3 alone, for the ECO alone, for the grade alone or for the derivative alone |
 | `make g166-source`, `make g166-TARGET`, `make g166-stall-cover` | the grade's tree in `build/g166/src`, any target of that tree built in `build/g166/build` (such as `g166-gds`), and the stall coverage of its new stages (`grade166/README.rst`) |
+| `make c128-source`, `make c128-TARGET`, `make c128-read-paths`, `make c128-clone-proof` | the derivative's tree in `build/c128/src`, any target of that tree built in `build/c128/build`, the read paths of its eight memories with both Liberty revisions, and the proof of its clone stage (`c128/README.rst`) |
+| `make frozen-sources-g166` | the grade's folder, configuration and tree script against release 1.5's commit |
 | `make frozen-sources` | 1.3's RTL, constraints, flow scripts and make include, synthesis script and `eco/eco1/` against release 1.4's commit |
 | `make eco1-source`, `make eco1-compare`, `make eco1` | the patched copy, the new synthesis against 1.3's, and the ECO's layout in `build/eco1/` (`eco/README.rst` lists the rest) |
 | `make layout-checks CHECK_SIGNOFF=build/signoff/NAME` | the project's checks of the final layout, the spare check (`layout-check-spares`) among them |
@@ -357,15 +445,18 @@ mode, the latency and clone records, the spare list, and `manifest.txt`, which l
 file with its size, the release, the commit and the sign-off run. `doc/integration.rst`
 tells the chip team how to place, supply, clock, reset and test the block and
 what each view leaves out. None of the views is committed. `make signoff-g166` writes
-speed grade 166's views the same way into `build/g166/build/handoff/`.
+speed grade 166's views the same way into `build/g166/build/handoff/`, and
+`make signoff-c128` derivative C128's into `build/c128/build/handoff/`.
 
 ## Tools
 
 The project needs the `signoff` command, which is the sign-off of this block
 (`signoff/hussar_eca.toml` for release 1.3 and `signoff/hussar_eca_eco1.toml`
 for the ECO of 1.4, both with the specification's limits in
-`signoff/hussar_eca.limits.toml`, and `signoff/hussar_eca_166.toml` for speed
-grade 166 with `signoff/hussar_eca_166.limits.toml`). Synthesis, placement and routing,
+`signoff/hussar_eca.limits.toml`, `signoff/hussar_eca_166.toml` for speed
+grade 166 with `signoff/hussar_eca_166.limits.toml`, and
+`signoff/hussar_eca_c128.toml` for derivative C128 with
+`signoff/hussar_eca_c128.limits.toml`). Synthesis, placement and routing,
 simulation and equivalence use the team's tools, whose versions and steps are
 in `tools/README.rst`. OpenROAD extracts the hand-off parasitics and draws the
 pictures, OpenSTA times the hand-off views, KLayout merges the GDS, Verilator
@@ -380,6 +471,7 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 - `doc/design_review.rst`: the findings of the plan's review and how each is covered.
 - `eco/README.rst`: the patches and make targets of the ECO of release 1.4.
 - `grade166/README.rst`: the files and make targets of speed grade 166.
+- `c128/README.rst`: the patches, files and make targets of derivative C128.
 - `runs/runs.rst`: the table of runs, with a record of each.
 
 ## Open items
