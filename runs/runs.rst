@@ -15,7 +15,8 @@ built in ``build/g166`` and judged in ``build/signoff/g166-*``. The
 release runs from 032 on sign off 1.3, the ECO and the grade, and their rows
 give the grade's figures. Derivative C128 runs from 035 on, built in
 ``build/c128`` and judged in ``build/c128/build/signoff``; its first sign-off
-folder was ``c128-try1``.
+folder was ``c128-try1``. The release run 039 signs off all four parts, and
+its row gives the derivative's figures.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
@@ -57,4 +58,5 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 036 C128 arrangements, route     2aadbcf+ +0.571      0       +0.100   0        -      -
 037 C128 sign-off FAIL           aebb6ed+ +0.611      0       +0.117   0        6      2,023,613
 038 C128 sign-off PASS, record   60fd892  +0.611      0       +0.117   0        0      2,023,611
+039 release run, clean checkout  8b7b8d6  +0.611      0       +0.117   0        0      2,023,611
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -40,6 +40,21 @@ The picture shows the derivative's routed block of run 038, drawn as the one
 above: the eight 512-word SRAMs in 1.3's four rows with the spine gap, now
 1050 um wide, the TopMetal1 straps, the pins and the 169 spare clusters.
 
+Release 1.6 is commit `8b7b8d6`. Its release run from a clean checkout, with
+the locked limits and testbench beside it (run 039, `runs/039-release.rst`),
+is SIGNOFF PASS in all four configurations: `hussar_eca` (release 1.3,
+rebuilt), `hussar_eca_eco1` (release 1.4) and `hussar_eca_166` (release 1.5)
+each passed 32 checks and `hussar_eca_c128` 31, `lock` and `record` among
+them, and nothing is open. The run rebuilt the DEF and netlists of 1.3 (run
+022), of the ECO (run 025), of the grade (run 031) and of the derivative (run
+038) byte for byte. `make frozen-sources` found 1.3's RTL, constraints, flow
+scripts and synthesis script and `eco/eco1/` equal to those of `d3ae7c1`, and
+`make frozen-sources-g166` found the grade's folder, configuration, limits and
+tree script equal to those of `1438fa1`. The derivative's hand-off manifest
+names release `1.6/hussar_eca_c128`, commit `8b7b8d6` and run 039. The release
+bars run 590 of the 862 DRC rules, and run 038 ran all of them on the same
+layout.
+
 The derivative's whole sign-off run (run 038 on commit `60fd892`,
 `runs/038-c128-record.rst`), with all 862 DRC rules, is SIGNOFF PASS: 30
 checks passed, `goals` and eleven faults among them, and nothing is open. Its
