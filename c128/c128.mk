@@ -38,13 +38,14 @@ signoff-c128: c128-source
 	$(C128_MAKE) reset-net || status=1; \
 	exit $$status
 
-# function checks of the derivative's configuration, its memory wrappers and the stall sweeps' rule, for the landing
-# checks
+# function checks of the derivative's configuration, its memory wrappers, the stall sweeps' rule and their stall
+# record, for the landing checks
 .PHONY: ci-c128
 ci-c128: c128-source
 	signoff run $(C128_CONFIG) --only lock,design,bench -j 8 --out $(SIGNOFF_BUILD)/c128-function
 	@$(C128_MAKE) wrapper-bench wrapper-bench-fault
 	@$(MAKE) --no-print-directory c128-sweep-rule-fails
+	@$(MAKE) --no-print-directory c128-stall-record c128-stall-record-fails
 
 # power budget of the derivative's layout from a sign-off run with power, ir and slack (POWER_RUN, a folder of the tree)
 .PHONY: c128-power-budget
@@ -90,3 +91,5 @@ c128-read-paths: c128-source
 	    > build/read_paths_$$label.log 2>&1 || { tail -20 build/read_paths_$$label.log; exit 1; }; \
 	  grep "^read paths\|^memory \|u_macro " build/read_paths_$$label.log; \
 	done
+
+include c128/verify/verify.mk

@@ -52,15 +52,6 @@ files = ["build/c128/src/tb/hussar_eca_tb.sv"]
 plusargs = ["+test=phases +cases=build/c128/src/tests/cases", "+test=phases2 +cases=build/c128/src/tests/cases",
     "+test=phases3 +cases=build/c128/src/tests/cases", "+test=phases4 +cases=build/c128/src/tests/cases"]
 
-# The clone stage copies u_back.u_egress.tail[1] (22 sinks), the write pointer of the output buffer. The RTL
-# comparison pairs every other copy, but not this one, and then fails on nearly every register behind it. The same
-# layout with this one copy folded back into its source passes it. The equivalence tool proves the netlist after the
-# clone stage equal to the one before it from the reset (make c128-clone-proof, which fails on a copy with a wrong
-# data input), and the final netlist with its copies folded equal to the RTL (equivalence-final).
-[[retimed]]
-registers = ["u_back.u_egress.tail"]
-reason = "the layout copies tail[1] for its fanout and the RTL comparison cannot pair that copy; the equivalence tool proves the clone stage from the reset"
-
 # The outside reset clears both stages of the synchronizer at once, and only its second stage releases the block.
 [[crossing]]
 scheme = "reset"
