@@ -5,7 +5,7 @@ C128_BUILD ?= build/c128
 C128_TREE := $(C128_BUILD)/src
 C128_CONFIG := signoff/hussar_eca_c128.toml
 C128_DESIGN := $(C128_BUILD)/design.json
-C128_MAKE = $(MAKE) --no-print-directory -C $(C128_TREE) RELEASE=1.6/hussar_eca_c128
+C128_MAKE = $(MAKE) --no-print-directory -C $(C128_TREE) RELEASE=1.7/hussar_eca_c128
 
 .PHONY: c128-source
 
