@@ -11,6 +11,7 @@ include tools/wrappers.mk
 include tools/clones.mk
 include scripts/checks.mk
 include eco/eco.mk
+-include eco/eco2.mk
 include grade166/grade166.mk
 -include c128/c128.mk
 

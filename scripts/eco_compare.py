@@ -10,19 +10,30 @@ import sys
 from netlist_cones import Graph, Liberty, Netlist, NetlistError
 
 
-def cut_netlist(source, target, registers):
-    """Copy of a netlist in which each changed register's D input is a new input port."""
+def cut_netlist(source, target, registers, removed=()):
+    """Copy of a netlist in which each changed register's D input is a new input port, and each register that only the
+    new netlist has is taken out, since after the cut nothing that both netlists have can see it."""
     lines = open(source).read().split('\n')
     ports = []
     inside = None
+    dropping = None
     cut = set()
+    dropped = set()
     for index, line in enumerate(lines):
         stripped = line.strip()
+        head = stripped.split(' ', 1)
+        name = head[1].rstrip(' (').strip().lstrip('\\').strip() if len(head) == 2 else None
+        if dropping is None and inside is None and name in removed:
+            dropping = name
+        if dropping is not None:
+            lines[index] = None
+            if stripped.endswith(');'):
+                dropped.add(dropping)
+                dropping = None
+            continue
         if inside is None:
-            for name in registers:
-                head = stripped.split(' ', 1)
-                if len(head) == 2 and head[1].rstrip(' (').strip().lstrip('\\').strip() == name:
-                    inside = name
+            if name in registers:
+                inside = name
             continue
         if stripped.startswith('.D('):
             port = f'eco_cut_{len(ports)}'
@@ -34,7 +45,9 @@ def cut_netlist(source, target, registers):
     missing = set(registers) - cut
     if missing:
         raise NetlistError(f'{source}: no D pin found on {", ".join(sorted(missing))}')
-    text = '\n'.join(lines)
+    if set(removed) - dropped:
+        raise NetlistError(f'{source}: no instance {", ".join(sorted(set(removed) - dropped))}')
+    text = '\n'.join(line for line in lines if line is not None)
     head, body = text.split(');', 1)
     declarations = ''.join(f'\n  input {port};' for port in ports)
     open(target, 'w').write(head + ', ' + ', '.join(ports) + ');' + declarations + body)
@@ -62,16 +75,24 @@ def main():
     lines = []
     status = 0
     base_points, new_points = base.endpoints(), new.endpoints()
+    def changed(point):
+        return '/' in point and any(fnmatch.fnmatchcase(point.split('/')[0], pattern) for pattern in args.changed)
+
+    # Registers that only the new netlist has are the change's own, and must match a changed pattern.
     only_base = sorted(set(base_points) - set(new_points))
-    only_new = sorted(set(new_points) - set(base_points))
+    added = sorted(point for point in set(new_points) - set(base_points) if changed(point))
+    only_new = sorted(set(new_points) - set(base_points) - set(added))
+    added_registers = sorted({point.split('/')[0] for point in added})
+    if added:
+        lines.append(f'added: {len(added_registers)} registers that only the new netlist has '
+                     f'({", ".join(added_registers)})')
     if only_base or only_new:
         lines.append(f'FAIL  endpoints: {len(only_base)} only in the base netlist, {len(only_new)} only in the new one '
                      f'({", ".join((only_base + only_new)[:6])})')
         status = 1
 
     # changed registers by name
-    registers = sorted({point.split('/')[0] for point in base_points if '/' in point
-                        and any(fnmatch.fnmatchcase(point.split('/')[0], pattern) for pattern in args.changed)})
+    registers = sorted({point.split('/')[0] for point in base_points if changed(point)})
     if not registers:
         sys.exit(f'error: no register matches {", ".join(args.changed)}')
     changed_points = {point for point in base_points if point.split('/')[0] in registers}
@@ -82,13 +103,16 @@ def main():
     inside = [point for point in sorted(changed_points) if point in new_points
               and base.net_hash(base_points[point]) != new.net_hash(new_points[point])]
     outside = len(base_points) - len(changed_points)
-    lines.append(f'structure: {len(inside)} inputs of the changed registers differ ({", ".join(inside)})')
+    lines.append(f'structure: {len(inside)} inputs of the changed registers differ ({", ".join(inside[:6])}'
+                 f'{", ..." if len(inside) > 6 else ""})')
     lines.append(f'structure: {len(different)} of {outside} other register, memory and output inputs are built of '
                  f'other gates')
     cone_base = set()
     cone_new = set()
     for point in changed_points:
         cone_base |= base.cone(base_points[point])
+        cone_new |= new.cone(new_points[point])
+    for point in added:
         cone_new |= new.cone(new_points[point])
     lines.append(f'structure: the changed cones hold {len(cone_base)} gates in the base netlist and {len(cone_new)} '
                  f'in the new one')
@@ -97,7 +121,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     try:
         cut_netlist(args.base, os.path.join(args.work, 'base_cut.v'), registers)
-        cut_netlist(args.new, os.path.join(args.work, 'new_cut.v'), registers)
+        cut_netlist(args.new, os.path.join(args.work, 'new_cut.v'), registers, added_registers)
     except NetlistError as error:
         sys.exit(f'error: {error}')
     proof = subprocess.run(args.prove.split() + [os.path.join(args.work, 'base_cut.v'),
@@ -106,11 +130,11 @@ def main():
                            capture_output=True, text=True)
     open(os.path.join(args.work, 'proof.log'), 'w').write(proof.stdout + proof.stderr)
     if proof.returncode == 0:
-        lines.append(f'PASS  function: outside the cones of {", ".join(registers)} the new netlist equals the base, '
-                     f'register by register')
+        lines.append(f'PASS  function: outside the cones of {len(registers)} registers ({", ".join(args.changed)}) the '
+                     f'new netlist equals the base, register by register')
     else:
-        lines.append(f'FAIL  function: outside the cones of {", ".join(registers)} the new netlist is not proved equal '
-                     f'to the base (exit {proof.returncode}, see {args.work}/proof.log)')
+        lines.append(f'FAIL  function: outside the cones of {len(registers)} registers ({", ".join(args.changed)}) the '
+                     f'new netlist is not proved equal to the base (exit {proof.returncode}, see {args.work}/proof.log)')
         status = 1
 
     report = '\n'.join(lines) + '\n'
