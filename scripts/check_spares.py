@@ -97,6 +97,28 @@ def read_used(path):
     return used
 
 
+def renamed_spares(used):
+    """{new name: spare name} of used spares that an ECO renamed after the register they became, taken out of the
+    record's connections."""
+    aliases = {}
+    for name, (cell, kind, function, connections) in used.items():
+        if "renamed" in connections:
+            aliases[connections.pop("renamed")] = name
+    return aliases
+
+
+def spare_names(components, nets, aliases):
+    """Components and net pins with each renamed spare under its spare name again."""
+    if not aliases:
+        return components, nets
+    missing = sorted(set(aliases) - set(components))
+    if missing:
+        raise ReadError(f"renamed spares missing from COMPONENTS: {', '.join(missing)}")
+    components = {aliases.get(name, name): place for name, place in components.items()}
+    nets = {net: [(aliases.get(instance, instance), pin) for instance, pin in pins] for net, pins in nets.items()}
+    return components, nets
+
+
 # standard-cell area
 
 def full_blockages(text):
@@ -392,6 +414,7 @@ def main():
         points = sample_points(row_segments(rows, sites, full_blockages(text), units))
         components = def_components(sections["COMPONENTS"])
         nets = def_connections(sections["NETS"])
+        components, nets = spare_names(components, nets, renamed_spares(used) if used else {})
         del text
 
         spares = spares_by_kind(components, pattern, kinds)

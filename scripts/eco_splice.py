@@ -14,7 +14,7 @@ def net_statements(text):
     statements = {}
     offset = match.start(1)
     for statement in re.finditer(r'^\s*-\s+(\S+)\s.*?;\s*$\n', match.group(1), re.S | re.M):
-        statements[statement.group(1)] = (offset + statement.start(), offset + statement.end())
+        statements[statement.group(1).replace('\\', '')] = (offset + statement.start(), offset + statement.end())
     return statements
 
 
@@ -28,10 +28,17 @@ def main():
     parser.add_argument('--patched', required=True, help='DEF after the edit, with the changed nets unrouted')
     parser.add_argument('--routed', required=True, help='DEF of the scratch route')
     parser.add_argument('--changed', required=True, help='list of the changed nets')
+    parser.add_argument('--released', help='list of held nets that the scratch route routed again')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
-    changed = [line.strip() for line in open(args.changed) if line.strip() and not line.startswith('#')]
+    # Names are compared without the escapes that DEF and the layout database put before brackets.
+    changed = [line.strip().replace('\\', '') for line in open(args.changed) if line.strip() and not line.startswith('#')]
+    released = set()
+    if args.released:
+        released = {line.strip().replace('\\', '') for line in open(args.released)
+                    if line.strip() and not line.startswith('#')}
+        changed += sorted(released - set(changed))
     patched = open(args.patched).read()
     routed = open(args.routed).read()
     try:
@@ -50,7 +57,7 @@ def main():
         new = routed[sources[net][0]:sources[net][1]]
         if connections(old) != connections(new):
             faults.append(f'{net} connects other pins in the scratch route')
-        if re.search(r'\+\s+ROUTED', old):
+        if re.search(r'\+\s+ROUTED', old) and net not in released:
             faults.append(f'{net} still has wiring in the patched DEF')
         if not re.search(r'\+\s+ROUTED', new):
             faults.append(f'{net} was not routed')
