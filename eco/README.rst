@@ -7,7 +7,9 @@ release itself keeps rebuilding exactly. ``eco.mk`` holds the stages, and the
 plan describes each change (section Late change 1).
 
 ``eco1/`` is late change 1, the clear of ``err_frame`` on release 1.3, which
-became release 1.4. Its patches apply in the order of their numbers.
+became release 1.4. ``eco2/`` is late change 2, the output gain on release
+1.4, which became release 1.7. Its patches apply over late change 1's copy.
+The patches of each apply in the order of their numbers.
 
 =============================== ==================================================
 File                            Change to the copy
@@ -35,4 +37,46 @@ Target                      Work
 ``make eco1-paths``         the worst paths through the patch on a sign-off run
 ``make eco1-picture``       the pictures of the changed nets and the used spares
 ``make signoff-eco1``       the ECO's sign-off run, hand-off views and checks
+=========================== ==========================================================
+
+Late change 2 adds cells, so its layout steps are scripts of their own in
+``layout/``, beside the patches.
+
+=============================== ==================================================
+File                            Change or step
+=============================== ==================================================
+``eco2/01-spec.patch``          target 11, the output gain, in the interface
+``eco2/02-model.patch``         the model, its self-test and the gain cases in
+                                the runs ``clear``, ``clear_stalls`` and
+                                ``clear_soak``
+``eco2/03-testbench.patch``     the testbench's gain coverage and the runs of
+                                ``design.json``
+``eco2/04-rtl.patch``           ``eca_egress``
+``eco2/faults/*.patch``         deliberate bugs for the ECO's faults
+``layout/eco2_edit.tcl``        new cells placed in free sites of 1.4's layout,
+                                the spare flops renamed after the gain
+                                register, the new paths repaired on new cells
+                                only, and the nets to route again
+``layout/eco2_route.tcl``       the route of those nets with every other net
+                                held
+``layout/eco2_final.tcl``       the final layout's checks and timing
+``layout/eco2_paths.tcl``       the egress paths, the paths outside the new
+                                logic and the gain flops' clock and reset
+                                arrivals on a sign-off run's parasitics
+=============================== ==================================================
+
+=========================== ==========================================================
+Target                      Work
+=========================== ==========================================================
+``make eco2-source``        the copy in ``build/eco2/src`` and ``build/eco2/design.json``
+``make eco2-compare``       the new synthesis of the copy against 1.4's
+``make eco2-patch``         the patch, its count against the spares and the edit list
+``make eco2``               the edit, the route, the splice, the final layout and GDS
+                            in ``build/eco2``
+``make eco2-bench``         the patched testbench on the patched RTL
+``make eco2-bench-base``    1.4's own twelve runs on the patched RTL at ``s`` = 0
+``make eco2-record``        the record of cells, nets and masks against 1.4's layout
+``make eco2-paths``         the paths of the change on a sign-off run
+``make eco2-picture``       the new cells and the nets routed again, whole and close
+``make signoff-eco2``       the ECO's sign-off run, hand-off views and checks
 =========================== ==========================================================

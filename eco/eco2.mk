@@ -118,7 +118,7 @@ $(ECO2_PATCH): $(ECO2_BUILD)/patch.key
 	    --spares $(FLOW_BUILD)/reports/spares.txt --used $(ECO1_USED) $(addprefix --liberty ,$(ECO1_LIBERTY)) \
 	    $(ECO2_PATCH_OPTIONS) --out $(ECO2_REPORTS) > $(ECO2_REPORTS)/patch.log \
 	    || { cat $(ECO2_REPORTS)/patch.log; rm -f $@; exit 1; }
-	@grep -E '^(new logic|count|pins taken|cells removed):' $@
+	@grep -E '^(new logic|count|pins taken over|cells removed|reset leaf):' $@
 eco2-patch: $(ECO2_PATCH)
 
 # the edit on 1.4's routed database
@@ -223,7 +223,7 @@ signoff-eco2: eco2-gds eco2-equivalence-final $(ECO2_DESIGN)
 	exit $$status
 
 # pictures of the ECO: the new cells and the nets routed again over the whole block, and the changed region
-ECO2_PICTURE_AREA ?= 1850 650 2268 1000
+ECO2_PICTURE_AREA ?= 1550 620 2268 1000
 .PHONY: eco2-picture
 eco2-picture: $(ECO2_BUILD)/$(TOP)_eco2.png $(ECO2_BUILD)/$(TOP)_eco2_region.png
 $(ECO2_BUILD)/$(TOP)_eco2.png $(ECO2_BUILD)/$(TOP)_eco2_region.png &: $(ECO2_FINAL_DB) flow/picture.tcl
@@ -262,3 +262,18 @@ eco2-record-fault:
 	@mkdir -p $(ECO2_CHECKS)
 	@awk '!done && /^ *- clkbuf_/ { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
 	    sub(/\( [0-9]+ /, "( " (x + 960) " "); done = 1 } { print }' $(ECO2_FINAL).def > $(ECO2_CHECKS)/clock_moved.def
+
+# paths of the change at both corners, for the ECO's layout and for 1.4's, each on the flow's extraction of its final
+# layout, so that the two compare alike
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_FINAL_DB)
+	@for corner in slow fast; do \
+	  ECO_DB=$(ECO2_FINAL_DB) ECO_CELLS=$(ECO2_NEW_CELLS) FLOW_SDC=$(FLOW_SDC) ECO_CORNER=$$corner \
+	      ECO_SPEF=$(ECO2_FINAL).spef $(LAYOUT_RUN) eco/layout/eco2_paths.tcl > $(ECO2_BUILD)/paths_$$corner.log 2>&1 \
+	      || { tail -25 $(ECO2_BUILD)/paths_$$corner.log; exit 1; }; \
+	  sed -n 's/^eco paths: /1.7: /p' $(ECO2_BUILD)/paths_$$corner.log; \
+	  ECO_DB=$(ECO1_FINAL_DB) FLOW_SDC=$(FLOW_SDC) ECO_CORNER=$$corner ECO_SPEF=$(ECO1_FINAL).spef \
+	      $(LAYOUT_RUN) eco/layout/eco2_paths.tcl > $(ECO2_BUILD)/paths_base_$$corner.log 2>&1 \
+	      || { tail -25 $(ECO2_BUILD)/paths_base_$$corner.log; exit 1; }; \
+	  sed -n 's/^eco paths: /1.4: /p' $(ECO2_BUILD)/paths_base_$$corner.log; \
+	done

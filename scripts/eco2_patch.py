@@ -271,23 +271,40 @@ def run(args):
                 resets += 1
         if resets:
             leaves_of_tree[net] = len(routed.loads[net])
-    taken = Counter()
+    # The leaves beside the egress are full, and the free ones lie 200 to 700 um away, where one branch put a reset
+    # arrival past the tree's latest. The gain flops therefore get a leaf of their own, like its neighbours, on the
+    # nearest net of the level above that has a free load.
+    parents = {}
+    for leaf in leaves_of_tree:
+        driver = routed.driver[leaf][0]
+        parent = routed.netlist.cells[driver][1]['A']
+        parents.setdefault(parent, []).append(driver)
+    flop_x = sum(spares[spare][2] for spare in chosen.values()) / len(chosen)
+    flop_y = sum(spares[spare][3] for spare in chosen.values()) / len(chosen)
+    options = sorted((min(math.hypot(places[driver][0] - flop_x, places[driver][1] - flop_y)
+                          for driver in drivers), parent) for parent, drivers in parents.items()
+                     if len(routed.loads[parent]) < args.fanout)
+    if not options:
+        raise PatchError('no net above the reset leaves has a free load')
+    distance, parent = options[0]
+    masters = Counter(routed.netlist.cells[driver][0] for driver in parents[parent])
+    leaf_master = masters.most_common(1)[0][0]
+    leaf = 'eco2_reset_leaf_net'
+    edits.append(f'cell eco2_reset_leaf {leaf_master} {flop_x:.2f} {flop_y:.2f}')
+    edits.append(f'pin eco2_reset_leaf A {parent}')
+    edits.append(f'pin eco2_reset_leaf X {leaf}')
+    report.append(f'reset leaf: eco2_reset_leaf ({leaf_master}) at the gain flops\' centre {flop_x:.1f} {flop_y:.1f} '
+                  f'um, on {parent} ({len(routed.loads[parent])} + 1 loads, its nearest leaf {distance:.1f} um away), '
+                  f'{len(chosen)} loads')
     for register, spare in chosen.items():
         x, y = spares[spare][2:4]
-        candidates = sorted((math.hypot(places[routed.driver[net][0]][0] - x, places[routed.driver[net][0]][1] - y),
-                             net) for net, count in leaves_of_tree.items() if count + taken[net] < args.fanout)
-        if not candidates:
-            raise PatchError('no reset leaf has a free load')
-        distance, leaf = candidates[0]
-        taken[leaf] += 1
         pins = routed.netlist.cells[spare][1]
         edits.append(f'rename {spare} {register}')
         edits.append(f'rewire {register} D {mapped(new.netlist.cells[register][1]["D"])}')
         edits.append(f'rewire {register} RESET_B {leaf}')
         report.append(f'gain flop {register}: spare {spare} at {x:.1f} {y:.1f} um, '
-                      f'{outside(x, y):.1f} um from the egress registers; reset leaf {leaf} '
-                      f'({leaves_of_tree[leaf]} + {taken[leaf]} loads, driver {distance:.1f} um away); '
-                      f'tie {pins["RESET_B"]} and {pins["D"]} released')
+                      f'{outside(x, y):.1f} um from the egress registers; tie {pins["RESET_B"]} and {pins["D"]} '
+                      f'released')
 
     # pins that the gained beat takes over from the result beat: buffer entries and the output register's input
     buffer_kinds = {kind for kind in liberty.functions if re.fullmatch(r'sg13g2_(buf|dlygate)\w*', kind)}
@@ -334,6 +351,39 @@ def run(args):
                 removed.append(cell)
     for cell in removed:
         edits.append(f'remove {cell}')
+
+    # A start net that ends over the kit's fanout with the new loads keeps its own loads and drives the new ones
+    # through a new buffer, since start nets are not buffered.
+    count = Counter()
+    for net, loads in routed.loads.items():
+        count[net] = len(loads)
+    new_loads = {}
+    for line in edits:
+        fields = line.split()
+        if fields[0] == 'rewire':
+            old = routed.netlist.cells[fields[1]][1].get(fields[2]) if fields[1] in routed.netlist.cells else None
+            if old is not None:
+                count[old] -= 1
+            count[fields[3]] += 1
+        elif fields[0] == 'pin' and not fields[3].startswith('eco2_'):
+            count[fields[3]] += 1
+            new_loads.setdefault(fields[3], []).append(fields[1])
+    cell_places = {line.split()[1]: tuple(map(float, line.split()[3:5])) for line in edits if line.startswith('cell ')}
+    split = []
+    for net, loads in sorted(new_loads.items()):
+        if count[net] <= args.fanout:
+            continue
+        buffer = 'eco2_split_' + clean(net)
+        x = sum(cell_places[cell][0] for cell in loads) / len(loads)
+        y = sum(cell_places[cell][1] for cell in loads) / len(loads)
+        edits = [f'pin {fields[1]} {fields[2]} {buffer}_net' if fields[0] == 'pin' and fields[3] == net else line
+                 for line, fields in ((line, line.split()) for line in edits)]
+        edits.append(f'cell {buffer} sg13g2_buf_2 {x:.2f} {y:.2f}')
+        edits.append(f'pin {buffer} A {net}')
+        edits.append(f'pin {buffer} X {buffer}_net')
+        split.append(f'{net} ({count[net]} loads, {len(loads)} of them new)')
+    report.append(f'start nets over the fanout of {args.fanout} with the new loads, each given a buffer for them: '
+                  f'{len(split)}' + (f' ({", ".join(split)})' if split else ''))
     report.append('pins taken over: ' + ', '.join(f'{kind} {count}' for kind, count in sorted(rewired.items())))
     report.append(f'cells removed: {len(removed)} buffers of the result beat left without loads'
                   + (f' ({", ".join(removed)})' if removed else ''))

@@ -108,7 +108,12 @@ def main():
     differ = {net for net in set(base_nets) & set(eco_nets) if base_nets[net] != eco_nets[net]}
     new_nets = set(eco_nets) - set(base_nets)
     gone = set(base_nets) - set(eco_nets)
-    unlisted = sorted(differ - changed - released)
+    # Tie nets of the used spare flops keep only their tie cell, so the edit unrouted them and left them so.
+    single = set()
+    for line in edit:
+        if line.startswith('nets left with one pin or none:'):
+            single = {plain(name) for name in line.split(':', 1)[1].split()[1:]}
+    unlisted = sorted(differ - changed - released - single)
     if unlisted:
         faults.append(f'{len(unlisted)} nets changed that the ECO did not route again ({", ".join(unlisted[:6])})')
     changed_masks = set()
@@ -135,6 +140,7 @@ def main():
               f'  nets of the patch, new or with pins added or taken away: {len(patch_nets)}',
               f'  nets with Metal1, Via1 or Metal2 over or beside a new cell: {len(beside)}',
               f'  held nets that the route let go: {len(released)} ({" ".join(sorted(released))})',
+              f'Nets unrouted with one pin left: {len(single)} ({" ".join(sorted(single))})',
               f'Nets of the base gone: {len(gone)}' + (f' ({" ".join(sorted(gone))})' if gone else ''),
               f'New nets: {len(new_nets)}',
               'Masks that change: ' + ', '.join(layer for layer in order if layer in changed_masks),

@@ -159,12 +159,21 @@ foreach net [$block getNets] {
 }
 set touch_cells {}
 set touch_nets {}
+# The new reset leaf is part of the reset tree, which the repair leaves alone like the rest of the tree, and the
+# buffers that keep start nets within the fanout limit must stay.
+set kept_new {eco2_reset_* eco2_split_*}
+proc kept {name patterns} {
+    foreach pattern $patterns { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
 foreach inst [$block getInsts] {
-    if {[dict exists $added [$inst getName]]} continue
+    if {[dict exists $added [$inst getName]] && ![kept [$inst getName] $kept_new]} continue
     if {![$inst isDoNotTouch]} { lappend touch_cells $inst; $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
-    if {[dict exists $new_nets [$net getName]] || [$net isSpecial]} continue
+    if {([dict exists $new_nets [$net getName]] && ![kept [$net getName] $kept_new]) || [$net isSpecial]} {
+        continue
+    }
     if {![$net isDoNotTouch]} { lappend touch_nets $net; $net setDoNotTouch 1 }
 }
 estimate_parasitics -placement
