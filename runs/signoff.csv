@@ -43,22 +43,22 @@ hussar_eca_c128,bench_cycles,11798
 hussar_eca_c128,bench_latency_cycles,37
 hussar_eca_c128,bench_line_cycles,513
 hussar_eca_c128,bench_window_coils,3
-hussar_eca_c128,cell_area_um2,821696
+hussar_eca_c128,cell_area_um2,821979
 hussar_eca_c128,core_area_um2,3.3862e+06
 hussar_eca_c128,die_area_um2,3.46076e+06
 hussar_eca_c128,die_aspect,2
-hussar_eca_c128,excepted_endpoints,3026
+hussar_eca_c128,excepted_endpoints,2994
 hussar_eca_c128,exceptions,8
-hussar_eca_c128,hold_slack_ns,0.117422
+hussar_eca_c128,hold_slack_ns,0.072802
 hussar_eca_c128,latency_over_bound,-11
 hussar_eca_c128,latency_spread,0
 hussar_eca_c128,max_delays_ns,23.5
 hussar_eca_c128,period_ns,7.14
-hussar_eca_c128,power_mw,107.044
-hussar_eca_c128,setup_slack_ns,0.611013
-hussar_eca_c128,synth_cells,34592
-hussar_eca_c128,timed_endpoints,31474
-hussar_eca_c128,wire_length_um,2.59323e+06
+hussar_eca_c128,power_mw,107.073
+hussar_eca_c128,setup_slack_ns,0.418395
+hussar_eca_c128,synth_cells,34619
+hussar_eca_c128,timed_endpoints,31378
+hussar_eca_c128,wire_length_um,2.60562e+06
 hussar_eca_eco1,bench_cycles,6358
 hussar_eca_eco1,bench_latency_cycles,37
 hussar_eca_eco1,bench_line_cycles,257
