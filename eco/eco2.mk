@@ -255,13 +255,16 @@ eco2-record-check:
 	@python3 -B scripts/eco2_record.py --base $(ECO1_FINAL).def --eco $(ECO2_CHECK_DEF) --edit $(ECO2_REPORTS)/edit.txt \
 	    --changed $(ECO2_FLOW)/changed_nets.txt --released $(ECO2_FLOW)/2_route_released.txt --patch $(ECO2_PATCH) \
 	    --spares $(FLOW_BUILD)/reports/spares.txt --used $(ECO2_USED) --release $(ECO2_RELEASE) \
-	    --out $(ECO2_CHECKS)/record.txt | grep -E '^eco record:'
+	    --out $(ECO2_CHECKS)/record.txt > $(ECO2_CHECKS)/record.log; \
+	status=$$?; grep -E '^(eco record|Limits of the ECO):' $(ECO2_CHECKS)/record.log $(ECO2_CHECKS)/record.txt; exit $$status
 
-# the final layout with the first clock tree buffer two sites to the east
+# The first clock tree buffer of the final layout two sites to the east, planted over the record's own input for the
+# check to run on a copy of the build, as the sign-off's faults do
 eco2-record-fault:
 	@mkdir -p $(ECO2_CHECKS)
 	@awk '!done && /^ *- clkbuf_/ { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
 	    sub(/\( [0-9]+ /, "( " (x + 960) " "); done = 1 } { print }' $(ECO2_FINAL).def > $(ECO2_CHECKS)/clock_moved.def
+	@mv $(ECO2_CHECKS)/clock_moved.def $(ECO2_CHECK_DEF)
 
 # paths of the change at both corners, for the ECO's layout and for 1.4's, each on the flow's extraction of its final
 # layout, so that the two compare alike

@@ -118,17 +118,20 @@ name = "eco2_direct_only"
 patch = "eco/eco2/faults/direct_only.patch"
 fails = "bench"
 
-# The ECO places 263 new cells from the new synthesis and up to 16 buffers of its timing repair in free sites; only
-# fill gives way, so no start cell moves and none is resized or removed. The ECO's own rule allows 1% of 1.4's 41,717
+# The ECO places 263 new cells from the new synthesis and up to 16 buffers of its timing repair in free sites, and
+# the six renamed spares count as added too; only fill gives way, so no start cell moves and none is resized. The ECO's own rule allows 1% of 1.4's 41,717
 # placed cells to move, each by legalization beside a new cell. Fill taken out under the new cells and put back is not
 # a start cell.
 [[goal]]
 figure = "cells_added"
 max = 300
 
+# The six spare flops that hold the gain keep their cell, place and connections to the clock and the chain, but
+# take the gain register's names, so the sign-off counts them as six cells removed and six added. No other cell is
+# removed: the ECO's record checks every start cell by place and size and lists the renamed spares.
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 6
 
 [[goal]]
 figure = "cells_moved"
@@ -179,7 +182,7 @@ needs = ["build/eco1/synth/hussar_eca.v", "build/eco2/src/applied"]
 [[fault]]
 name = "eco2_record_clock_moved"
 build = "make eco2-record-fault"
-command = "make eco2-record-check ECO2_CHECK_DEF=build/eco2/checks/clock_moved.def"
+command = "make eco2-record-check"
 says = "clock tree cells moved, resized or removed"
 needs = ["build/eco1/final.def", "build/eco2/final.def", "build/eco2/reports/edit.txt", "build/eco2/reports/patch.txt",
     "build/eco2/reports/used_spares.txt", "build/eco2/flow/changed_nets.txt", "build/eco2/flow/2_route_released.txt",
