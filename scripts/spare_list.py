@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-from check_spares import FLOP, FLOP_TIED, NAME, TIE_CELLS, TIES, read_settings, read_used
+from check_spares import FLOP, FLOP_TIED, NAME, TIE_CELLS, TIES, read_settings, read_used, renamed_spares, spare_names
 from layout_files import ReadError, def_components, def_connections, def_section, def_units, read_lef_pins, read_lef_sizes
 
 SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
@@ -25,6 +25,7 @@ def spare_rows(layout, lefs, settings, used):
             raise ReadError(f"{layout}: no {name} section")
     components = def_components(sections["COMPONENTS"])
     nets = def_connections(sections["NETS"])
+    components, nets = spare_names(components, nets, renamed_spares(used))
     sizes, _ = read_lef_sizes(lefs)
     pins = read_lef_pins(lefs)
     _, pattern, kinds = read_settings(settings)
