@@ -7,7 +7,8 @@ failing case, and the plan was fixed before the RTL was written. The plan's
 changes for release 1.2 (the read path through stalls, the gated macro clocks,
 the coil map's gate and the frozen outline) were reviewed the same way, and so
 was the plan of late change 1 (DR20 to DR25), that of speed grade 166
-(DR30 to DR33) and that of derivative C128 (DR34 to DR39). The last
+(DR30 to DR33), that of derivative C128 (DR34 to DR39) and that of late
+change 2 (DR40 to DR44). The last
 column names the testbench run, assertion or layout run that covers it. The
 runs are described in the test plan.
 
@@ -440,6 +441,62 @@ runs are described in the test plan.
      - The derivative's floorplan check at RTL freeze (run 035), with its
        fault ``c128_floorplan_start_utilization``, and the locked outline
        goals.
+   * - DR40
+     - The plan put the shifters between the interpolation's output register
+       and the buffer entries. The egress loads ``out_data`` straight from
+       ``result_beat`` whenever the output register is free and the buffer
+       empty, so with ``out_ready`` high a sample of 1000 at ``s`` = 1 leaves
+       as 1000, and under stalls only the beats that pass through the
+       entries are doubled.
+     - high
+     - The gain register sits in the egress and loads ``s`` from the
+       target-11 echo at the edge that pushes it. The shifters act on
+       ``result_beat``, ahead of both the output register's multiplexer and
+       the entries.
+     - ``clear`` (changes with the output free), ``clear_stalls`` and
+       ``clear_soak`` (changes with the output held), and the faults
+       ``eco2_buffer_only`` and ``eco2_direct_only``.
+   * - DR41
+     - Each bit of ``s`` selects a stage of 16 multiplexers in each lane, so
+       one register bit drives at least 32 selects, over the limit of 24
+       sinks, and the ECO runs no clone stage.
+     - high
+     - One copy of the gain register for each lane, each with its reset.
+       The project's fanout check runs on the ECO netlist.
+     - The fanout check of the ECO's final layout (``check_flop_fanout`` in
+       its final stage, and the layout checks of run 045).
+   * - DR42
+     - The reset tree's leaves drive 7 or 8 pins and the clock tree's up to
+       8 sinks. New flops on the nearest leaves take them to 10 or 11, over
+       the kit's fanout of 8.
+     - high
+     - The gain flops are the spare flops nearest the egress, which are
+       already clock sinks. Every new reset pin joins a leaf with free loads:
+       the leaves beside the egress are full, so the six flops get a new leaf
+       of the tree's own cell on the nearest net of the level above, which
+       takes a sixth load.
+     - ``electrical`` of ``hussar_eca_eco2`` (run 045) and the gain flops'
+       clock and reset arrivals against the trees' spread
+       (``make eco2-paths``, run 042).
+   * - DR43
+     - 1.4's chains hold 784 or 785 flops and the scan checks allow a spread
+       of 2. Three new flops on the chain nearest the egress give 787 or 788.
+     - high
+     - The gain flops are spares already on the chains, so no chain changes
+       length.
+     - The scan shift through all eight chains on the ECO's netlist and the
+       sign-off's scan checks (run 045).
+   * - DR44
+     - Late change 1's route holds every net not on the changed list as fixed
+       wiring. A start cell moved by legalization keeps its old wires, which
+       open at its new pins, and a new cell placed under another net's Metal1
+       or Via1 shorts to it.
+     - high
+     - The changed nets also take every net of a moved start cell and every
+       net with Metal1, Via1 or Metal2 over or within a micron of a new cell.
+       These are unrouted and routed again, and counted by kind.
+     - ``routing`` and ``lvs`` of ``hussar_eca_eco2`` (run 045) and the ECO
+       record's net counts (run 043).
 
 Two questions from the review were not faults. The bench figure
 ``latency_cycles`` gives the minimum and maximum latency over the runs, which

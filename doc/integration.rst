@@ -85,6 +85,65 @@ Pin shapes, antenna figures    shapes as in 1.2  both as in 1.3    LEF compared 
                                                                    ``scripts/compare_views.py``
 ============================== ================= ================= ===============================
 
+Release 1.7
+-----------
+
+Release 1.7 adds an output gain: a configuration beat of target 11 sets the
+shift ``s`` (value bits 2:0), and every output sample leaves as
+``sat16(I * 2^s)`` and ``sat16(Q * 2^s)`` from output line ``k-1`` on for a
+write of line ``k`` (interface, section Output gain). A host that wrote target
+11 to no effect on 1.4 now sets the gain, so it must write target 11 with
+value bits 2:0 at 0, or not at all, where it wants 1.4's output. Reset gives
+``s`` = 0, and with ``s`` = 0 the output is 1.4's bit for bit.
+
+The change was made on release 1.4's routed layout with new cells in free
+sites: 265 cells were added, none removed, and no start cell moved or was
+resized. Six spare flops hold the gain, renamed after their register, with a
+new leaf of the reset tree. 470 nets were routed again on Metal1 to Metal5,
+13 clock nets among them. The hand-off view ``eco2_record.txt`` lists the
+cells, the used spares, the nets by kind and the masks.
+
+The chip must do the following for 1.7.
+
+- Make every mask from Metal1 to Metal5 again, and the base layers where the
+  new cells sit. TopVia1 and TopMetal1 are exactly 1.4's, and TopMetal2 stays
+  empty.
+- Take the 1.7 Liberty models and netlist. No pin and no timing arc was added
+  or removed, and every pin's capacitance and every table are 1.4's within 1 ps,
+  but for these: the clock's minimum period (the new path sets it), the
+  clock-to-output of ``out_data[10]``, whose wire was routed again round the
+  new cells (up to 0.22 ns more at slow), and 7 ps or less on the other
+  outputs and on ``out_ready``.
+- Run the chip's antenna and DRC checks again on the merged layout. The pins'
+  shapes, layers and antenna figures in the LEF are 1.4's
+  (compared by ``scripts/compare_views.py``), so the chip's checks should find
+  what they found before.
+- Take the new spare list. Six spare flops are now in use, beside 1.4's six
+  spare gates.
+
+============================== ================= ================= ===============================
+Figure                         1.4 (run 025)     1.7 (run 045)     Source
+============================== ================= ================= ===============================
+Worst setup slack, func        +0.934 ns slow    +0.288 ns slow,   sign-off report
+                                                 the new path
+Worst hold slack, func         +0.096 ns fast    +0.097 ns fast    sign-off report
+Kit's Liberty, func            +0.717 ns setup   +0.078 ns setup   ``make handoff-timing``
+                               slow, +0.059 ns   slow, +0.052 ns
+                               hold fast         hold fast
+East outputs, kit's Liberty    +2.262 ns max     +2.254 ns max     ``scripts/port_slacks.tcl``
+                               slow, +0.117 ns   slow, +0.120 ns
+                               min fast          min fast
+``out_ready``, kit's Liberty   +1.369 ns max     +1.364 ns max     ``scripts/port_slacks.tcl``
+                               slow              slow
+West inputs, kit's Liberty     +0.913 / +0.081   +0.913 / +0.081   ``scripts/port_slacks.tcl``
+                               ns                ns
+Power, macros counted          89.61 mW          89.76 mW          sign-off report
+Static IR drop, worst rail     0.108%            0.108%            sign-off report
+Cells added, nets routed again none, 16          265, 470          ECO record
+Pin shapes, antenna figures    both as in 1.3    both as in 1.4    LEF compared by
+                                                                   ``scripts/compare_views.py``
+============================== ================= ================= ===============================
+
 Speed grade 166 (release 1.5)
 -----------------------------
 

@@ -846,6 +846,120 @@ model. The tree's own make rules then build the derivative in
 released (``make frozen-sources``), and ``make`` still rebuilds their
 layouts exactly.
 
+Late change 2
+-------------
+
+From release 1.7 a configuration beat of target 11 sets an output gain
+``2^s`` (value bits 2:0, reset 0), and every sample of an output line leaves
+as ``sat16(I * 2^s)`` and ``sat16(Q * 2^s)``. Headers and echoes leave
+unchanged, and ``s`` = 0 gives 1.4's output bit for bit. The gain is a field
+of line ``k`` like the interpolation enable, so it first applies to output
+line ``k-1``, behind its own echo. The interface document gives the rule
+(section Output gain).
+
+The change is made on 1.4's routed layout. The gain needs two 16-bit
+shifters of three stages with saturation, about 260 cells by the new
+synthesis, while the spare clusters within 100 um of the egress hold 8
+multiplexers and 120 spare cells in all. So it cannot be metal-only: the ECO
+places new cells in free sites of 1.4's layout and routes on Metal1 to
+Metal5. The pins, the outline and the TopMetal1 straps stay as they are.
+The patches live in ``eco/eco2/`` and apply over late change 1's copy, and
+the layout steps are the scripts in ``eco/layout/``. 1.3, 1.4, the grade and
+the derivative stay as released, and a write to target 11 still changes
+nothing on those.
+
+RTL
+~~~
+
+The echo of a target-11 beat already leaves between output lines ``k-2`` and
+``k-1``. So the gain register sits in the egress and loads ``s`` from the
+echo on ``result_beat`` at the edge that pushes it into the output register
+or the buffer. The shifters act on ``result_beat`` itself, ahead of both the
+output register's multiplexer and the buffer entries, because a sample goes
+straight from ``result_beat`` into ``out_data`` whenever the output register
+is free and the buffer empty. No stage is added, so the latency stays 37 and
+the line 257 cycles. Each bit of ``s`` selects one stage of 16 multiplexers
+in a lane, so the register has one copy for each lane, each with its reset,
+and no bit drives more than the fanout limit. A stage that would shift a bit
+other than the sign out of the top saturates the lane to the sign of its
+input, so the sign bits of both lanes need no logic.
+
+ECO stages
+~~~~~~~~~~
+
+======================= ===================================================
+Stage                   Work
+======================= ===================================================
+``eco2-synth``          The patched copy is synthesized with the unchanged
+                        synthesis script.
+``eco2-compare``        The new netlist must equal 1.4's outside the cones
+                        of the output register, the buffer entries and the
+                        gain register, register by register, or the ECO
+                        stops. Registers that only the new netlist has
+                        must be the gain register's.
+``eco2-patch``          The new logic is taken from the new synthesis, the
+                        pins it takes over in 1.4's netlist are found, and
+                        spare flops are chosen for the gain.
+``eco2`` (edit)         New cells are placed in free sites with every start
+                        cell held, the new paths are repaired on new cells,
+                        and the nets to route again lose their wiring.
+``eco2`` (route)        Those nets are routed on Metal1 to Metal5 in a
+                        scratch session, with every other net held.
+``eco2`` (final)        Their wiring is spliced into the edited DEF, and the
+                        final DEF, netlist, parasitics and GDS are written.
+======================= ===================================================
+
+The patch takes from the new netlist the logic in front of the buffer
+entries' data inputs, which is the gained beat, and in front of the gain
+register, back to the registers that feed it: the result beat, its valid,
+``advance`` and the gain register itself. These names exist in 1.4's routed
+netlist, so the new logic hangs on the same nets there. The gained beat then
+takes over every pin of 1.4's layout that the result beat drove in the
+egress: the three entries' data inputs and the one input of the output
+multiplexer, for each of 30 bits. The script checks that each such
+multiplexer input reaches only its own output register. The sign bits and
+the type bits of the gained beat are the result beat's, as synthesis found,
+and keep their wiring. Scan inputs stay where they are. No gate of 1.4 is
+replaced, so none is removed.
+
+The gain flops are the six free spare flops nearest the egress, all within
+100 um of its registers. They are already clock sinks, balanced and on the
+chains, so no chain changes length. Each is renamed after its register, so
+that the sign-off's comparisons pair it by name, and the record of used
+spares keeps both names. A used flop's data and reset inputs leave their
+ties. The reset tree's leaves beside the egress already drive 8 pins, and
+the free ones lie 200 to 700 um away, where a first layout put one reset
+arrival 34 ps past the tree's latest at fast. The gain flops therefore get a
+new leaf buffer of the tree's own leaf cell, on the nearest net of the level
+above, which drives 5 leaves and takes a sixth.
+
+The edit creates the new cells at the mean place of the pins they connect,
+relaxed over the new nets, takes out the fill within 40 um of them, holds
+every start cell and legalizes the new cells into the free sites. The new
+paths are then timed on placement wires and repaired with every start cell
+and start net marked ``dont_touch``, so that only new cells are sized and
+only new nets buffered, 0.3 ns past zero, since routing round held nets
+adds to them. Fill goes back into the sites left free. The stage stops if a
+start cell moved, changed or went missing.
+
+A new cell shorts to another net's Metal1 or Via1 over it, and one under
+Metal2 may find no way up from its pins. So the nets to route again are the
+patch's nets and every net with Metal1, Via1 or Metal2 over a new cell or
+within a micron of it. Legalization moved no start cell, so no net of a
+moved cell is among them. The route holds every other net as special wiring,
+as late change 1's does. If it ends with a fault against a held net, that
+net is let go and the route runs again, at most twice. The first layout let
+go one net, at a new pin beside the egress. The TopMetal1 straps and the
+supply grid are not touched.
+
+The ECO's own configuration, ``signoff/hussar_eca_eco2.toml``, includes the
+same locked limits and holds ports, pins, pin order, outline and the
+TopMetal1 layers to 1.4's final layout. Its goals and the ECO's record
+(``make eco2-record``) hold the rest: cells added, none removed, no start
+cell moved or resized (the rule allows 1%), the clock tree, reset tree, tie
+cells and unused spares in place and size, and every net whose wiring
+changed on the list of nets routed again.
+
 Hierarchy
 ---------
 

@@ -619,10 +619,176 @@ every copy into its source, after checking that both have the same inputs, and
 proves the final netlist equal to the RTL. ``make c128-clone-proof`` proves
 the netlist after the clone stage equal to the one before it from the reset,
 copies unfolded, and fails on a copy that takes its source's output as its
-data input. The sign-off's own RTL comparison could not pair the copy of the
-output buffer's write pointer, so that pointer is listed under
-``[[retimed]]`` in the configuration, and what it feeds rests on the
-comparison's random runs.
+data input. Up to release 1.6 the sign-off's own RTL comparison could not
+pair the layout's copy of the output buffer's write pointer, which was listed
+under ``[[retimed]]``. From release 1.7 the entry enables decode a copy of the
+pointer made in the derivative's RTL (``tail_copy``), the layout copies
+neither, and the comparison judges every register with no retimed entry.
+
+The derivative's four stall sweeps are also checked inside the pipeline. A
+checker bound into the testbench (``c128/verify/``) records, at the three
+stages where speed grade 166 adds its registers (the sum stages of
+calibration and mixing, and the interpolation's axial step), which of the 514
+slots (header, sample positions 0 to 511, echo) a stall held, separately for
+stalls of one, two and three edges and for longer ones. ``make
+c128-stall-record`` runs the four sweeps with it and fails on any stage,
+length and slot of the 513-beat line that a sweep did not hold, on a register
+that changes across a stalled edge and on an item outside the slots. Every
+sweep holds every stage in all 513 line slots with stalls of each length
+(``phases`` also holds the echo slot), with no register change and no
+unplaced item. Counted over all lengths, the slots alone would not catch a
+sweep that loses its 3-cycle drops, because the 1-cycle and 2-cycle stalls
+still hold every slot. ``make c128-stall-record-fails`` therefore runs
+``phases2`` with its 514 drops of three cycles taken out, and the check finds
+512 of the 513 slots held by no 3-cycle stall at each stage.
+
+============== ========= ======== ========= ========= =========
+Stage          Length    phases   phases2   phases3   phases4
+============== ========= ======== ========= ========= =========
+calibration    1, 2, 3   514      513       513       513
+calibration    longer    28       4         4         4
+mixing         1, 2, 3   514      513       513       513
+mixing         longer    28       4         4         4
+interpolation  1, 2, 3   514      513       513       513
+interpolation  longer    28       4         4         4
+============== ========= ======== ========= ========= =========
+
+Late change 2
+-------------
+
+Release 1.7 adds the output gain shift ``s`` (target 11, value bits 2:0) to
+release 1.4 (interface, section Output gain). The model, the case generator
+and the testbench come as patches in ``eco/eco2/`` over late change 1's
+copy, and ``make eco2-source`` applies them in ``build/eco2/src`` and writes
+the new cases there.
+
+The model keeps ``s`` in its control state, which reset clears, and takes it
+for output line ``n`` from the control snapshot of line ``n+1``, as it does
+the interpolation enable. The gain is the last step of a sample. Its
+self-test checks the example of the specification, both clamp bounds of
+every ``s`` in both directions, that output line ``k-2`` keeps the old shift
+and ``k-1`` takes the new one behind its echo, that the later of two writes
+for one line counts, that value bits 15:3 and the index change nothing, and
+that reset sets ``s`` = 0.
+
+The bench is held to twelve runs, and 1.4 uses all of them, so the gain
+cases are folded into late change 1's three runs. These had to be written
+again anyway, since their lookalike beats write target 11. The gain writes
+come from generators of their own, so 1.4's beats of these runs keep their
+order and values, with the gain writes added between them. The other nine
+runs and the four stall sweeps write no target-11 beat and keep 1.4's files.
+
+================= ============== ===============================================
+Run               Cycles (1.4)   What it adds for the gain
+================= ============== ===============================================
+``clear``         17,768 (9,306) Two segments of ladder lines with the other
+                                 stages off, so that every output sample is an
+                                 input sample times ``2^s``. A ladder line holds
+                                 the values on both sides of every shift's clamp
+                                 bounds, with Q the complement of I so that the
+                                 lanes clamp opposite ways. The first segment
+                                 writes before the first header and changes
+                                 ``s`` at every line boundary (3 1 2 4 5 6 7 0 7
+                                 0 1 5), with writes before a header and inside
+                                 a line, two writes for one line and value bits
+                                 15:3 set (``0x0008`` and ``0xAAA8`` give
+                                 ``s`` = 0). The second starts after a reset with
+                                 no write and changes ``s`` and the
+                                 interpolation enable at the same boundaries.
+                                 No drop, so every beat goes straight into the
+                                 output register.
+``clear_stalls``  13,937         A write with a new ``s``, random value bits
+                  (11,408)       15:3 and index before every line, a second one
+                                 inside every fourth line, six drops that hold a
+                                 beat between the last sample before a change
+                                 and the first after it, and a second segment
+                                 after a reset with the output buffer in use,
+                                 under the random stalls.
+``clear_soak``    12,777         Zero to two writes at random places in each of
+                  (12,734)       its random lines.
+================= ============== ===============================================
+
+The output case files mark every sample with its ``s`` and a class for each
+lane (clamped to 32767, clamped to -32768, or neither), and the first sample
+of a line whose ``s`` differs from the line before. The generator takes the
+values before the gain from a second model run in which every gain write has
+``s`` = 0, and it stops if a sample differs from ``sat(value * 2^s)`` or if a
+run lacks a class that it asks for. The testbench counts these at the samples
+it takes:
+
+============================ ====================================================
+Check                        Rule
+============================ ====================================================
+Classes                      every class of every ``s`` that the run asks for,
+                             in each lane, is taken (``clear`` asks for all 24
+                             in both lanes)
+Change with the output held  a beat from the last sample before the change to
+                             the first after it waited at the output
+                             (``clear_stalls`` needs 8 and has 16,
+                             ``clear_soak`` needs 4 and has 11)
+Change with the output free  no beat has waited since the output was last
+                             empty, so none passed through the buffer
+                             (``clear`` needs 20 and has 20)
+Marks                        gain marks only on samples
+============================ ====================================================
+
+Each of these was seen to fail once on a bad case file: ``clear_stalls``
+without its drops (0 held changes of 8), ``clear`` with random stalls from
+its second segment on (1 free change of 20), ``clear_stalls`` asking for every
+class, and a header with a gain mark.
+
+``make eco2-bench-base`` runs 1.4's own twelve runs on the patched RTL and
+testbench, which shows 1.4's output at ``s`` = 0. 1.4's ``clear`` and
+``clear_soak`` write target 11 with a nonzero shift in 6 and 2 lookalike
+beats, which 1.4 ignores, so the target clears value bits 2:0 of those beats
+and their echoes (``scripts/eco2_base_cases.py``). No other expected beat of
+1.4 changes. All twelve runs pass with latency 37. On an RTL whose lanes
+always shift by 1, all twelve fail at output line 0.
+
+Eight faults stand in the ECO's configuration, each a patch of the patched
+RTL that the bench must fail:
+
+=========================== ======================================== ================
+Fault                       Change                                   Caught by
+=========================== ======================================== ================
+``eco2_saturation_missing`` an overflowing shift wraps               ``clear``
+``eco2_gain_early``         ``s`` loaded when ingress accepts the    ``clear``
+                            write, which reaches line ``k-2``
+``eco2_gain_not_reset``     reset leaves ``s`` as it was             ``clear``
+``eco2_bit3_shift``         value bit 3 is a fourth shift bit        ``clear``
+``eco2_gain_on_header``     headers take the gain                    ``clear``
+``eco2_gain_on_echo``       echoes take the gain                     ``clear``
+``eco2_buffer_only``        only beats through the buffer take it    ``clear``
+``eco2_direct_only``        only beats loaded straight into the      ``clear_stalls``
+                            output register take it
+=========================== ======================================== ================
+
+The ECO's function run catches 28 of 30 mutants, with one drawn again after
+it was proved equivalent, and 19 of 20 in control logic. The survivors are
+1.3's three. Lines and branches are covered in full (775 and 302). The default
+draw puts no mutant in the gain logic. Draws 7 and 11 put one each there (the
+load of ``s`` stuck on, a shift select bit inverted), and both were caught.
+Draw 7 also showed that the egress write pointer could lose its reset
+unnoticed, which the second segment of ``clear_stalls`` now catches.
+
+The ECO's own steps have faults too: the comparison after a changed cone that
+the change does not touch, the record after a clock tree buffer moved, and the
+spare check after a used spare moved or dropped from the record.
+
+Weaknesses of these tests:
+
+- The testbench cannot see the buffer, so a held change is judged from the
+  ports. It shows that a beat waited around the change, not that old-line
+  samples were in the buffer when ``s`` was loaded. The drops of
+  ``clear_stalls`` are placed so that they are, and the two path faults show
+  that both paths carry gained samples.
+- The early fault changes only the part of output line ``k-2`` that leaves
+  after the write is accepted.
+- No case resets with a gain write still waiting to leave, since the
+  generator refuses an echo after the last output line of a segment that ends
+  in a reset.
+- 1.4's ``clear`` and ``clear_soak`` show 1.4's output at ``s`` = 0 only with
+  their target-11 beats edited as above.
 
 Readings of the specification
 -----------------------------
@@ -661,11 +827,9 @@ Not covered
 - Power-up memory contents are never relied on, but the model does not check
   that the design ignores them beyond the random start values above.
 - Clock periods other than 7.14 ns and the grade's 6.0 ns are not run.
-- The derivative's stall sweeps are judged by their generator's completeness
-  check of lengths and positions. No checker records which slots of the
-  derivative's 513-beat stream held an item across a stall, as the grade's
-  does for its new stages, and the pair phase that the later sweeps rely on
-  was seen on 1.4 and not probed again at 512 samples.
+- The pair phase that the derivative's later sweeps rely on was seen on 1.4
+  and not probed again at 512 samples. The stall record shows the slots of
+  the three stages it watches, not the memory banks' pairs.
 - The wrapper testbench resets only at its start and holds ``scan_en`` low,
   so a reset with a word outstanding and the wrappers in shift are not run
   there. It compares ``read_data`` once a cycle, at the falling edge, in a

@@ -16,7 +16,11 @@ release runs from 032 on sign off 1.3, the ECO and the grade, and their rows
 give the grade's figures. Derivative C128 runs from 035 on, built in
 ``build/c128`` and judged in ``build/c128/build/signoff``; its first sign-off
 folder was ``c128-try1``. The release run 039 signs off all four parts, and
-its row gives the derivative's figures.
+its row gives the derivative's figures. Late change 2 runs from 041 on, built
+in ``build/eco2``: runs 041 to 043 are its synthesis, placement and route, and
+its sign-off folders are ``build/signoff/eco2-try`` for a partial first run and
+the run's folder with ``-eco2`` after it from run 044 on. The release run 046
+signs off all five parts, and its row gives the figures of late change 2.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
