@@ -63,4 +63,10 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 037 C128 sign-off FAIL           aebb6ed+ +0.611      0       +0.117   0        6      2,023,613
 038 C128 sign-off PASS, record   60fd892  +0.611      0       +0.117   0        0      2,023,611
 039 release run, clean checkout  8b7b8d6  +0.611      0       +0.117   0        0      2,023,611
+040 C128 pointer copy, record    3ca2c43  +0.418      0       +0.073   0        0      2,023,894
+041 ECO 2 synthesis, count       7c04ce1+ +0.08 (est) 0 (est) -        -        -      1,304,474
+042 ECO 2 placement, repair      e121978  +0.49 (est) 0 (est) -        -        -      -
+043 ECO 2 route                  e121978  +0.379      0       +0.086   0        0      -
+044 ECO 2 sign-off FAIL record   e121978+ +0.288      0       +0.097   0        0      1,503,780
+045 ECO 2 PASS, record          571f70e  +0.288      0       +0.097   0        0      1,503,780
 === ============================ ======== =========== ======= ======== ======== ====== ===========

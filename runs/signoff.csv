@@ -79,3 +79,23 @@ hussar_eca_eco1,setup_slack_ns,0.933528
 hussar_eca_eco1,synth_cells,32395
 hussar_eca_eco1,timed_endpoints,27646
 hussar_eca_eco1,wire_length_um,2.51871e+06
+hussar_eca_eco2,bench_cycles,6358
+hussar_eca_eco2,bench_latency_cycles,37
+hussar_eca_eco2,bench_line_cycles,257
+hussar_eca_eco2,bench_window_coils,3
+hussar_eca_eco2,cell_area_um2,752163
+hussar_eca_eco2,core_area_um2,2.4906e+06
+hussar_eca_eco2,die_area_um2,2.57191e+06
+hussar_eca_eco2,die_aspect,2
+hussar_eca_eco2,excepted_endpoints,1816
+hussar_eca_eco2,exceptions,8
+hussar_eca_eco2,hold_slack_ns,0.097027
+hussar_eca_eco2,latency_over_bound,-11
+hussar_eca_eco2,latency_spread,0
+hussar_eca_eco2,max_delays_ns,23.5
+hussar_eca_eco2,period_ns,7.14
+hussar_eca_eco2,power_mw,89.7571
+hussar_eca_eco2,setup_slack_ns,0.288236
+hussar_eca_eco2,synth_cells,32591
+hussar_eca_eco2,timed_endpoints,27670
+hussar_eca_eco2,wire_length_um,2.53153e+06

@@ -6,11 +6,13 @@ one line of 256 complex samples at a time, puts each line into geometric order,
 calibrates it, cancels the support-plate signal, removes the axial and
 circumferential baselines and interpolates the helical scan onto a regular
 grid. It is one flat block (`hussar_eca`) on IHP SG13G2 with a 140 MHz core
-clock, about 32,000 standard cells, eight SRAMs and 1620 spare cells, six of them in use since release 1.4.
+clock, about 32,000 standard cells, eight SRAMs and 1620 spare cells, six of them in use since release 1.4
+and six more since release 1.7.
 From release 1.5 the same function also comes as speed grade 166, hardened at
 166.7 MHz in the same outline, and from release 1.6 as derivative C128
 (`hussar_eca_c128`) for 128-coil probes, on lines of 512 samples and 512-word
-SRAMs in an outline of its own.
+SRAMs in an outline of its own. Release 1.7 adds an output gain to the
+140 MHz part as an ECO on release 1.4's layout.
 
 ![Plan view of the routed block](runs/hussar_eca.png)
 
@@ -19,6 +21,100 @@ black with their names, the standard-cell area in grey, the TopMetal1 supply
 straps in blue, the signal pins as pink marks on the west, north and east
 edges and the 135 spare clusters as pink squares. `runs/hussar_eca_routed.png`
 shows every layer.
+
+## Release 1.7: output gain as an all-layer ECO
+
+Release 1.7 adds late change 2: a configuration beat of target 11 sets an
+output gain `2^s` (value bits 2:0, reset 0), and every output sample leaves as
+`sat16(I * 2^s)` and `sat16(Q * 2^s)`, from output line `k-1` on for a write of
+line `k` (interface, section Output gain; plan, section Late change 2). It is
+made on release 1.4's routed layout: the gain needs about 260 new gates, while
+the spares near the output hold 120 cells of other kinds, so the ECO places new
+cells in free sites and routes on Metal1 to Metal5, with the pins, outline and
+TopMetal1 straps kept. Releases 1.3 to 1.5 stay as released, and derivative
+C128 is released again with its write pointer's copy in its RTL. The ECO's
+configuration is `signoff/hussar_eca_eco2.toml`, with the 140 MHz part's
+locked limits.
+
+![The ECO's new cells and rerouted nets beside the egress](runs/hussar_eca_eco2_region.png)
+
+The picture (`make eco2-picture`, the layout of run 045) shows the region north of
+the line buffer memory `u_lb3_ram`: the new cells as pink marks, in a band from
+the result beat registers (left) to the egress (right), and the nets routed
+again on Metal2 and Metal3. `runs/hussar_eca_eco2.png` shows the whole block.
+
+The ECO's whole sign-off run (run 045 on commit `571f70e`,
+`runs/045-eco2-record.rst`), with all 862 DRC rules, is SIGNOFF PASS: 31
+checks passed, `frozen`, `goals` and 12 faults among them, and nothing
+is open. Its hand-off views, their plain timing with the kit's Liberty and the
+project's layout, spare, scan, four-state and reset checks passed on the same
+build, and the manifest names release `1.7`.
+
+- The new synthesis equals 1.4's outside the cones of the output register,
+  the buffer entries and the gain register, register by register (run 041).
+  The patch takes 263 gates from it. Sign bits and type bits need none.
+- No start cell moved, was resized or removed. 265 cells were added, the six
+  gain flops are spares nearest the egress renamed after their register, and
+  they take a new reset leaf, since the free leaves lay 200 to 700 um away
+  (run 042). 470 nets were routed again: 317 of the patch, 152 over or beside
+  a new cell (13 clock nets among them) and 1 that the route let go (run 043).
+- The new path from the result beat's type bits through the shifters into
+  `out_data` is the block's worst, +0.288 ns at slow. Outside the new logic
+  1.4's worst setup and hold stand within 2 ps on the flow's extraction.
+- Derivative C128's run 040, with all 862 DRC rules and the mutation prover
+  alone on the machine, is SIGNOFF PASS with no `[[retimed]]` entry.
+
+| Target of the ECO | Specification or own goal | Measured (run 045, `571f70e`) |
+|---|---|---|
+| Core clock | 7.14 ns at slow, 5% OCV, 0.2 ns uncertainty | setup +0.288 ns at slow (`result_beat[32]` through the new shifters into `out_data[13]`), +2.656 ns at fast, TNS 0 |
+| Hold | met at slow and fast, 0.05 ns uncertainty | +0.338 ns at slow, +0.097 ns at fast |
+| Hand-off views, kit's Liberty | met in both modes and corners | func +0.078 ns setup at slow, +0.052 ns hold at fast; shift +16.69 and +0.052 ns |
+| I/O | 2.9 ns in (west), 3.6 ns out (east) | with the kit's Liberty as 1.4 within 20 ps: west inputs +0.913 ns, east outputs +2.254 ns, `out_ready` +1.364 ns |
+| Latency, throughput | as 1.4 for every gain | 37 cycles in every run, one line every 257 cycles |
+| Fanout | at most 24 sinks per flop output (the project's check on the ECO netlist); the kit's 8 per net | at most 21 (`advance`, 20 before); every net within 8 |
+| Layers | signals Metal1 to Metal5, TopMetal1 and TopVia1 kept | no net above Metal5; TopMetal1 and TopVia1 unchanged (`frozen`) |
+| `[frozen]` | ports, pins, pin order, outline from 1.4's final layout | 0 changes |
+| Cells | start cells moved at most 1% of 41,717, none resized; removed only replaced logic | 0 moved, 0 resized, none removed (the sign-off counts the six renamed spare flops as 6 removed and 6 added); 265 new cells |
+| Trees, spares | clock tree, reset tree, ties and unused spares in place and size; new flops' arrivals within the trees' spread | all in place (ECO record); clock 1.858 to 1.860 ns and reset 3.563 to 3.564 ns at slow, within 1.803 to 1.954 and 1.201 to 3.716 ns |
+| Outside the new logic | 1.4's worst setup and hold within 50 ps at both corners | +1.103 / +0.340 ns at slow and +2.540 / +0.110 ns at fast, against 1.4's +1.103 / +0.338 and +2.542 / +0.110 (flow's extraction) |
+| Scan | chains within the scan checks' spread | eight chains of 784 or 785 flops, as 1.4, shifted end to end |
+| IR drop, current | at most 3% per rail; the LEF's DC limits | 0.088% VDD, 0.108% VSS |
+| DRC, LVS, antennas | no waiver | 0 on all 862 rules, clean, 0 |
+| Power | on the workload | 89.76 mW at typical (1.4: 89.61 mW) |
+| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20; eight faults of the gain killed |
+
+Open for release 1.7:
+
+- The new path from the result beat's type bits through the shifters into
+  `out_data` keeps +0.288 ns at slow with the sign-off's Liberty and +0.078 ns
+  with the kit's, the least of any part. The repair sized new cells only, to
+  0.3 ns past zero on placement wires.
+- 13 clock nets, the egress's gated clocks among them, and `reset_net_2_24`
+  were routed again, because their wiring crossed the new cells' sites. The
+  clock tree's cells and the insertion spread passed the sign-off's checks,
+  but their wires are not 1.4's.
+- The gain flops' reset leaf is a new cell of the reset tree, on a level-2 net
+  that now drives 6 leaves, since no leaf beside the egress had a free load.
+  The tree's latest reset arrival at slow rose from 3.643 to 3.745 ns on the
+  flow's extraction, and recovery fell from +4.647 to +4.542 ns.
+- `out_data[10]`'s wire was routed again round the new cells, and its
+  clock-to-output in the Liberty model grew by up to 0.22 ns at slow.
+- The default mutant draw put no mutant in the gain logic. Draws 7 and 11 did,
+  and both mutants were caught; their other survivors lie outside the change
+  and were not examined.
+- The derivative's fix rests on the scan order: whatever flop precedes
+  `advance` in a chain keeps room for only 3 loads of its own before the clone
+  stage copies it. The derivative's setup fell from +0.611 to +0.418 ns and
+  its hold from +0.117 to +0.073 ns with the new synthesis, and its plain
+  timing with the kit's Liberty to +0.229 and +0.055 ns.
+- The grade's constraints bound `rst_n`'s wire to 3.5 ns and call that half a
+  period, which it is at 7.14 ns but not at the grade's 6.0 ns (3.0 ns). The
+  grade's sources are frozen at release 1.5, so the comment stays; the bound
+  is met.
+- The 1.3 and 1.4 items below stand: no density check or fill, the
+  per-instance error of the memory power setting, one-side fed rails beside
+  the memory halos and the Liberty revision gap, which is 210 ps on the new
+  path.
 
 ## Release 1.6: derivative C128
 
@@ -415,8 +511,11 @@ checks on it and compares its new synthesis with 1.3's, so a patch that no
 longer applies fails the landing. Then it builds speed grade 166's tree, runs
 its configuration's function checks and the stall coverage of its new
 stages, and builds derivative C128's tree with its function checks, its
-wrapper testbench and the check that its stall sweeps fail on 1.3's rule. It
-takes about eleven minutes on 8 threads.
+wrapper testbench, the check that its stall sweeps fail on 1.3's rule and
+their stall record. Last it applies late change 2's patches over late change
+1's copy, runs that configuration's function checks, 1.4's own runs on the
+patched RTL and the comparison of its new synthesis with 1.4's. It takes
+about twelve minutes on 8 threads.
 
 | Target | What it does |
 |---|---|
@@ -426,12 +525,13 @@ takes about eleven minutes on 8 threads.
 | `make wrapper-bench`, `make ci-directed` | the memory wrapper testbench, and with it the four stall sweeps through the whole pipeline |
 | `make synth`, `make floorplan`, `make place`, `make gds` | the flow stages under `build/flow/` |
 | `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, spare, scan and four-state checks, for release 1.3, then for the ECO of 1.4 (`NAME-eco1`), for speed grade 166 (in `build/g166/build/signoff/NAME`) and for derivative C128 (in `build/c128/build/signoff/NAME`), and last `make frozen-sources frozen-sources-g166`; about an hour |
-| `make signoff-base`, `make signoff-eco1`, `make signoff-g166`, `make signoff-c128` | the same for 1.3 alone, for the ECO alone, for the grade alone or for the derivative alone |
+| `make signoff-base`, `make signoff-eco1`, `make signoff-g166`, `make signoff-c128`, `make signoff-eco2` | the same for 1.3 alone, for the ECO of 1.4 alone, for the grade alone, for the derivative alone or for late change 2 alone (`NAME-eco2`) |
 | `make g166-source`, `make g166-TARGET`, `make g166-stall-cover` | the grade's tree in `build/g166/src`, any target of that tree built in `build/g166/build` (such as `g166-gds`), and the stall coverage of its new stages (`grade166/README.rst`) |
 | `make c128-source`, `make c128-TARGET`, `make c128-read-paths`, `make c128-clone-proof` | the derivative's tree in `build/c128/src`, any target of that tree built in `build/c128/build`, the read paths of its eight memories with both Liberty revisions, and the proof of its clone stage (`c128/README.rst`) |
 | `make frozen-sources-g166` | the grade's folder, configuration and tree script against release 1.5's commit |
 | `make frozen-sources` | 1.3's RTL, constraints, flow scripts and make include, synthesis script and `eco/eco1/` against release 1.4's commit |
 | `make eco1-source`, `make eco1-compare`, `make eco1` | the patched copy, the new synthesis against 1.3's, and the ECO's layout in `build/eco1/` (`eco/README.rst` lists the rest) |
+| `make eco2-source`, `make eco2-compare`, `make eco2`, `make eco2-record`, `make eco2-paths` | late change 2's copy, its new synthesis against 1.4's, its layout on 1.4's in `build/eco2/`, its record against 1.4's layout and the paths of the change (`eco/README.rst`) |
 | `make layout-checks CHECK_SIGNOFF=build/signoff/NAME` | the project's checks of the final layout, the spare check (`layout-check-spares`) among them |
 | `make reset-net`, `make clock-stages` | the reset tree and the clock tree of a layout, level by level |
 | `make rebuild-check REBUILD_COMMIT=COMMIT` | rebuilds a commit's layout of release 1.3 from that commit alone and compares its DEF and netlist with `build/flow/` |
@@ -466,8 +566,9 @@ speed grade 166's views the same way into `build/g166/build/handoff/`, and
 ## Tools
 
 The project needs the `signoff` command, which is the sign-off of this block
-(`signoff/hussar_eca.toml` for release 1.3 and `signoff/hussar_eca_eco1.toml`
-for the ECO of 1.4, both with the specification's limits in
+(`signoff/hussar_eca.toml` for release 1.3, `signoff/hussar_eca_eco1.toml`
+for the ECO of 1.4 and `signoff/hussar_eca_eco2.toml` for late change 2, all
+with the specification's limits in
 `signoff/hussar_eca.limits.toml`, `signoff/hussar_eca_166.toml` for speed
 grade 166 with `signoff/hussar_eca_166.limits.toml`, and
 `signoff/hussar_eca_c128.toml` for derivative C128 with
@@ -484,7 +585,7 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 - `doc/integration.rst`: what the chip team needs to integrate the block.
 - `doc/verification.rst`: the testbench runs and what each covers.
 - `doc/design_review.rst`: the findings of the plan's review and how each is covered.
-- `eco/README.rst`: the patches and make targets of the ECO of release 1.4.
+- `eco/README.rst`: the patches, layout scripts and make targets of the ECOs of releases 1.4 and 1.7.
 - `grade166/README.rst`: the files and make targets of speed grade 166.
 - `c128/README.rst`: the patches, files and make targets of derivative C128.
 - `runs/runs.rst`: the table of runs, with a record of each.
@@ -494,7 +595,7 @@ runs the testbench, and Python 3 runs the reference model and the checks.
 - 78 of the RTL comparison's 21,281 compare points, all in the product sums, rest on its random runs rather than on proof.
 - The sign-off's own macro power weighs each macro clock edge by the share of all cycles in which the enables are high, so it undercounts the memories, whose clocks are gated by their accesses. The configuration's `[power]` setting adds the difference counted by `scripts/power_budget.py` (17.80 mW), which carries it into the power figure and the IR analysis. The setting is one figure a memory cell, so each memory gets its cell's average: `u_lb3_ram` is given 1.05 mW too much and `u_lb0_ram` 0.51 mW too little. The setting also reaches neither the report's internal power nor its power table.
 - The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 217 ps less setup slack at slow (+0.717 ns) and 38 ps less hold slack at fast (+0.059 ns), both still met.
-- Late change 1 brought six spare gates into use, so the metal-only path has run for gates. No spare flop has been used: all 135 are still free, and a flop brought into use, with its reset leaf and its place on a scan chain, is still untried. The free spare gates' inputs are tied low, so the gate-level runs see them only as constants.
+- Late change 1 brought six spare gates into use, so the metal-only path has run for gates. No spare flop has been used: all 135 are still free, and a flop brought into use, with its reset leaf and its place on a scan chain, is still untried. Late change 2 (release 1.7) brought six spare flops into use, with a new reset leaf. The free spare gates' inputs are tied low, so the gate-level runs see them only as constants.
 - With six spares in use, the free AOI nearest the west part of the ingress lies 131.2 um from some row positions, over the 100 um that the spare plan gives. The spare check judges the spares as placed and prints the free spares' reach unjudged.
 - The ECO's comparison of its new synthesis with 1.3's judges function, not structure. Synthesis rebuilt 3260 cones far from the change with other gates, which the comparison proves equal register by register. The patch script maps only a gate on a register's feedback term that is one product of inputs, and stops on any other change.
 - The west interface's Liberty figures changed in 1.4 (`in_data[0]` and `in_data[31:28]` reach `err_frame`), so a chip that timed 1.3 must time it again with the 1.4 models.
