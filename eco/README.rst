@@ -62,7 +62,7 @@ File                            Change or step
 ``layout/eco2_final.tcl``       the final layout's checks and timing
 ``layout/eco2_paths.tcl``       the egress paths, the paths outside the new
                                 logic and the gain flops' clock and reset
-                                arrivals on a sign-off run's parasitics
+                                arrivals on the flow's extraction
 =============================== ==================================================
 
 =========================== ==========================================================
@@ -76,7 +76,7 @@ Target                      Work
 ``make eco2-bench``         the patched testbench on the patched RTL
 ``make eco2-bench-base``    1.4's own twelve runs on the patched RTL at ``s`` = 0
 ``make eco2-record``        the record of cells, nets and masks against 1.4's layout
-``make eco2-paths``         the paths of the change on a sign-off run
+``make eco2-paths``         the paths of the change on 1.4's layout and the ECO's
 ``make eco2-picture``       the new cells and the nets routed again, whole and close
 ``make signoff-eco2``       the ECO's sign-off run, hand-off views and checks
 =========================== ==========================================================

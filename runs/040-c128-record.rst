@@ -38,8 +38,9 @@ sum, +0.418 ns at slow, and the worst hold to a scan input in ingress,
 +0.073 ns at fast. The pointer's own paths kept +5.10 ns of setup and
 +0.18 ns of hold or more.
 
-The run had the machine to itself while the mutation prover ran, so every
-proof finished: one mutant was proved equivalent and drawn again, and 28 of 30
+No other sign-off run or landing check ran beside the run's mutation step,
+only two short timing sessions of 4 threads, so every proof finished: one
+mutant was proved equivalent and drawn again, and 28 of 30
 were caught, with 1.3's three survivors. The stall record of the four sweeps
 (``make c128-stall-record``) passed on the same tree, and ``make
 c128-stall-record-fails`` failed as it must.

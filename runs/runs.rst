@@ -69,4 +69,5 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 043 ECO 2 route                  e121978  +0.379      0       +0.086   0        0      -
 044 ECO 2 sign-off FAIL record   e121978+ +0.288      0       +0.097   0        0      1,503,780
 045 ECO 2 PASS, record          571f70e  +0.288      0       +0.097   0        0      1,503,780
+046 release run, clean checkout  7db4ae0  +0.288      0       +0.097   0        0      1,503,780
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -1,7 +1,5 @@
-# Slack of late change 2's paths in one corner, on a sign-off run's parasitics: the egress paths from the result beat,
-# the worst paths outside the new logic, and the gain flops' clock and reset arrivals against their leaves' other pins
-# ECO_DB names the database, ECO_CELLS a list of the new cells (none for the base layout), ECO_CORNER the corner and
-# ECO_SPEF its parasitics.
+# Paths of late change 2 in one corner: the egress, outside the new logic, and the gain flops' clock and reset arrivals
+# ECO_DB, ECO_CELLS (the new cells, none for 1.4's layout), ECO_CORNER and ECO_SPEF
 set corner $::env(ECO_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib

@@ -43,6 +43,21 @@ the line buffer memory `u_lb3_ram`: the new cells as pink marks, in a band from
 the result beat registers (left) to the egress (right), and the nets routed
 again on Metal2 and Metal3. `runs/hussar_eca_eco2.png` shows the whole block.
 
+Release 1.7 is commit `7db4ae0`. Its release run from a clean checkout, with
+the locked limits and testbench beside it (run 046, `runs/046-release.rst`),
+is SIGNOFF PASS in all five configurations: `hussar_eca` (release 1.3,
+rebuilt), `hussar_eca_eco1` (release 1.4), `hussar_eca_166` (release 1.5) and
+`hussar_eca_eco2` each passed 32 checks and `hussar_eca_c128` 31, `lock` and
+`record` among them, and nothing is open. The run rebuilt the DEF and netlists
+of 1.3 (run 022), of late change 1 (run 025) and of the grade (run 031) byte
+for byte, and those of the derivative (run 040) and of late change 2 (run 045)
+equal to their new records. `make frozen-sources` found 1.3's sources and
+`eco/eco1/` equal to those of `d3ae7c1`, and `make frozen-sources-g166` the
+grade's equal to those of `1438fa1`. The hand-off manifests name release
+`1.7` and `1.7/hussar_eca_c128`, commit `7db4ae0` and run 046. The release bars
+run 590 of the 862 DRC rules, and runs 040 and 045 ran all of them on the
+same layouts.
+
 The ECO's whole sign-off run (run 045 on commit `571f70e`,
 `runs/045-eco2-record.rst`), with all 862 DRC rules, is SIGNOFF PASS: 31
 checks passed, `frozen`, `goals` and 12 faults among them, and nothing
@@ -61,8 +76,9 @@ build, and the manifest names release `1.7`.
 - The new path from the result beat's type bits through the shifters into
   `out_data` is the block's worst, +0.288 ns at slow. Outside the new logic
   1.4's worst setup and hold stand within 2 ps on the flow's extraction.
-- Derivative C128's run 040, with all 862 DRC rules and the mutation prover
-  alone on the machine, is SIGNOFF PASS with no `[[retimed]]` entry.
+- Derivative C128's run 040, with all 862 DRC rules and no other sign-off
+  run or landing check beside its mutation step, is SIGNOFF PASS with no
+  `[[retimed]]` entry, and every mutant proof finished (28 of 30).
 
 | Target of the ECO | Specification or own goal | Measured (run 045, `571f70e`) |
 |---|---|---|
@@ -75,10 +91,10 @@ build, and the manifest names release `1.7`.
 | Layers | signals Metal1 to Metal5, TopMetal1 and TopVia1 kept | no net above Metal5; TopMetal1 and TopVia1 unchanged (`frozen`) |
 | `[frozen]` | ports, pins, pin order, outline from 1.4's final layout | 0 changes |
 | Cells | start cells moved at most 1% of 41,717, none resized; removed only replaced logic | 0 moved, 0 resized, none removed (the sign-off counts the six renamed spare flops as 6 removed and 6 added); 265 new cells |
-| Trees, spares | clock tree, reset tree, ties and unused spares in place and size; new flops' arrivals within the trees' spread | all in place (ECO record); clock 1.858 to 1.860 ns and reset 3.563 to 3.564 ns at slow, within 1.803 to 1.954 and 1.201 to 3.716 ns |
+| Trees, spares | clock tree, reset tree, ties and unused spares in place and size; new flops' arrivals within the trees' spread | all in place (ECO record); on the flow's extraction, clock 1.858 to 1.860 ns and reset 3.563 to 3.564 ns at slow, within the trees' 1.803 to 1.954 and 1.201 to 3.716 ns (`make eco2-paths`) |
 | Outside the new logic | 1.4's worst setup and hold within 50 ps at both corners | +1.103 / +0.340 ns at slow and +2.540 / +0.110 ns at fast, against 1.4's +1.103 / +0.338 and +2.542 / +0.110 (flow's extraction) |
 | Scan | chains within the scan checks' spread | eight chains of 784 or 785 flops, as 1.4, shifted end to end |
-| IR drop, current | at most 3% per rail; the LEF's DC limits | 0.088% VDD, 0.108% VSS |
+| IR drop, current | at most 3% per rail; the LEF's DC limits | 0.088% VDD, 0.108% VSS; worst 24.5% of the Metal1 limit (VSS) |
 | DRC, LVS, antennas | no waiver | 0 on all 862 rules, clean, 0 |
 | Power | on the workload | 89.76 mW at typical (1.4: 89.61 mW) |
 | Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20; eight faults of the gain killed |
