@@ -519,8 +519,7 @@ reset.
 Port            During reset                       After ``rst_n`` rises
 =============== ================================== ===================================================
 ``in_ready``    low                                first high at the third rising edge of ``clk``
-``out_valid``   low                                low until the first output line, which leaves once
-                                                   input line 1 has entered
+``out_valid``   low                                low until the first echo or output line
 ``out_data``    not reset, unknown after power-up  valid only while ``out_valid`` is high
 ``err_frame``   low                                low until a framing error
 ``scan_out``    follows the last flop of its chain follows the last flop of its chain
@@ -597,9 +596,11 @@ shift  1             1              25 MHz    16 ns on every port (40% of the 40
 ====== ============= ============== ========= ===========================================
 
 While ``scan_en`` is high the SRAMs' enables are held low, so shifting never
-writes them, and the clock gates pass the clock. Capture, with ``scan_en`` low
-and ``test_mode`` high, has no constraints of its own. Its paths are those of
-mode ``func`` with the reset synchronizer bypassed.
+writes them, and the clock gates pass the clock. Capture cycles can write the
+SRAMs, so the calibration and mixing tables must be written again after a scan
+test. Capture, with ``scan_en`` low and ``test_mode`` high, has no constraints
+of its own. Its paths are those of mode ``func`` with the reset synchronizer
+bypassed.
 
 Checks left to the chip
 -----------------------

@@ -110,8 +110,10 @@ Target  Field                              Index         Reset value
 ======= ================================== ============= =================================
 0       calibration gain I, Q2.14          channel 0-255 none (memory)
 1       calibration gain Q, Q2.14          channel 0-255 none (memory)
-2       calibration offset I, in LSB       channel 0-255 none (memory)
-3       calibration offset Q, in LSB       channel 0-255 none (memory)
+2       calibration offset I, two's        channel 0-255 none (memory)
+        complement, in LSB
+3       calibration offset Q, two's        channel 0-255 none (memory)
+        complement, in LSB
 4       mixing coefficient m00, Q2.14      channel 0-255 none (memory)
 5       mixing coefficient m01, Q2.14      channel 0-255 none (memory)
 6       mixing coefficient m10, Q2.14      channel 0-255 none (memory)
@@ -183,8 +185,9 @@ Beats wait in a queue of 16 entries. The queue drains once reorder has
 finished the line before the one they belong to, which needs no further input,
 so a full queue never deadlocks. While the queue is full ``in_ready`` is low,
 so a burst of more than 16 beats inside one line holds the input for up to one
-line time. The engine's own input cycles for the beats make the output gap for
-their echoes, so the latency below does not change.
+line time after full lines, and after short lines until reorder has caught up,
+up to about four line times. The engine's own input cycles for the beats make
+the output gap for their echoes, so the latency below does not change.
 
 Processing
 ----------
@@ -287,11 +290,12 @@ Flow control, throughput and latency
 ------------------------------------
 
 ``in_ready`` is low during reset and first rises at the third rising edge
-after ``rst_n`` rises. After that it is low only while the configuration queue is full, and while both line
-slots of the input buffer hold lines that reorder has not finished reading.
-With ``out_ready`` high and full lines sent back to back with ``in_valid``
-high, ``in_ready`` stays high and one line with its header enters and leaves
-every 257 cycles, whatever the coil map and the fractions.
+after ``rst_n`` rises. After that it is low only while the configuration queue
+is full, and while both line slots of the input buffer hold lines that reorder
+has not finished reading, the line being written included. With ``out_ready``
+high and full lines sent back to back with ``in_valid`` high, ``in_ready``
+stays high and one line with its header enters and leaves every 257 cycles,
+whatever the coil map and the fractions.
 
 When ``out_ready`` falls, the engine stops its pipeline from reorder to the
 output and loses nothing. Input continues until the input buffer is full.
@@ -300,11 +304,13 @@ The latency ``L`` is counted from the rising edge that accepts the 256th
 sample of input line ``n+1`` to the first rising edge at which ``out_valid``
 is high with the header of output line ``n`` on ``out_data``. It is a constant
 of the design, the same for every configuration, coil map, fraction, input gap
-and configuration burst, and it is at most ``42 + 2*W`` cycles (52 at
-``W = 5``). It holds while ``out_ready`` has stayed high since reset. After
-``out_ready`` has been low, the output runs later by the cycles the pipeline
-was stopped, until input gaps let it catch up. ``L`` is defined for full lines
-``n+1`` only, and the plan gives its value (section Latency and throughput).
+and configuration burst, also after short lines, and it is at most
+``42 + 2*W`` cycles (52 at ``W = 5``). It holds while ``out_ready`` has stayed
+high since reset. After ``out_ready`` has been low, ``L`` grows by at most the
+cycles that the pipeline was stopped, and is ``L`` again once the input has
+been idle for those cycles plus four line times of 257 cycles. ``L`` is
+defined for full lines ``n+1`` only, and the plan gives its value (section
+Latency and throughput).
 
 Reset
 -----
@@ -360,6 +366,8 @@ Test mode
 ---------
 
 With ``scan_en`` high the memories' enables are held low, so shifting never
-writes a memory, and the clock gates pass the clock. ``test_mode`` bypasses
-the reset synchronizer. Both are 0 in functional operation. Scan chains are
-stitched in the layout, so ``scan_out`` is 0 in the RTL.
+writes a memory, and the clock gates pass the clock. Capture cycles can write
+the memories, so the tables must be written again after a scan test.
+``test_mode`` bypasses the reset synchronizer. Both are 0 in functional
+operation. Scan chains are stitched in the layout, so ``scan_out`` is 0 in the
+RTL.

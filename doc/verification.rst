@@ -796,12 +796,8 @@ Readings of the specification
 Where the interface specification leaves a choice, the model and the
 testbench take the reading below. Each needs confirming against the design.
 
-- Calibration offsets are 16-bit two's complement values, like the gains and
-  the mixing coefficients.
 - ``err_frame`` is read at the first falling edge after the accepting edge,
   so the flag is set by that edge itself.
-- The latency holds for a full line right after a short line, although the
-  short line leaves as 257 beats and the input has to be held back for it.
 - A reset loses the configuration beats still waiting in the queue, and with
   them their table writes. No case resets with a beat in the queue.
 - Interpolation reads baselined line ``n-1`` as it was computed, with the

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -134,18 +134,22 @@
+@@ -136,18 +136,22 @@
  8       coil map entry, value bits 5:0     position 0-63 ``map[g] = g``
  9       control register                   ignored       0
  10      ``err_frame`` clear, value bit 0   ignored       none
@@ -26,7 +26,7 @@
  
  Coil map entry ``g`` holds the multiplexer coil that sits at geometric
  position ``g``. Entries need not be distinct. A map that sends two positions
-@@ -189,6 +193,7 @@
+@@ -191,6 +195,7 @@
  high-pass shift                             input line ``k``
  baseline enable                             baselined line ``k-1`` (see Baseline)
  interpolation enable                        output line ``k-1``
@@ -34,7 +34,7 @@
  =========================================== ===============================================
  
  The echo of a beat that belongs to line ``k`` leaves after the last sample of
-@@ -302,6 +307,24 @@
+@@ -305,6 +310,24 @@
  With ``a = b = 0`` the output equals ``B(n, q)``. Output line ``n`` uses the
  interpolation enable of the beats that belong to line ``n+1`` and earlier.
  
