@@ -8,6 +8,8 @@ include flow/flow.mk
 include tb/tb.mk
 include tools/xcheck.mk
 include tools/wrappers.mk
+include tb/table_reset/table_reset.mk
+include tools/table_reset.mk
 include tools/clones.mk
 include scripts/checks.mk
 include eco/eco.mk
