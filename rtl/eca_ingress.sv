@@ -37,8 +37,12 @@ module eca_ingress
   // Full lines must start exactly two edges after their 256th sample. To hold that, the ingress
   // models the reorder as a server of one item a cycle, with a header and 256 positions for each
   // line and one echo for each configuration beat, each counted from the edge before its first
-  // chance to be issued.
-  localparam logic [9:0] LINE_ITEMS = 10'(LINE_SAMPLES + 1);
+  // chance to be issued. The reorder can owe at most the rest of the line it reads, a closed line
+  // in each of the other three records and a full queue of echoes.
+  localparam int BACKLOG_MOST = 4 * (LINE_SAMPLES + 1) + QUEUE_DEPTH;
+  localparam int BACKLOG_BITS = $clog2(BACKLOG_MOST + 1);
+  localparam int LATE_BITS = BACKLOG_BITS + 1;
+  localparam logic [BACKLOG_BITS-1:0] LINE_ITEMS = BACKLOG_BITS'(LINE_SAMPLES + 1);
 
   logic             accept;
   logic             take_sample;
@@ -57,7 +61,7 @@ module eca_ingress
   logic [3:0]       record_ready;
   logic             full_pending;
   logic [1:0]       full_record;
-  logic [9:0]       backlog;
+  logic [BACKLOG_BITS-1:0] backlog;
   logic             short_pending;
 
   logic             pack_even;
@@ -204,11 +208,11 @@ module eca_ingress
       // A cut line can start one edge after its header. It is counted an edge late, together
       // with the item the reorder issues at that edge, to keep the input pins out of this sum.
       if (short_pending) begin
-        backlog <= backlog + LINE_ITEMS - 10'd1 + 10'(capture_config);
+        backlog <= backlog + LINE_ITEMS - BACKLOG_BITS'(1) + BACKLOG_BITS'(capture_config);
       end else if (full_pending) begin
-        backlog <= backlog - 10'(backlog != 10'd0) + LINE_ITEMS + 10'(capture_config);
+        backlog <= backlog - BACKLOG_BITS'(backlog != '0) + LINE_ITEMS + BACKLOG_BITS'(capture_config);
       end else begin
-        backlog <= backlog - 10'(backlog != 10'd0) + 10'(capture_config);
+        backlog <= backlog - BACKLOG_BITS'(backlog != '0) + BACKLOG_BITS'(capture_config);
       end
       short_pending <= close_short;
     end
@@ -321,18 +325,18 @@ module eca_ingress
 
   always_comb begin
     logic [5:0] waiting;
-    logic [10:0] issued_late;
+    logic [LATE_BITS-1:0] issued_late;
     waiting = 6'(queue_count) + 6'(capture_config);
-    issued_late = 11'(backlog) + 11'(capture_config);
+    issued_late = LATE_BITS'(backlog) + LATE_BITS'(capture_config);
     room_idle = room(line_open, sample_count, line_number, record_valid,
-      waiting >= 6'd16, issued_late > 11'd3);
+      waiting >= 6'd16, issued_late > LATE_BITS'(3));
     room_config = room(line_open, sample_count, line_number, record_valid,
-      waiting >= 6'd15, issued_late > 11'd2);
+      waiting >= 6'd15, issued_late > LATE_BITS'(2));
     room_sample = room(sample_count != 8'd255, sample_count + 8'd1,
       (sample_count == 8'd255) ? line_number + 3'd1 : line_number, record_valid,
-      waiting >= 6'd16, issued_late > 11'd3);
+      waiting >= 6'd16, issued_late > LATE_BITS'(3));
     room_header = room(1'b1, 8'd0, open_line, record_valid | (4'b0001 << open_line[1:0]),
-      waiting >= 6'd16, issued_late > 11'd3);
+      waiting >= 6'd16, issued_late > LATE_BITS'(3));
     if (take_header) begin
       ready_next = room_header;
     end else if (take_config) begin

@@ -37,8 +37,10 @@ module eca_ingress
   // Full lines must start exactly two edges after their last sample. To hold that, the ingress
   // models the reorder as a server of one item a cycle, with a header and a position for each
   // channel of a line and one echo for each configuration beat, each counted from the edge before
-  // its first chance to be issued.
-  localparam int BACKLOG_BITS = POSITION_BITS + 2;
+  // its first chance to be issued. The reorder can owe at most the rest of the line it reads, a
+  // closed line in each of the other three records and a full queue of echoes.
+  localparam int BACKLOG_MOST = 4 * (LINE_SAMPLES + 1) + QUEUE_DEPTH;
+  localparam int BACKLOG_BITS = $clog2(BACKLOG_MOST + 1);
   localparam int LATE_BITS = BACKLOG_BITS + 1;
   localparam logic [BACKLOG_BITS-1:0] LINE_ITEMS = BACKLOG_BITS'(LINE_SAMPLES + 1);
   localparam logic [POSITION_BITS-1:0] LAST_SAMPLE = POSITION_BITS'(LINE_SAMPLES - 1);
