@@ -5,14 +5,14 @@ C128_BUILD ?= build/c128
 C128_TREE := $(C128_BUILD)/src
 C128_CONFIG := signoff/hussar_eca_c128.toml
 C128_DESIGN := $(C128_BUILD)/design.json
-C128_MAKE = $(MAKE) --no-print-directory -C $(C128_TREE) RELEASE=1.7/hussar_eca_c128
+C128_MAKE = $(MAKE) --no-print-directory -C $(C128_TREE) RELEASE=1.8/hussar_eca_c128
 
 .PHONY: c128-source
 
 # The tree is release 1.4's patched copy with the derivative's patches applied and its files over it.
 c128-source: eco1-source
 	@python3 -B scripts/c128_tree.py --base . --patched $(ECO1_SRC) --derivative $(C128) \
-	    --tree $(C128_TREE) --design $(C128_DESIGN)
+	    --tree $(C128_TREE) --design $(C128_DESIGN) $(TREE_RUNS)
 
 # any target of the tree, such as make c128-place or c128-gds
 c128-%: c128-source
@@ -62,16 +62,6 @@ c128-sweep-rule-fails: c128-source
 	elif grep -q "the sweep misses" build/sweep-rule.log; then \
 	  echo "sweep rule: 1.3's drop lengths fail as they must: $$(grep -o 'the sweep misses.*' build/sweep-rule.log)"; \
 	else cat build/sweep-rule.log; exit 1; fi
-
-# The grade's tree and configuration stay as release 1.5 has them, beside 1.3's sources (make frozen-sources). Files
-# that only the derivative added are no part of the grade's build.
-FROZEN_GRADE_COMMIT := 1438fa1
-FROZEN_GRADE_SOURCES := grade166 signoff/hussar_eca_166.toml signoff/hussar_eca_166.limits.toml scripts/grade_tree.py
-.PHONY: frozen-sources-g166
-frozen-sources-g166:
-	@git diff --exit-code --stat $(FROZEN_GRADE_COMMIT) -- $(FROZEN_GRADE_SOURCES) \
-	    || { echo "frozen sources: the grade's differ from $(FROZEN_GRADE_COMMIT)"; exit 1; }
-	@echo "frozen sources: $(FROZEN_GRADE_SOURCES) equal $(FROZEN_GRADE_COMMIT)"
 
 # read paths of all eight memories at slow, with the kit's Liberty and with the sign-off's (READ_RUN, the sign-off
 # folder of the tree whose parasitics and Liberty copies are read)

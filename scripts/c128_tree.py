@@ -13,7 +13,7 @@ import sys
 import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from grade_tree import copy_path, tracked  # noqa: E402
+from grade_tree import copy_path, fold_runs, tracked  # noqa: E402
 
 BASE_PATHS = ['Makefile', 'design.json', 'tools', 'flow', 'scripts', 'constraints', 'tb', 'tests', 'model', 'doc', 'eco',
               'grade166', 'runs/clones.rst']
@@ -103,6 +103,8 @@ def main():
     parser.add_argument('--derivative', required=True, help="the derivative's folder")
     parser.add_argument('--tree', required=True)
     parser.add_argument('--design', required=True, help='design file that names the tree from the repository root')
+    parser.add_argument('--fold', action='append', default=[], metavar='RUN=SCRIPT',
+                        help="a generator that adds segments to a testbench run in the tree's tests/cases")
     args = parser.parse_args()
 
     top = os.path.basename(args.derivative.rstrip('/'))
@@ -149,11 +151,13 @@ def main():
         design['macros'] = [MACROS.get(name, name) for name in design['macros']]
         design['bench']['plusargs'] = [re.sub(r'\+cases=\S*tests/cases', '+cases=tests/cases', plusarg)
                                        for plusarg in design['bench']['plusargs']]
-        json.dump(design, open(design_path, 'w'), indent=2)
         os.remove(os.path.join(stage, 'rtl', f'{TOP}.sv')) if os.path.exists(
             os.path.join(stage, 'rtl', f'{TOP}.sv')) else None
 
+        json.dump(design, open(design_path, 'w'), indent=2)
+
         generate_cases(stage, args.tree, os.path.join(parent, 'cache'))
+        fold_runs(stage, args.fold, 'c128 tree')
 
         os.makedirs(args.tree, exist_ok=True)
         subprocess.run(['rsync', '-rlpc', '--delete', '--exclude', '/build', f'{stage}/', f'{args.tree}/'], check=True)

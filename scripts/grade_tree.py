@@ -26,6 +26,16 @@ def copy_path(source, target):
         shutil.copy(source, target)
 
 
+def fold_runs(stage, folds, label):
+    """Segments that a generator adds to a testbench run, with the tree's own model."""
+    for fold in folds:
+        run, script = fold.split('=', 1)
+        result = subprocess.run([sys.executable, '-B', script, '--into', run, '--out', 'tests/cases'], cwd=stage,
+                                capture_output=True, text=True)
+        if result.returncode != 0 or not result.stdout.startswith(f'{run}:'):
+            sys.exit(f'{label}: {script} failed on run {run}\n{result.stdout[-3000:]}{result.stderr[-3000:]}')
+
+
 def tracked(base, paths):
     listing = subprocess.run(['git', '-C', base, 'ls-files', '--', *paths], capture_output=True, text=True, check=True)
     return listing.stdout.split()
@@ -39,6 +49,8 @@ def main():
     parser.add_argument('--period', type=float, required=True)
     parser.add_argument('--tree', required=True)
     parser.add_argument('--design', required=True, help='design file that names the tree from the repository root')
+    parser.add_argument('--fold', action='append', default=[], metavar='RUN=SCRIPT',
+                        help="a generator that adds segments to a testbench run in the tree's tests/cases")
     args = parser.parse_args()
 
     os.makedirs(os.path.dirname(os.path.abspath(args.tree)), exist_ok=True)
@@ -77,6 +89,8 @@ def main():
         # Cases are named from the repository root in the patched copy; in the tree they lie below it.
         design['bench']['plusargs'] = [re.sub(r'\+cases=\S*tests/cases', '+cases=tests/cases', plusarg)
                                        for plusarg in design['bench']['plusargs']]
+
+        fold_runs(stage, args.fold, 'grade tree')
         json.dump(design, open(design_path, 'w'), indent=2)
 
         # Only files whose content changed get a new date, so that the flow's date rules redo nothing else.
