@@ -1,11 +1,13 @@
-# Hussar-ECA sign-off configuration (flat block)
+# Hussar-ECA, the 140 MHz part (flat block)
 include = "signoff/hussar_eca.limits.toml"
-design = "design.json"
+design = "build/p140/design.json"
+
+# The part is built in a tree of its own (p140/p140.mk), whose builds lie in build/p140/build.
 
 [files]
-synth = "build/flow/synth/hussar_eca.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/p140/build/flow/synth/hussar_eca.v"
+def = "build/p140/build/flow/final.def"
+gds = "build/p140/build/flow/final.gds"
 
 # The flow builds with the kit's own LEF, whose via rules the layout uses.
 [platform]
@@ -47,8 +49,9 @@ reason = "scan flops are swapped in and stitched into eight chains after the flo
 # testbench with the phases cases
 [[extra_bench]]
 top = "hussar_eca_tb"
-files = ["tb/hussar_eca_tb.sv"]
-plusargs = ["+test=phases", "+test=phases2", "+test=phases3", "+test=phases4"]
+files = ["build/p140/src/tb/hussar_eca_tb.sv"]
+plusargs = ["+test=phases +cases=build/p140/src/tests/cases", "+test=phases2 +cases=build/p140/src/tests/cases",
+    "+test=phases3 +cases=build/p140/src/tests/cases", "+test=phases4 +cases=build/p140/src/tests/cases"]
 
 # The outside reset clears both stages of the synchronizer at once, and only its second stage releases the block.
 [[crossing]]
@@ -102,100 +105,100 @@ max = 1134.0
 # floorplan
 [[fault]]
 name = "floorplan_flip_memory"
-build = "python3 tests/cases/bad_floorplan.py --plant flip_memory build/flow/7_place_global.def"
-command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+build = "python3 tests/cases/bad_floorplan.py --plant flip_memory build/p140/build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/p140/build/flow/2_floorplan.def build/p140/build/flow/7_place_global.def"
 says = "memories: u_cal_ram is in FS"
-needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+needs = ["build/p140/build/flow/2_floorplan.def", "build/p140/build/flow/7_place_global.def"]
 
 [[fault]]
 name = "floorplan_memory_into_halo"
-build = "python3 tests/cases/bad_floorplan.py --plant memory_into_halo build/flow/7_place_global.def"
-command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+build = "python3 tests/cases/bad_floorplan.py --plant memory_into_halo build/p140/build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/p140/build/flow/2_floorplan.def build/p140/build/flow/7_place_global.def"
 says = "between u_lb0_ram and u_mix_ram, under 40.0"
-needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+needs = ["build/p140/build/flow/2_floorplan.def", "build/p140/build/flow/7_place_global.def"]
 
 [[fault]]
 name = "floorplan_pin_on_wrong_edge"
-build = "python3 tests/cases/bad_floorplan.py --plant pin_on_wrong_edge build/flow/7_place_global.def"
-command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+build = "python3 tests/cases/bad_floorplan.py --plant pin_on_wrong_edge build/p140/build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/p140/build/flow/2_floorplan.def build/p140/build/flow/7_place_global.def"
 says = "pins: off the west edge"
-needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+needs = ["build/p140/build/flow/2_floorplan.def", "build/p140/build/flow/7_place_global.def"]
 
 [[fault]]
 name = "floorplan_broken_chain"
-build = "python3 tests/cases/bad_floorplan.py --plant broken_chain build/flow/7_place_global.def"
-command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+build = "python3 tests/cases/bad_floorplan.py --plant broken_chain build/p140/build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/p140/build/flow/2_floorplan.def build/p140/build/flow/7_place_global.def"
 says = "does not reach scan_out"
-needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+needs = ["build/p140/build/flow/2_floorplan.def", "build/p140/build/flow/7_place_global.def"]
 
 [[fault]]
 name = "floorplan_top_metal2"
-build = "python3 tests/cases/bad_floorplan.py --plant top_metal2 build/flow/7_place_global.def"
-command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+build = "python3 tests/cases/bad_floorplan.py --plant top_metal2 build/p140/build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/p140/build/flow/2_floorplan.def build/p140/build/flow/7_place_global.def"
 says = "layers: supply wires on TopMetal2"
-needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+needs = ["build/p140/build/flow/2_floorplan.def", "build/p140/build/flow/7_place_global.def"]
 
 [[fault]]
 name = "floorplan_square_outline"
-build = "python3 tests/cases/bad_floorplan.py --plant square_outline build/flow/7_place_global.def"
-command = "python3 flow/check_floorplan.py --start build/flow/2_floorplan.def build/flow/7_place_global.def"
+build = "python3 tests/cases/bad_floorplan.py --plant square_outline build/p140/build/flow/7_place_global.def"
+command = "python3 flow/check_floorplan.py --start build/p140/build/flow/2_floorplan.def build/p140/build/flow/7_place_global.def"
 says = "not 2:1"
-needs = ["build/flow/2_floorplan.def", "build/flow/7_place_global.def"]
+needs = ["build/p140/build/flow/2_floorplan.def", "build/p140/build/flow/7_place_global.def"]
 
 # fanout
 [[fault]]
 name = "fanout_thirty_sinks"
-build = "make layout-fault-plant LAYOUT_FAULT=thirty_sinks"
-command = "make layout-check-fanout"
+build = "make -C build/p140/src layout-fault-plant LAYOUT_FAULT=thirty_sinks"
+command = "make -C build/p140/src layout-check-fanout"
 says = "drive more than 24 sinks, the worst 30 (fault_flop/Q)"
-needs = ["build/flow/final.v"]
+needs = ["build/p140/build/flow/final.v"]
 
 # TopMetal2
 [[fault]]
 name = "top_metal2_box"
-build = "make layout-fault-plant LAYOUT_FAULT=top_metal2_box"
-command = "make layout-check-top-metal2"
+build = "make -C build/p140/src layout-fault-plant LAYOUT_FAULT=top_metal2_box"
+command = "make -C build/p140/src layout-check-top-metal2"
 says = "TopMetal2: 1 shapes in the GDS"
-needs = ["build/flow/final.gds", "build/flow/final.def"]
+needs = ["build/p140/build/flow/final.gds", "build/p140/build/flow/final.def"]
 
 [[fault]]
 name = "top_metal2_strap"
-build = "make layout-fault-plant LAYOUT_FAULT=top_metal2_strap"
-command = "make layout-check-top-metal2"
+build = "make -C build/p140/src layout-fault-plant LAYOUT_FAULT=top_metal2_strap"
+command = "make -C build/p140/src layout-check-top-metal2"
 says = "TopMetal2: 1 statements in the DEF"
-needs = ["build/flow/final.gds", "build/flow/final.def"]
+needs = ["build/p140/build/flow/final.gds", "build/p140/build/flow/final.def"]
 
 # clock offset
 # The copy has no parasitics of the sign-off run, so the flow's own extraction stands in at slow and at fast.
 [[fault]]
 name = "clock_offset_late_memory_clocks"
-build = "make layout-fault-plant LAYOUT_FAULT=late_memory_clocks CHECK_SPEF_SLOW=build/flow/final.spef CHECK_SPEF_FAST=build/flow/final.spef"
-command = "make layout-check-clocks CHECK_SPEF_SLOW=build/flow/final.spef CHECK_SPEF_FAST=build/flow/final.spef"
+build = "make -C build/p140/src layout-fault-plant LAYOUT_FAULT=late_memory_clocks CHECK_SPEF_SLOW=build/flow/final.spef CHECK_SPEF_FAST=build/flow/final.spef"
+command = "make -C build/p140/src layout-check-clocks CHECK_SPEF_SLOW=build/flow/final.spef CHECK_SPEF_FAST=build/flow/final.spef"
 says = "after the registers at slow"
-needs = ["build/flow/final.def", "build/flow/2_floorplan.def", "build/flow/final.spef"]
+needs = ["build/p140/build/flow/final.def", "build/p140/build/flow/2_floorplan.def", "build/p140/build/flow/final.spef"]
 
 # copies only of registers with a reset
 # The reset set, the scan stitch and the clone stage each stop on a register without a reset that the layout would copy.
 [[fault]]
 name = "reset_set_without_reset"
-build = "make reset-fault-plant RESET_FAULT=synth"
-command = "make check-reset-set"
+build = "make -C build/p140/src reset-fault-plant RESET_FAULT=synth"
+command = "make -C build/p140/src check-reset-set"
 says = "registers that the layout may copy have no reset: u_back.u_egress.advance"
-needs = ["build/flow/synth/hussar_eca.v"]
+needs = ["build/p140/build/flow/synth/hussar_eca.v"]
 
 [[fault]]
 name = "reset_stitch_without_reset"
-build = "make reset-fault-plant RESET_FAULT=stitch"
-command = "make check-reset-stitch"
+build = "make -C build/p140/src reset-fault-plant RESET_FAULT=stitch"
+command = "make -C build/p140/src check-reset-stitch"
 says = "scan: u_back.u_egress.advance$_DFF_PP0_ has no reset and drives"
-needs = ["build/flow/5_place_first.odb"]
+needs = ["build/p140/build/flow/5_place_first.odb"]
 
 [[fault]]
 name = "reset_clone_without_reset"
-build = "make reset-fault-plant RESET_FAULT=clone"
-command = "make check-reset-clone"
+build = "make -C build/p140/src reset-fault-plant RESET_FAULT=clone"
+command = "make -C build/p140/src check-reset-clone"
 says = "clone: 1 flops without a reset would be copied: u_back.u_egress.advance$_DFF_PP0_"
-needs = ["build/flow/8_place_detail.odb"]
+needs = ["build/p140/build/flow/8_place_detail.odb"]
 
 # The current-density check has no fault here, since it reads the sign-off run's own ir folder, which the copy lacks.
 
@@ -203,37 +206,84 @@ needs = ["build/flow/8_place_detail.odb"]
 # The spares of eight clusters in the south band are taken out of a copy of the final DEF.
 [[fault]]
 name = "spares_region"
-build = "make layout-fault-plant LAYOUT_FAULT=spares_region"
-command = "make layout-check-spares"
+build = "make -C build/p140/src layout-fault-plant LAYOUT_FAULT=spares_region"
+command = "make -C build/p140/src layout-check-spares"
 says = "listed cells missing from COMPONENTS"
-needs = ["build/flow/final.def", "build/flow/reports/spares.txt"]
+needs = ["build/p140/build/flow/final.def", "build/p140/build/flow/reports/spares.txt"]
 
 # clock slew
 [[fault]]
 name = "clock_slew_unreadable_limit"
-build = "make layout-fault-plant LAYOUT_FAULT=unreadable_limit"
-command = "make layout-check-clock-slew"
+build = "make -C build/p140/src layout-fault-plant LAYOUT_FAULT=unreadable_limit"
+command = "make -C build/p140/src layout-check-clock-slew"
 says = "cannot read the value of 'set_max_transition -clock_path"
 
 # scan chains
 [[fault]]
 name = "scan_cut"
-build = "python3 tb/scan/scan_chains.py --netlist build/flow/final.v --plant cut"
-command = "make scan-check"
+build = "python3 tb/scan/scan_chains.py --netlist build/p140/build/flow/final.v --plant cut"
+command = "make -C build/p140/src scan-check"
 says = "SCAN FAIL: chain 4:"
-needs = ["build/flow/final.v"]
+needs = ["build/p140/build/flow/final.v"]
 
 [[fault]]
 name = "scan_shift"
-build = "python3 tb/scan/scan_chains.py --netlist build/flow/final.v --plant shift"
-command = "make scan-check"
+build = "python3 tb/scan/scan_chains.py --netlist build/p140/build/flow/final.v --plant shift"
+command = "make -C build/p140/src scan-check"
 says = "chain 4: bit"
-needs = ["build/flow/final.v"]
+needs = ["build/p140/build/flow/final.v"]
 
 # four-state reset
 [[fault]]
 name = "xcheck_no_reset"
-build = "python3 tb/xcheck/remove_reset.py build/flow/final.v build/flow/final.v"
-command = "make xcheck"
+build = "python3 tb/xcheck/remove_reset.py build/p140/build/flow/final.v build/p140/build/flow/final.v"
+command = "make -C build/p140/src xcheck"
 says = "err_frame x"
-needs = ["build/flow/final.v"]
+needs = ["build/p140/build/flow/final.v"]
+
+# Faults of the output gain, each caught by the testbench
+[[fault]]
+name = "gain_saturation_missing"
+patch = "p140/faults/saturation_missing.patch"
+fails = "bench"
+
+[[fault]]
+name = "gain_early"
+patch = "p140/faults/gain_early.patch"
+fails = "bench"
+
+[[fault]]
+name = "gain_not_reset"
+patch = "p140/faults/gain_not_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "gain_bit3_shift"
+patch = "p140/faults/bit3_shift.patch"
+fails = "bench"
+
+[[fault]]
+name = "gain_on_header"
+patch = "p140/faults/gain_on_header.patch"
+fails = "bench"
+
+[[fault]]
+name = "gain_on_echo"
+patch = "p140/faults/gain_on_echo.patch"
+fails = "bench"
+
+[[fault]]
+name = "gain_buffer_only"
+patch = "p140/faults/buffer_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "gain_direct_only"
+patch = "p140/faults/direct_only.patch"
+fails = "bench"
+
+# The reorder's backlog count one bit short, caught by the short_lines run
+[[fault]]
+name = "backlog_short"
+patch = "p140/faults/backlog_short.patch"
+fails = "bench"

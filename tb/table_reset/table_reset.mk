@@ -1,6 +1,6 @@
 # Table memories through resets between clock edges, on the RTL of one part's tree, from the repository root
 
-TABLE_RESET_TREE ?= build/eco2/src
+TABLE_RESET_TREE ?= build/p140/src
 TABLE_RESET_DESIGN = $(TABLE_RESET_TREE)/design.json
 TABLE_RESET_BUILD = build/verif/table_reset/$(notdir $(patsubst %/src,%,$(abspath $(TABLE_RESET_TREE))))
 TABLE_RESET_SEED ?= 1
@@ -62,9 +62,9 @@ table-reset-verilator:
 	$(call table_reset_verdict,$(TABLE_RESET_BUILD)/verilator.log,$$status,table-reset-verilator)
 
 # the 140 MHz part, the grade and the derivative, each in its own tree; fails if any of them does
-table-reset-parts: eco2-source g166-source c128-source
+table-reset-parts: p140-source g166-source c128-source
 	@status=0; \
-	for tree in $(ECO2_SRC) $(G166_TREE) $(C128_TREE); do \
+	for tree in $(P140_TREE) $(G166_TREE) $(C128_TREE); do \
 	  $(MAKE) --no-print-directory table-reset TABLE_RESET_TREE=$$tree || status=1; \
 	done; \
 	exit $$status
