@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # mode
-# Shift selects the scan data inputs of every flop and holds the clock gates open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here: it is timed as an input with the shift budget, so its change between shift and capture
+# meets setup and hold at every flop, clock gate and memory.
 # Test mode bypasses the reset synchronizer, so rst_n drives the reset of every flop.
 set_case_analysis 1 [get_ports test_mode]
 
