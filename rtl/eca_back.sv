@@ -8,12 +8,14 @@
 module eca_back (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        scan_en,
 
   input  logic        stream_valid,
   input  logic [33:0] stream_beat,
   input  logic [7:0]  stream_position,
   output logic        advance,
+  output logic        table_advance,
 
   output logic        out_valid,
   output logic [33:0] out_data,
@@ -212,15 +214,17 @@ module eca_back (
   end
 
   eca_egress u_egress (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .result_valid (result_valid),
-    .result_beat  (result_beat),
-    .advance      (advance),
-    .out_valid    (out_valid),
-    .out_data     (out_data),
-    .out_ready    (out_ready)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rst_clocked_n (rst_clocked_n),
+    .scan_en       (scan_en),
+    .result_valid  (result_valid),
+    .result_beat   (result_beat),
+    .advance       (advance),
+    .table_advance (table_advance),
+    .out_valid     (out_valid),
+    .out_data      (out_data),
+    .out_ready     (out_ready)
   );
 
 endmodule

@@ -6,11 +6,13 @@
 module eca_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        scan_en,
 
   input  logic        result_valid,
   input  logic [33:0] result_beat,
   output logic        advance,
+  output logic        table_advance,
 
   output logic        out_valid,
   output logic [33:0] out_data,
@@ -75,6 +77,17 @@ module eca_egress (
       end
       // room for one more beat whatever out_ready does next
       advance <= occupancy_next <= 3'(DEPTH);
+    end
+  end
+
+  // Copy of advance for the table memories' enables. It takes the reset only at an edge, so that
+  // those enables never change between edges, and it equals advance from the edge after
+  // rst_clocked_n rises on.
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
+      table_advance <= 1'b0;
+    end else begin
+      table_advance <= occupancy_next <= 3'(DEPTH);
     end
   end
 

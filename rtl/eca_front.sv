@@ -7,6 +7,7 @@
 module eca_front (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        scan_en,
 
   input  logic        in_valid,
@@ -15,6 +16,7 @@ module eca_front (
   output logic        err_frame,
 
   input  logic        advance,
+  input  logic        table_advance,
   output logic        stream_valid,
   output logic [33:0] stream_beat,
   output logic [7:0]  stream_position
@@ -119,6 +121,7 @@ module eca_front (
   eca_reorder u_reorder (
     .clk               (clk),
     .rst_n             (rst_n),
+    .rst_clocked_n     (rst_clocked_n),
     .scan_en           (scan_en),
     .advance           (advance),
     .head_valid        (head_valid),
@@ -148,8 +151,10 @@ module eca_front (
   eca_calibration u_calibration (
     .clk               (clk),
     .rst_n             (rst_n),
+    .rst_clocked_n     (rst_clocked_n),
     .scan_en           (scan_en),
     .advance           (advance),
+    .table_advance     (table_advance),
     .lookup_valid      (lookup_valid),
     .lookup_kind       (lookup_kind),
     .lookup_channel    (lookup_channel),
@@ -174,8 +179,10 @@ module eca_front (
   eca_mixing u_mixing (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_clocked_n    (rst_clocked_n),
     .scan_en          (scan_en),
     .advance          (advance),
+    .table_advance    (table_advance),
     .total_valid      (total_valid),
     .total_kind       (total_kind),
     .total_channel    (total_channel),

@@ -7,6 +7,7 @@ module eca_reorder
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_clocked_n,
   input  logic             scan_en,
   input  logic             advance,
 
@@ -137,15 +138,22 @@ module eca_reorder
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_read <= 1'b0;
-      lookup_valid <= 1'b0;
       pending_valid <= 1'b0;
       reordered_valid <= 1'b0;
     end else if (advance) begin
       fetch_valid <= streaming | take_echo | take_header;
       fetch_read <= streaming & ~position[0];
-      lookup_valid <= fetch_valid;
       pending_valid <= lookup_valid;
       reordered_valid <= pending_valid;
+    end
+  end
+
+  // The calibration table's enables are formed from this bit, so it takes the reset at an edge.
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
+      lookup_valid <= 1'b0;
+    end else if (advance) begin
+      lookup_valid <= fetch_valid;
     end
   end
 

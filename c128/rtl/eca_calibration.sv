@@ -7,8 +7,10 @@ module eca_calibration
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        scan_en,
   input  logic        advance,
+  input  logic        table_advance,
 
   // table request
   input  logic        lookup_valid,
@@ -61,9 +63,13 @@ module eca_calibration
   logic [15:0]        product_value;
   logic               total_odd;
 
-  // table access, in the slot of the item
-  assign table_read = advance && lookup_valid && lookup_kind == BEAT_SAMPLE;
-  assign table_write = advance && lookup_valid && lookup_kind == BEAT_CONFIG
+  // Table access, in the slot of the item. The enables come only from flops that take the reset
+  // at an edge of clk, so that the memory's enables and clock gate change only just after an edge,
+  // also when rst_n falls between edges. rst_clocked_n also ends every access from the edge after
+  // the one that takes the reset, so that neither an item held in a stall nor a stage loaded from
+  // registers already in reset is written to the table.
+  assign table_read = rst_clocked_n && table_advance && lookup_valid && lookup_kind == BEAT_SAMPLE;
+  assign table_write = rst_clocked_n && table_advance && lookup_valid && lookup_kind == BEAT_CONFIG
     && lookup_target <= TARGET_OFFSET_Q;
   assign table_mask = {
     {16{lookup_target == TARGET_OFFSET_Q}},
@@ -143,12 +149,19 @@ module eca_calibration
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-      total_valid <= 1'b0;
       calibrated_valid <= 1'b0;
     end else if (advance) begin
       product_valid <= reordered_valid;
-      total_valid <= product_valid;
       calibrated_valid <= total_valid;
+    end
+  end
+
+  // The mixing table's enables are formed from this bit, so it takes the reset at an edge.
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
+      total_valid <= 1'b0;
+    end else if (advance) begin
+      total_valid <= product_valid;
     end
   end
 

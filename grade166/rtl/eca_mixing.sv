@@ -8,8 +8,10 @@ module eca_mixing
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        scan_en,
   input  logic        advance,
+  input  logic        table_advance,
 
   // table request
   input  logic        total_valid,
@@ -61,9 +63,10 @@ module eca_mixing
   logic [1:0]         sum_kind;
   logic               stream_sample;
 
-  // table access, in the slot of the item
-  assign table_read = advance && total_valid && total_kind == BEAT_SAMPLE;
-  assign table_write = advance && total_valid && total_kind == BEAT_CONFIG
+  // Table access, in the slot of the item, from flops that take the reset at an edge of clk as
+  // calibration's table access does
+  assign table_read = rst_clocked_n && table_advance && total_valid && total_kind == BEAT_SAMPLE;
+  assign table_write = rst_clocked_n && table_advance && total_valid && total_kind == BEAT_CONFIG
     && total_target >= TARGET_M00 && total_target <= TARGET_M11;
   assign table_mask = {
     {16{total_target == TARGET_M11}},
