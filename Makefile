@@ -23,7 +23,7 @@ include eco/eco2.mk
 -include c128/c128.mk
 
 SIGNOFF_BUILD ?= build/signoff
-CI_TARGETS := check-tools ci-p140 ci-directed ci-p140-flow ci-g166 ci-c128
+CI_TARGETS := check-tools ci-p140 ci-directed ci-p140-flow ci-g166 ci-c128 table-reset-parts
 
 .PHONY: ci ci-directed phases-cases
 

@@ -287,3 +287,12 @@ fails = "bench"
 name = "backlog_short"
 patch = "p140/faults/backlog_short.patch"
 fails = "bench"
+
+# The calibration table's enables from the pipeline's advance, whose reset is asynchronous, caught by the table memory
+# testbench, which drops rst_n between clock edges
+[[fault]]
+name = "table_enable_async"
+patch = "p140/faults/table_enable_async.patch"
+command = "make table-reset TABLE_RESET_TREE=build/p140/src"
+says = "TABLE RESET FAIL u_cal_ram"
+needs = ["build/p140/src/design.json"]

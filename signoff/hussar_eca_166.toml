@@ -156,3 +156,12 @@ needs = ["build/g166/build/flow/5_place_first.odb", "build/g166/build/flow/repor
 name = "backlog_short"
 patch = "grade166/faults/backlog_short.patch"
 fails = "bench"
+
+# The calibration table's enables from the pipeline's advance, whose reset is asynchronous, caught by the table memory
+# testbench, which drops rst_n between clock edges
+[[fault]]
+name = "table_enable_async"
+patch = "grade166/faults/table_enable_async.patch"
+command = "make table-reset TABLE_RESET_TREE=build/g166/src"
+says = "TABLE RESET FAIL u_cal_ram"
+needs = ["build/g166/src/design.json"]

@@ -167,3 +167,12 @@ needs = ["build/c128/build/flow/2_floorplan.def", "build/c128/build/flow/7_place
 name = "backlog_short"
 patch = "c128/faults/backlog_short.patch"
 fails = "bench"
+
+# The calibration table's enables from the pipeline's advance, whose reset is asynchronous, caught by the table memory
+# testbench, which drops rst_n between clock edges
+[[fault]]
+name = "table_enable_async"
+patch = "c128/faults/table_enable_async.patch"
+command = "make table-reset TABLE_RESET_TREE=build/c128/src"
+says = "TABLE RESET FAIL u_cal_ram"
+needs = ["build/c128/src/design.json"]
