@@ -53,6 +53,8 @@ phases-cases:
 .PHONY: signoff signoff-base
 SIGNOFF_FULL ?= $(SIGNOFF_BUILD)/full
 SIGNOFF_FLAGS ?=
+# threads of each part's sign-off run; three parts side by side take 5 each on 15 cores
+SIGNOFF_JOBS ?= 8
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-p140 || status=1; \

@@ -31,7 +31,7 @@ C128_GIT := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR)
 signoff-c128: c128-source
 	@$(C128_MAKE) gds equivalence-final clone-proof clone-proof-fails
 	@status=0; \
-	signoff run $(C128_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(C128_SIGNOFF) || status=1; \
+	signoff run $(C128_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(C128_SIGNOFF) || status=1; \
 	$(C128_GIT) $(C128_MAKE) handoff handoff-timing HANDOFF_RUN=$(C128_RUN) || status=1; \
 	$(C128_MAKE) layout-checks CHECK_SIGNOFF=$(C128_RUN) || status=1; \
 	$(C128_MAKE) scan-check xcheck || status=1; \

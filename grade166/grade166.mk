@@ -34,7 +34,7 @@ G166_GIT := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR)
 signoff-g166: g166-source
 	@$(G166_MAKE) gds equivalence-final
 	@status=0; \
-	signoff run $(G166_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(G166_SIGNOFF) || status=1; \
+	signoff run $(G166_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(G166_SIGNOFF) || status=1; \
 	$(G166_GIT) $(G166_MAKE) handoff handoff-timing HANDOFF_RUN=$(G166_RUN) || status=1; \
 	$(G166_MAKE) layout-checks CHECK_SIGNOFF=$(G166_RUN) || status=1; \
 	$(G166_MAKE) scan-check xcheck || status=1; \

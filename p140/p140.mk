@@ -33,7 +33,7 @@ P140_GIT := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR)
 signoff-p140: p140-source
 	@$(P140_MAKE) gds equivalence-final
 	@status=0; \
-	signoff run $(P140_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(P140_SIGNOFF) || status=1; \
+	signoff run $(P140_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(P140_SIGNOFF) || status=1; \
 	$(P140_GIT) $(P140_MAKE) handoff handoff-timing HANDOFF_RUN=$(P140_RUN) || status=1; \
 	$(P140_MAKE) layout-checks CHECK_SIGNOFF=$(P140_RUN) || status=1; \
 	$(P140_MAKE) scan-check xcheck || status=1; \
