@@ -8,9 +8,10 @@ changes for release 1.2 (the read path through stalls, the gated macro clocks,
 the coil map's gate and the frozen outline) were reviewed the same way, and so
 was the plan of late change 1 (DR20 to DR25), that of speed grade 166
 (DR30 to DR33), that of derivative C128 (DR34 to DR39) and that of late
-change 2 (DR40 to DR44). The last
-column names the testbench run, assertion or layout run that covers it. The
-runs are described in the test plan.
+change 2 (DR40 to DR44). DR45 to DR47 are faults found in the laid-out parts
+of release 1.7, the grade and C128, which release 1.8 repairs in all three.
+The last column names the testbench run, assertion or layout run that covers
+it. The runs are described in the test plan.
 
 .. list-table::
    :header-rows: 1
@@ -375,8 +376,9 @@ runs are described in the test plan.
        and RTL files lie over 1.3's and 1.4's. 1.3's RTL, constraints, flow
        scripts and settings and synthesis script stay byte for byte as in
        1.4's commit ``d3ae7c1``.
-     - ``make frozen-sources`` in the release run, besides the rebuilt
-       layouts' hashes (run 034).
+     - ``make frozen-sources`` in the release runs up to release 1.7,
+       besides the rebuilt layouts' hashes (run 034). Release 1.8 changes
+       those sources for its repairs and drops the check.
 
    * - DR34
      - The stall sweeps gave drop ``k`` the length ``1 + (k mod 3)``, which
@@ -497,6 +499,54 @@ runs are described in the test plan.
        These are unrouted and routed again, and counted by kind.
      - ``routing`` and ``lvs`` of ``hussar_eca_eco2`` (run 045) and the ECO
        record's net counts (run 043).
+   * - DR45
+     - The interface holds ``L`` constant after short lines too, at most
+       ``42 + 2*W``. After two full lines, three headers each cut short by
+       the next with one configuration beat behind it, and full lines, the
+       header of output line 4 left 38 edges after the last sample of line 5
+       (41 on the grade), and 49 with twelve beats behind the third cut
+       header only, over the bound of 48. The reorder can owe the rest of its
+       line, a closed line in each of the other three records and 16 echoes,
+       1044 items (2068 in C128), and the ingress's 10-bit ``backlog`` (11
+       bits in C128) wrapped.
+     - high
+     - The ingress sizes ``backlog`` and its issued-late sum from
+       ``4*(LINE_SAMPLES+1) + QUEUE_DEPTH``, 11 bits on 256-sample lines and
+       12 in C128.
+     - The segment of lines without samples in the ``clear`` run of every
+       part, and the fault ``backlog_short`` of every configuration, which
+       that run fails.
+   * - DR46
+     - The interface keeps the calibration and mixing tables through reset,
+       and ``rst_n`` falls at any phase of ``clk``. The table enables were
+       ``advance`` and the stage's valid bit, whose resets are asynchronous,
+       so a reset a few tenths of a nanosecond after an edge with a table
+       read, or during a table write, moved ``A_MEN``, ``A_REN``, ``A_WEN``
+       and the clock gate's enable between edges, inside the macro's setup
+       and hold window in about one reset of nine, and the word was
+       undefined.
+     - high
+     - The enables and the gate enables come from ``rst_clocked_n``, a flop
+       that samples the synchronized reset at every edge, and from
+       ``table_advance`` and the two valid bits, which take the reset from it
+       at an edge (the plan, section Clocks, reset and test).
+     - The table memory testbench on all three parts' trees in the landing
+       checks, and the fault ``table_enable_async`` of every configuration,
+       which it fails.
+   * - DR47
+     - The requirements ask for setup and hold in every mode at slow and
+       fast. Mode ``shift`` held ``scan_en`` at 1 and mode ``func`` at 0, so
+       its net to the scan flops, the clock gates' test enables and the
+       memory wrappers was a timing path in neither. With a minimum input
+       delay of 0 ns against about 1.9 ns of clock insertion, its change
+       between shift and capture could miss hold, which only the tester
+       would show.
+     - medium
+     - Mode ``shift`` times ``scan_en`` as an input with the shift budget and
+       holds only ``test_mode``. The flow leaves ``scan_en`` free during its
+       repairs, so that it has a buffer tree and hold repair.
+     - The sign-off's setup and hold checks of mode ``shift`` at slow and
+       fast on the layout of every part.
 
 Two questions from the review were not faults. The bench figure
 ``latency_cycles`` gives the minimum and maximum latency over the runs, which

@@ -9,20 +9,15 @@ the acquisition buffer. Signals inside the block use Metal1 to Metal5, its
 power grid uses Metal1 rails with Metal5 and TopMetal1 straps, and TopMetal2
 is left to the chip.
 
-This is release 1.6, which adds derivative C128 for 128-coil probes (see
-Derivative C128), beside the 140 MHz part of release 1.4 and the faster part
-of release 1.5, speed grade 166 (see Speed grade 166). The 140 MHz part's layout
-is release 1.3's with new wiring on Metal1
-to Metal3 and Via1 and Via2 only: every cell, the clock tree, the pins and
-every mask from Via3 up are exactly 1.3's (see Release 1.4). Release 1.3's
-outline, pins, pin order and TopMetal1 straps are in turn exactly those of
-releases 1.0 to 1.2, so a chip floorplan made for them needs no change. Run
-022 built and signed off the layout of release 1.3, and the tables below
-give its figures, each naming the report that it was read from. Run 025
-signed off the layout of 1.4 with the ECO's own configuration, and the
-section Release 1.4 gives what differs. The release run 026 repeated both
-sign-offs from a clean checkout of commit ``d3ae7c1`` with the same figures,
-and its hand-off views are those of release 1.4.
+This is release 1.8. It repairs three faults and lays out all three parts
+anew from synthesis (see Release 1.8): the 140 MHz part with release 1.7's
+function, speed grade 166 (see Speed grade 166) and derivative C128 for
+128-coil probes (see Derivative C128). The outline, pins, pin order and
+TopMetal1 straps of the 64-coil parts are exactly those of releases 1.0 to
+1.7, so a chip floorplan made for them needs no change. The tables below give
+the figures of the runs that they name, most of them release 1.3's run 022,
+each with the report that it was read from. The figures of release 1.8's
+layouts are in the README.
 
 What changed for the chip from release 1.2 to 1.3 is the contents of the views, not
 their shape. The abstract LEF has the same 95 pins with the same shapes and
@@ -143,6 +138,50 @@ Cells added, nets routed again none, 16          265, 470          ECO record
 Pin shapes, antenna figures    both as in 1.3    both as in 1.4    LEF compared by
                                                                    ``scripts/compare_views.py``
 ============================== ================= ================= ===============================
+
+Release 1.8
+-----------
+
+Release 1.8 repairs three faults in every part and lays out the 140 MHz part
+(release 1.7's function), speed grade 166 and derivative C128 anew, each from
+its own synthesis. It adds no function.
+
+- Latency after short lines. After three lines cut short by their next
+  header with configuration beats behind the last of them, the following
+  full lines left one cycle late for each beat, for example 49 cycles instead
+  of 37 with twelve beats. In 1.8 the latency holds after short lines too,
+  at 37 cycles on the 140 MHz part and C128 and 40 on the grade.
+- Table memories through reset. A reset that fell between clock edges during
+  table traffic could leave one calibration or mixing word undefined. In 1.8
+  the tables keep every word through any reset (see Reset), as the interface
+  gives, and a host need not write them again after a reset.
+- Scan enable. ``scan_en`` is timed in mode ``shift`` (see Scan), so its
+  change between shift and capture is held to setup and hold inside the block.
+
+The chip must do the following for 1.8.
+
+- Make every mask again for each part it uses, base layers included. The
+  layouts are new from synthesis, so no mask of an earlier release carries
+  over. The outline, the 95 pins with their edges, layers, positions and
+  order, and the TopMetal1 straps of the 64-coil parts are release 1.0's as
+  before, so the chip's floorplan, supply grid and pin routing need no
+  change. The derivative keeps its outline of release 1.6.
+- Take the new views of each part: the GDS, the netlists, the LEF, the
+  Liberty models, the SPEF, the spare list and the record of register
+  copies. No spare is in use in the new layouts. The 140 MHz part's views
+  are no ECO's, so they come without an ECO record. Each manifest names its
+  release (``1.8``, ``1.8/hussar_eca_166`` or ``1.8/hussar_eca_c128``), its
+  commit and its sign-off run.
+- Time both interfaces and the scan ports again with the new Liberty models,
+  and balance each part at the mean insertion delay of its new clock tree.
+  The shift-mode models carry setup and hold arcs on ``scan_en``, since it is
+  timed, and the chip's scan control must meet them (see Scan).
+- Run the chip's DRC, antenna and LVS checks again on the merged layout, with
+  the antenna figures of the new LEFs.
+
+The latency is the same constant as before in each part, so the host needs no
+change. The slack, power, IR drop, clock insertion and scan chains of the new
+layouts are given in the README.
 
 Speed grade 166 (release 1.5)
 -----------------------------
@@ -325,7 +364,7 @@ Core         2241.12 x 1111.32 um, 2,490,601 um2           sign-off report
 Core margins 13.44 um west and east, 11.34 um south and    final DEF
              north
 Die grid     4725 sites of 0.48 um by 300 rows of 3.78 um  final DEF
-Utilization  52.3% of the core at the start (53.5% with     floorplan, spare
+Utilization  52.3% of the core at the start (53.5% with    floorplan, spare
              the spares), 60.3% placed                     stage, sign-off
                                                            report
 ============ ============================================= =================
@@ -527,7 +566,15 @@ Port            During reset                       After ``rst_n`` rises
 
 Reset clears the control state and every register that the layout copies,
 but not the other datapath registers or the SRAMs, so the calibration and
-mixing tables keep their contents through it. The copied registers are reset
+mixing tables keep every word through any reset, whatever the phase of
+``rst_n`` against ``clk``. To make sure of that, three registers take the
+reset at a rising edge of ``clk`` rather than at once: the valid bits of the
+two table stages and the copy of the pipeline's advance signal that enables
+the tables (interface, section Reset). The enables of the two table memories
+and of their clock gates then change only just after an edge. A table access
+that is set up when ``rst_n`` falls completes at the next rising edge, and
+none follows it. No port sees these registers, so the table above holds as
+it stands. The copied registers are reset
 so that every copy agrees with its source from the reset on (the plan, section
 Registers that the layout copies). Release 1.1 added the reset to the 99 flops
 below, which had none in release 1.0, and release 1.2 added it to
@@ -550,17 +597,16 @@ With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` acts
 directly on every flop that has a reset, and ``in_ready`` then first rises at
 the first rising edge after ``rst_n`` rises.
 
-From release 1.3 the synchronized reset reaches its 895 pins through a buffer
+From release 1.3 the synchronized reset reaches its pins through a buffer
 tree built for it (the plan, section Reset tree), with the synchronizer at its
-root, where the tree's first level balances (about 680, 740 um, in the north
-band above ``u_hp_q_ram``), every pin four buffers deep and 156 buffers
-in all. Up to release 1.2 the repairs had buffered the net as they found it.
-Every reset pin still sees the release within the cycle of the
-synchronizer's edge (3.1 to 3.6 ns after the edge at the ``clk`` pin, at
-slow), so the cycles from
-``rst_n`` to the first ``in_ready`` stay as in the table. The wire from the
-``rst_n`` pin to the synchronizer is longer than before and is still bounded
-to 3.5 ns in mode ``func``.
+root and every pin four buffers deep. Up to release 1.2 the repairs had
+buffered the net as they found it. In release 1.3 the tree served 895 pins
+with 156 buffers, its root stood where the first level balances (about 680,
+740 um, in the north band above ``u_hp_q_ram``), and every reset pin saw the
+release within the cycle of the synchronizer's edge (3.1 to 3.6 ns after the
+edge at the ``clk`` pin, at slow), so the cycles from ``rst_n`` to the first
+``in_ready`` stay as in the table. Release 1.8 adds one sink, the data input
+of the flop that gives the three registers above their reset.
 
 Scan
 ----
@@ -592,15 +638,22 @@ The chains hold 6278 flops in all, 6143 registers and 135 spare flops. Two modes
 Mode   ``scan_en``   ``test_mode``  Clock     Port budgets
 ====== ============= ============== ========= ===========================================
 func   0             0              140 MHz   as under Around the block
-shift  1             1              25 MHz    16 ns on every port (40% of the 40 ns period)
+shift  timed         1              25 MHz    16 ns on every port (40% of the 40 ns period)
 ====== ============= ============== ========= ===========================================
 
 While ``scan_en`` is high the SRAMs' enables are held low, so shifting never
 writes them, and the clock gates pass the clock. Capture cycles can write the
 SRAMs, so the calibration and mixing tables must be written again after a scan
-test. Capture, with ``scan_en`` low and ``test_mode`` high, has no constraints
-of its own. Its paths are those of mode ``func`` with the reset synchronizer
-bypassed.
+test.
+
+Mode ``shift`` holds ``test_mode`` at 1 but not ``scan_en``, which is timed
+there as an input with the same 16 ns budget (0 ns minimum), counted from the
+mean clock arrival. Its change between shift and capture therefore meets
+setup and hold at every scan flop, clock gate and memory inside the block, at
+slow and fast, and the chip's scan control must drive it within that budget,
+as it drives ``scan_in``. Capture, with ``scan_en`` low and ``test_mode``
+high, has no constraints of its own beyond that. Its paths are those of mode
+``func`` with the reset synchronizer bypassed.
 
 Checks left to the chip
 -----------------------

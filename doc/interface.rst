@@ -330,11 +330,21 @@ synchronizer. ``in_ready`` and ``out_valid`` are low throughout reset and stay
 low until the synchronizer has released it. Lines in flight are lost, and the
 first line after reset is line 0 again.
 
+Three registers take the reset at a rising edge of ``clk`` instead, so that
+the enables and clock gates of the calibration and mixing tables change only
+just after an edge: the valid bits of the two table stages and the copy of
+the pipeline's advance signal that enables the tables. A flop samples the
+synchronized reset at every rising edge and blocks every table access from
+the edge at which it takes the reset, and the three registers clear at the
+edge after that. A table access that is set up when ``rst_n`` falls is
+therefore completed at the next rising edge, and no access follows it.
+
 The minimum reset length is two rising edges of ``clk`` with ``rst_n`` low.
-This clears every pipeline and handshake, because they all reset
-asynchronously, and the synchronizer takes two edges to release. With
-``test_mode`` high the synchronizer is bypassed and ``rst_n`` acts directly,
-so ``in_ready`` first rises at the first rising edge after ``rst_n`` rises.
+This clears every pipeline and handshake, because they reset asynchronously
+or, for the three registers above, at the second edge, and the synchronizer
+takes two edges to release. With ``test_mode`` high the synchronizer is
+bypassed and ``rst_n`` acts directly, so ``in_ready`` first rises at the first
+rising edge after ``rst_n`` rises.
 
 Resources that requests share
 -----------------------------

@@ -196,7 +196,7 @@ Mode   Period    ``scan_en``,     Uncertainty (setup,      Port budgets
                  ``test_mode``    hold)
 ====== ========= ================ ======================== ==========================
 func   7.14 ns   0, 0             0.2 ns, 0.05 ns          input 2.9 ns, output 3.6 ns
-shift  40 ns     1, 1             0.2 ns, 0.05 ns          40% of the period
+shift  40 ns     timed, 1         0.2 ns, 0.05 ns          40% of the period
 ====== ========= ================ ======================== ==========================
 
 On-chip variation is 5% early and late on cells and nets. Setup is closed at
@@ -205,11 +205,46 @@ slow (1.08 V, 125 C) and hold at slow and fast. The kit has no SRAM view at
 macros' fast_1p32V_m55C views. Port budgets count from the mean clock arrival
 at the registers.
 
+Mode ``shift`` holds only ``test_mode``. ``scan_en`` is timed there as an
+input with the shift budget, at most 16 ns and at least 0 ns after the mean
+clock arrival, so its change between shift and capture is held to setup and
+hold at every scan flop, clock gate and memory at both corners. Mode ``func``
+holds it at 0. The layout leaves ``scan_en`` free during its repairs, so that
+it gets a buffer tree and its paths get hold repair.
+
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer, which ``test_mode`` bypasses. Control state is reset, and so is
 every register that the layout may copy (below). Other datapath registers and
 memory contents are not. The minimum reset length is two rising edges of
 ``clk``, as the interface specification gives.
+
+A reset can fall at any phase of ``clk``, in the middle of traffic too, and
+the calibration and mixing tables must keep every word through it. An enable
+of ``u_cal_ram`` or ``u_mix_ram``, or of its clock gate, that fell between
+edges could land in the macro's setup and hold window against its clock and
+leave the word being read or written undefined. So these enables come only
+from registers that change at a rising edge:
+
+- ``u_reset_sync.rst_clocked_n``, a flop without a reset that samples the
+  synchronized reset at every rising edge. Its data input is one more sink of
+  the reset tree.
+- ``u_back.u_egress.table_advance``, a copy of ``advance`` with the same next
+  state, and the valid bits of the two table stages,
+  ``u_front.u_reorder.lookup_valid`` and
+  ``u_front.u_calibration.total_valid``. These three take the reset
+  synchronously from ``rst_clocked_n``.
+
+A table is read or written only while ``rst_clocked_n``, ``table_advance``
+and the stage's valid bit are high and the item's kind and target ask for it.
+An access that is set up when ``rst_n`` falls therefore completes at the next
+rising edge. At that edge ``rst_clocked_n`` takes the reset and holds off
+every later access, a write held in a stall or a stage loaded from registers
+already in reset included, and the three registers clear at the edge after.
+For example, when ``rst_n`` falls half a cycle after the edge that sets up a
+calibration read, ``advance`` clears at once, but ``table_advance`` and
+``lookup_valid`` hold, the read completes at the next edge, and ``A_MEN``
+falls just after it. Address, data and mask come from stage registers without
+a reset.
 
 Every flop becomes a scan flop on one of eight chains of balanced length,
 stitched by placement after the first global placement. Register banks are
@@ -539,7 +574,11 @@ flow, in the same outline.
 
 Release 1.4 changes the RTL of ``eca_ingress`` only, by a patch that make
 applies to a copy, and its layout is 1.3's with new metal (section Late
-change 1). 1.3's RTL, flow and sign-off configuration stay as they are.
+change 1). It leaves 1.3's RTL, flow and sign-off configuration unchanged.
+
+Release 1.8 changes the RTL of every part for three faults and lays out each
+part anew from synthesis, the 64-coil parts in release 1.0's outline
+(section Release 1.8).
 
 Late change 1
 -------------
@@ -556,7 +595,7 @@ specification, the model and case generator, the testbench and its runs, and
 the RTL, applied in that order. ``make eco1-source`` copies 1.3's files to
 ``build/eco1/src`` and applies them, and a patch that no longer applies stops
 the build. The locked testbench and cases under ``tb/`` and ``tests/`` stay
-1.3's, and ``make`` still rebuilds 1.3's routed layout exactly.
+1.3's.
 
 The ECO is a chain of make stages on 1.3's final layout from the base build,
 and nothing in it is edited by hand.
@@ -636,7 +675,7 @@ holds the layout to 1.3's with its ``[frozen]`` table (ports, pins, pin
 order, outline, clock tree and base layers, with the held masks) and its own
 goals: no cell added, removed, moved or resized, and at most 20 nets routed
 again. The patch changes 16 nets, and the ceiling leaves room for two spare
-buffers of timing repair. ``make signoff`` runs both configurations.
+buffers of timing repair.
 
 Speed grade 166
 ---------------
@@ -720,16 +759,15 @@ files from ``grade166/``: its RTL modules, its stage scripts and its
 functional constraints. The tree's own make rules, which are 1.3's, then
 build the grade in ``build/g166/build``, so every stage of the grade runs 1.3's
 scripts except those that the grade replaces, and ``diff`` of a file in
-``grade166/`` against 1.4's patched copy shows each change. 1.3's RTL,
-constraints, flow scripts and synthesis script stay byte for byte as in
-1.4's commit ``d3ae7c1`` (``make frozen-sources``), and ``make`` still
-rebuilds 1.3's and 1.4's layouts exactly.
+``grade166/`` against 1.4's patched copy shows each change. A change to one
+of 1.3's files therefore reaches the grade too, unless the grade replaces
+that file, whose own copy must then take the change.
 
 The grade's testbench is 1.4's: the locked testbench and cases with late
 change 1's patches, which are locked too. The grade is signed off in its own
 configuration, ``signoff/hussar_eca_166.toml``, with its own locked limits,
 a ``[frozen]`` table against release 1.0's start view and 1.3's outline
-goals, and ``make signoff`` signs off 1.3, the ECO and the grade.
+goals, and ``make signoff`` signs it off beside the other two parts.
 
 Derivative C128
 ---------------
@@ -753,17 +791,18 @@ seven-bit entries, and a map write with an index of 128 or more changes
 nothing. The baseline and interpolation clamp at coil 127, and framing closes
 a line at its 512th sample.
 
-The RTL changes widths, not structure. The package derives the coil,
-position and bank word widths from ``COILS = 128``, and one function,
-``beat_index``, decodes the nine-bit index for every unit. The ingress counts
-512 samples and models the reorder's backlog with two more bits, and the
-line buffers keep two lines in slots of 256 words with 1.3's schedule. The
-one new circuit is the coil map read. The position counter now selects one
-of 128 entries for the table address ``4*map[g] + f`` and the reorder read,
-and a seven-level decode from the counter would sit in front of 896 register
-bits. So two one-hot select registers (8 and 16 bits) move with the
-position, and the map is read through their AND, with no decode between the
-counter and the map. An assertion holds the selects to the position.
+The RTL changes widths, not structure. The package derives the coil, position
+and bank word widths from ``COILS = 128``, and one function, ``beat_index``,
+decodes the nine-bit index for every unit. The ingress counts 512 samples and
+sizes its model of the reorder's backlog from the package, at most 2068 items
+in 12 bits against 1044 items in 11 bits on the 64-coil parts (section Release
+1.8). The line buffers keep two lines in slots of 256 words with 1.3's
+schedule. The one new circuit is the coil map read. The position counter now
+selects one of 128 entries for the table address ``4*map[g] + f`` and the
+reorder read, and a seven-level decode from the counter would sit in front of
+896 register bits. So two one-hot select registers (8 and 16 bits) move with
+the position, and the map is read through their AND, with no decode between
+the counter and the map. An assertion holds the selects to the position.
 
 The latency stays 37 edges at ``W = 3`` (bound 48), since the look-ahead
 counts coils, not channels, and every run measures the same figure.
@@ -827,8 +866,9 @@ Spares and reset tree
 
 The spare rule is 1.3's, every kind within 100 um of every row position, and
 gives 169 clusters (157 on the grid) on the larger core. The reset tree is
-built by 1.3's rule for 1506 sinks, 512 of them the new coil map bits: three
-levels of six branches below the root, 259 buffers, every sink at depth 4.
+built by 1.3's rule. In run 038 it served 1506 sinks, 512 of them the new coil
+map bits, with three levels of six branches below the root, 259 buffers and
+every sink at depth 4.
 
 Build
 ~~~~~
@@ -842,9 +882,7 @@ checks from ``c128/`` over that. It renames the top to ``hussar_eca_c128`` in
 the flow, hand-off and equivalence scripts and the testbenches, and the
 memory cells in every script, and makes the cases with the derivative's
 model. The tree's own make rules then build the derivative in
-``build/c128/build``. 1.3's, the ECO's and the grade's sources stay as
-released (``make frozen-sources``), and ``make`` still rebuilds their
-layouts exactly.
+``build/c128/build``.
 
 Late change 2
 -------------
@@ -864,9 +902,9 @@ multiplexers and 120 spare cells in all. So it cannot be metal-only: the ECO
 places new cells in free sites of 1.4's layout and routes on Metal1 to
 Metal5. The pins, the outline and the TopMetal1 straps stay as they are.
 The patches live in ``eco/eco2/`` and apply over late change 1's copy, and
-the layout steps are the scripts in ``eco/layout/``. 1.3, 1.4, the grade and
-the derivative stay as released, and a write to target 11 still changes
-nothing on those.
+the layout steps are the scripts in ``eco/layout/``. The grade and the
+derivative have no output gain, and a write to target 11 changes nothing on
+them.
 
 RTL
 ~~~
@@ -959,6 +997,93 @@ TopMetal1 layers to 1.4's final layout. Its goals and the ECO's record
 cell moved or resized (the rule allows 1%), the clock tree, reset tree, tie
 cells and unused spares in place and size, and every net whose wiring
 changed on the list of nets routed again.
+
+Release 1.8
+-----------
+
+Release 1.8 repairs three faults in every part that has been laid out and
+lays out all three parts anew from synthesis. It adds no function. The test
+plan gives the check of each repair.
+
+Latency after lines without samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To start full lines exactly two edges after their last sample, the ingress
+models the reorder as a server of one item a cycle and keeps the items that
+it still owes in ``backlog`` (``eca_ingress``): a header and a position for
+each channel of a line, and an echo for each configuration beat. The reorder
+can owe at most the rest of the line it reads, a closed line in each of the
+other three line records and a full queue of echoes, which is
+``4*(LINE_SAMPLES+1) + QUEUE_DEPTH``. That is 1044 items on lines of 256
+samples and 2068 on C128's lines of 512, so the count takes 11 bits in the
+64-coil parts and 12 in C128, from the package's sizes, and its issued-late
+sum one bit more.
+
+Up to release 1.7 the count had 10 bits (11 in C128). It wrapped when three
+lines cut short by their next header were counted with echoes behind the
+last of them, and the ingress then took the last sample of the next full
+line while the reorder still owed those echoes and the end of the cut line.
+That line and every one after it left one edge late for each echo, 49 edges
+instead of 37 with twelve echoes.
+
+Table memories through reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The enables of the calibration and mixing tables and of their clock gates
+take the reset only at a rising edge (section Clocks, reset and test). Up to
+release 1.7 they were formed from ``advance`` and the two valid bits, which
+cleared as soon as ``rst_n`` fell, so about one reset in nine during table
+traffic cut the macro's setup or hold. The grade makes the same change in its
+own calibration and mixing, where ``total_valid`` follows the partial stage,
+and so does C128. Synthesis keeps ``rst_clocked_n``, ``table_advance`` and
+both valid bits in every part.
+
+Scan enable
+~~~~~~~~~~~
+
+Up to release 1.7 mode ``shift`` held ``scan_en`` at 1, so in neither mode
+was its net to the scan flops, the clock gates' test enables and the memory
+wrappers a timing path. From release 1.8 mode ``shift`` times it with the
+shift budget (section Clocks, reset and test), at slow and at fast.
+
+New layouts
+~~~~~~~~~~~
+
+The repairs change the RTL and constraints of every part, so each part is
+laid out whole from its own synthesis, in a tree of its own, and signed off
+in its own configuration. ``make signoff`` runs the three.
+
+========= ========================== ============================================ ================================
+Part      Tree                       Sources and flow                             Sign-off configuration
+========= ========================== ============================================ ================================
+140 MHz   ``p140/p140.mk``,          late change 2's patched copy, which is 1.3's ``signoff/hussar_eca.toml``
+          ``build/p140/src``         sources with late changes 1 and 2, with
+                                     1.3's flow, constraints and outline at
+                                     7.14 ns
+Grade 166 ``grade166/grade166.mk``,  1.4's patched copy with the grade's files,   ``signoff/hussar_eca_166.toml``
+          ``build/g166/src``         at 6.0 ns (section Speed grade 166)
+C128      ``c128/c128.mk``,          1.4's patched copy with the derivative's     ``signoff/hussar_eca_c128.toml``
+          ``build/c128/src``         patches and files (section Derivative C128)
+========= ========================== ============================================ ================================
+
+The 140 MHz part is no ECO in this release. Its configuration holds release
+1.0's outline, pins, pin order and TopMetal1 straps with the ``[frozen]``
+table, plants 1.3's floorplan, layout, scan and reset faults on its tree, and
+adds the eight faults of the output gain (``p140/faults``). The patches in
+``eco/eco1`` and ``eco/eco2`` still make its sources.
+
+The ECO stages of releases 1.4 and 1.7 stay in the tree with their layout
+scripts and configurations (``eco/``, ``signoff/hussar_eca_eco1.toml`` and
+``signoff/hussar_eca_eco2.toml``), but neither ``make signoff`` nor the
+landing checks build them. They work on 1.3's and 1.4's routed layouts and
+run at release 1.7's commit ``7db4ae0``. The checks that held 1.3's and the
+grade's sources to the commits of releases 1.4 and 1.5 are dropped, since
+the repairs change those sources.
+
+The landing checks run the 140 MHz part's function checks and stall sweeps,
+its flow through global placement with the equivalence proof, the early
+sign-off run and the planted flow faults in its tree, the function checks of
+the grade and of C128, and the table memory testbench on all three trees.
 
 Hierarchy
 ---------

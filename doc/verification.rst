@@ -95,7 +95,9 @@ drop comes after at least two measured lines.
 
 A short line still leaves as 257 beats. The latency is measured all the same
 for the full line that follows it with no input gap, because the
-specification defines it for every full line ``n+1``.
+specification defines it for every full line ``n+1``. The ``clear`` run of
+each part measures it after runs of lines without samples (section Release
+1.8).
 
 ``line_cycles`` is the largest gap, in rising edges, between the first
 appearance of two successive output headers in the ``workload`` run, from the
@@ -592,8 +594,9 @@ uses 1,785. The ``clear_soak`` run got five fixed groups of clears and errors
 before its first four lines, since the longer lines left its random stream
 with too few falls right after a rise for its own count.
 
-Four faults stand in the derivative's sign-off configuration, each a patch
-of its RTL that the testbench must fail:
+Four faults of the wider index, coil map and clamp stand in the derivative's
+sign-off configuration, each a patch of its RTL that the testbench must fail
+(the faults of release 1.8 are under Release 1.8):
 
 ================================= =======================================
 Fault                             Runs that fail
@@ -790,6 +793,118 @@ Weaknesses of these tests:
 - 1.4's ``clear`` and ``clear_soak`` show 1.4's output at ``s`` = 0 only with
   their target-11 beats edited as above.
 
+Release 1.8
+-----------
+
+Release 1.8 repairs the latency after lines without samples, the reset of
+the table memories and the timing of ``scan_en`` in every part (the plan,
+section Release 1.8). Each of the first two has a check in the project's own
+flow and a fault that it must catch. The third is a matter of the
+constraints, which the sign-off's timing checks at both corners.
+
+Lines without samples
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off allows the testbench twelve runs and every part uses all of
+them, so the check is a reset segment added to the ``clear`` run of each
+part's tree. ``model/gen_short_lines.py`` writes it from the tree's own
+model when the tree is built, behind the run's own segments and a reset of
+three edges. It sets a coil map without repeats, turns on the high-pass,
+baseline and interpolation, and keeps ``out_ready`` high. Then it sends
+
+- two full lines,
+- three headers, each cut short by the next, with one configuration beat of
+  target 12 behind each, and three full lines,
+- three more cut headers with none, none and 15 beats behind them, and three
+  full lines.
+
+Target 12 writes nothing, so the beats add input cycles and echoes and change
+no sample. The testbench measures the latency of every output line whose
+next line is full, and the run fails unless the full lines after the cut ones
+give the figure of every other line of the run: 37 edges, 40 on the grade.
+With the backlog count one bit short, the ingress takes the last sample of
+the first full line after the three cut ones while the reorder still owes
+the echoes and the end of the last cut line, and the run fails with
+``latency 38 at output line 4, earlier lines had 37`` (41 after 40 on the
+grade).
+
+Table memories through reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench works in whole cycles and never looks inside the design,
+so it cannot see a table enable that changes between clock edges. The table
+memory testbench, ``tb/table_reset/``, runs the RTL of a part's tree with
+``out_ready`` high and ``scan_en`` and ``test_mode`` low. It writes every
+field of both tables for every channel, enables calibration and mixing, and
+then sends full lines with a table write every 32 samples, which writes back
+the value of the fill, so that both tables are read and written all the
+time.
+
+Two line times after the fill it gives 200 resets. Each is aimed in turn at a
+calibration read, a calibration write, a mixing read or a mixing write:
+``rst_n`` falls at a random time between 3% and 97% of a cycle in which the
+aimed access is in flight, stays low for two to four rising edges and rises
+between two edges. After a reset the stream starts again with the control
+beat and line 0, and the tables are not written again.
+
+A checker, ``table_pin_check.sv``, is bound into ``eca_calibration`` and
+``eca_mixing`` and watches ``A_MEN``, ``A_REN`` and ``A_WEN`` of
+``u_cal_ram`` and ``u_mix_ram``, the enable of each macro's clock gate and
+the rising edges of ``A_CLK``. Each change must fall in the time step of a
+rising edge of ``clk``. The run fails at its end on any change elsewhere,
+naming the memory, the pin and its distance from the last edge, and it also
+fails with fewer than 200 resets, fewer than 50 resets in any kind of
+access, or fewer than 200 pin changes at either memory.
+
+====================================== ===============================================
+Command                                Action
+====================================== ===============================================
+``make table-reset``                   runs the testbench in the simulator on the RTL
+                                       of ``TABLE_RESET_TREE`` (the 140 MHz part's tree
+                                       unless given), with the tree's top, memories
+                                       and clock period from its design file, one
+                                       seed and one thread under a 60 s time-out
+``make table-reset-parts``             runs it on the trees of all three parts, and
+                                       fails if any of them fails, in the landing
+                                       checks
+``make table-reset-verilator``         builds and runs the same testbench with
+                                       Verilator
+====================================== ===============================================
+
+A run passes only when it exits with 0 and its log has ``TABLE RESET PASS``
+and no failure. With the calibration table's enables formed from ``advance``,
+as up to release 1.7, the first failure reports ``A_REN`` of ``u_cal_ram``
+changed 0.5 ns after a rising edge of ``clk``.
+
+Faults
+~~~~~~
+
+Each part's configuration has both faults, applied to its own RTL.
+
+======================= ================================================ ==========================
+Fault                   Change                                           Caught by
+======================= ================================================ ==========================
+``backlog_short``       the ingress's count of the reorder's backlog one ``clear``, at output line
+                        bit short                                        4 of its last segment
+``table_enable_async``  the calibration table's enables from             the table memory
+                        ``advance`` and the valid bit, whose reset is    testbench on the part's
+                        asynchronous                                     tree
+======================= ================================================ ==========================
+
+The 140 MHz part's configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hussar_eca.toml`` signs off the 140 MHz part's new layout, built in
+``build/p140``. It judges the tree's RTL and its twelve runs, with the four
+stall sweeps as an extra bench, and holds the layout to release 1.0's
+outline, pins and TopMetal1 straps. Its faults are 1.3's floorplan, fanout,
+TopMetal2, clock offset, reset, spare, clock slew, scan and four-state
+faults, planted on the tree's files, the eight faults of the output gain
+from ``p140/faults`` (``gain_saturation_missing`` to ``gain_direct_only``,
+late change 2's faults on the tree's RTL) and the two faults above. The ECO
+configurations of late changes 1 and 2, with their faults and the ECOs' own
+checks, run at release 1.7's commit ``7db4ae0``.
+
 Readings of the specification
 -----------------------------
 
@@ -841,3 +956,22 @@ Not covered
   more sweep of 771 drops, and the testbench takes 1023 drops a run. The later
   runs rely on the pair phase that the probe saw, which the generator cannot
   check, and the probe is not committed.
+- The flop that gives the table stages their clocked reset
+  (``rst_clocked_n``) takes the reset through a leaf of the reset tree, like
+  the reorder and calibration stage registers. That it sees the reset fall no
+  later than they do is likely but not guaranteed, and if it sees it later, a
+  write of reset values to a table is still blocked only if it has taken the
+  reset by the next edge. The table memory testbench runs the RTL without
+  delays and cannot show this.
+- The three registers with the clocked reset take their data from registers
+  with an asynchronous reset, so they can go metastable at the edge where the
+  reset lands. The ``rst_clocked_n`` term of the table enables masks this at
+  the tables, and no simulation shows it.
+- A simulation that starts in reset has unknown table enables until the
+  second rising edge, since ``rst_clocked_n`` has no reset of its own. No run
+  relies on table contents from before its first reset.
+- The table memory testbench checks that the enables and the macro clock
+  change only with a rising edge of ``clk``, not the macros' setup and hold
+  times themselves, and not the table contents after a reset. It runs one
+  seed, with ``test_mode`` low, on the calibration and mixing tables only,
+  since the contents of the other six memories are not used after a reset.

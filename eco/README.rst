@@ -3,13 +3,22 @@ ECOs
 
 A late change to a released layout is made here, as patches to a copy of the
 release's files and as make stages on its routed database, so that the
-release itself keeps rebuilding exactly. ``eco.mk`` holds the stages, and the
-plan describes each change (section Late change 1).
+release itself rebuilds exactly beside it. ``eco.mk`` holds the stages, and
+the plan describes each change (section Late change 1).
 
 ``eco1/`` is late change 1, the clear of ``err_frame`` on release 1.3, which
 became release 1.4. ``eco2/`` is late change 2, the output gain on release
 1.4, which became release 1.7. Its patches apply over late change 1's copy.
 The patches of each apply in the order of their numbers.
+
+Release 1.8 lays out the 140 MHz part whole from late change 2's patched copy
+(``p140/p140.mk``), so the patches here still make its sources. The ECOs'
+comparison, patch and layout stages and their sign-off runs, with the
+configurations ``signoff/hussar_eca_eco1.toml`` and
+``signoff/hussar_eca_eco2.toml``, are not built by ``make signoff`` or by the
+landing checks since release 1.8. They work on the synthesis and routed
+layouts of releases 1.3 and 1.4, which the sources of release 1.8 do not
+build, and run at release 1.7's commit ``7db4ae0``.
 
 =============================== ==================================================
 File                            Change to the copy
