@@ -282,7 +282,7 @@ name = "gain_direct_only"
 patch = "p140/faults/direct_only.patch"
 fails = "bench"
 
-# The reorder's backlog count one bit short, caught by the short_lines run
+# The reorder's backlog count one bit short, caught by the clear run's segment of lines without samples
 [[fault]]
 name = "backlog_short"
 patch = "p140/faults/backlog_short.patch"

@@ -151,7 +151,7 @@ command = "make -C build/g166/src check-reset-stitch"
 says = "no longer ends on"
 needs = ["build/g166/build/flow/5_place_first.odb", "build/g166/build/flow/reports/spares.txt"]
 
-# The reorder's backlog count one bit short, caught by the short_lines run
+# The reorder's backlog count one bit short, caught by the clear run's segment of lines without samples
 [[fault]]
 name = "backlog_short"
 patch = "grade166/faults/backlog_short.patch"

@@ -162,7 +162,7 @@ command = "python3 build/c128/src/flow/check_floorplan.py --start build/c128/bui
 says = "used at the start, outside 52.95 to 53.05%"
 needs = ["build/c128/build/flow/2_floorplan.def", "build/c128/build/flow/7_place_global.def"]
 
-# The reorder's backlog count one bit short, caught by the short_lines run
+# The reorder's backlog count one bit short, caught by the clear run's segment of lines without samples
 [[fault]]
 name = "backlog_short"
 patch = "c128/faults/backlog_short.patch"
