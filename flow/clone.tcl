@@ -16,6 +16,13 @@ proc sink_location {sink} {
     centre [$object getInst]
 }
 
+proc drives_port {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { return 1 }
+    }
+    return 0
+}
+
 proc worst_slack {flop} {
     set worst 1e9
     foreach output [flop_outputs $flop] {
@@ -59,11 +66,13 @@ proc clone_flop {flop group_limit sink_limit} {
         odb::dbInst_destroy $repeater
     }
 
+    # A port's own buffer counts as the port, since the sinks behind a flop stop at it.
     set fixed {}
     set free {}
     foreach sink $sinks {
         set object [lindex $sink 1]
-        if {[$object getObjectType] eq "dbBTermObj" || [[$object getMTerm] getName] eq "SCD"} {
+        if {[$object getObjectType] eq "dbBTermObj" || [[$object getMTerm] getName] eq "SCD"
+                || [drives_port [$object getInst]]} {
             lappend fixed $sink
         } else {
             lassign [sink_location [lrange $sink 1 end]] x y
