@@ -33,6 +33,7 @@ signoff-c128: c128-source
 	@status=0; \
 	signoff run $(C128_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(C128_SIGNOFF) || status=1; \
 	$(C128_GIT) $(C128_MAKE) handoff handoff-timing HANDOFF_RUN=$(C128_RUN) || status=1; \
+	$(C128_MAKE) scan-enable-timing scan-enable-timing-fails || status=1; \
 	$(C128_MAKE) layout-checks CHECK_SIGNOFF=$(C128_RUN) || status=1; \
 	$(C128_MAKE) scan-check xcheck || status=1; \
 	$(C128_MAKE) reset-net || status=1; \

@@ -309,6 +309,36 @@ handoff-timing: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TIMING)/$(mode)_slow.s
 	    --corners slow=$(HANDOFF_SLOW) fast=$(HANDOFF_FAST) --report $(HANDOFF_RUN)/report.json --out $(HANDOFF_TIMING)/slack.txt
 	@cat $(HANDOFF_TIMING)/slack.txt
 
+# Worst setup and hold from scan_en in mode shift on the hand-off views, one corner a session. Mode func holds
+# scan_en, so the same script must stop there for want of a path.
+SCAN_ENABLE_TIMING := $(HANDOFF_TIMING)/scan_en.txt
+define scan_enable_sta
+	HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v HANDOFF_TOP=$(TOP) HANDOFF_SDC=$(3) \
+	    HANDOFF_SPEF=$(if $(filter slow,$(2)),$(HANDOFF_SPEF_SLOW),$(HANDOFF_SPEF_FAST)) HANDOFF_OUTPUT=$(1) \
+	    $(HANDOFF_STA) scripts/scan_enable_timing.tcl > $(1).log 2>&1
+endef
+.PHONY: scan-enable-timing scan-enable-timing-fails
+scan-enable-timing: $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST) $(HANDOFF)/$(TOP)_shift.sdc \
+    scripts/scan_enable_timing.tcl
+	@mkdir -p $(HANDOFF_TIMING)
+	@for corner in slow fast; do \
+	  $(call scan_enable_sta,$(HANDOFF_TIMING)/scan_en_$$corner.txt,$$corner,$(HANDOFF)/$(TOP)_shift.sdc) \
+	    || { tail -5 $(HANDOFF_TIMING)/scan_en_$$corner.txt.log; exit 1; }; \
+	done
+	@{ echo "# Slack in ns of the worst paths from scan_en in mode shift, kit's Liberty, hand-off views"; \
+	  cat $(HANDOFF_TIMING)/scan_en_slow.txt $(HANDOFF_TIMING)/scan_en_fast.txt; } > $(SCAN_ENABLE_TIMING)
+	@cat $(SCAN_ENABLE_TIMING)
+	@awk '!/^#/ && $$3 < 0 { bad = 1 } END { exit bad }' $(SCAN_ENABLE_TIMING) \
+	    || { echo "scan enable: a path from scan_en misses"; exit 1; }
+
+scan-enable-timing-fails: $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF_FAST) $(HANDOFF)/$(TOP)_func.sdc scripts/scan_enable_timing.tcl
+	@mkdir -p $(HANDOFF_TIMING)
+	@if $(call scan_enable_sta,$(HANDOFF_TIMING)/scan_en_func.txt,fast,$(HANDOFF)/$(TOP)_func.sdc); then \
+	  echo "scan enable: mode func gave a path from scan_en"; exit 1; \
+	elif grep -q 'no max path from scan_en' $(HANDOFF_TIMING)/scan_en_func.txt.log; then \
+	  echo "scan enable: stops on mode func, where scan_en has no path, as it must"; \
+	else tail -5 $(HANDOFF_TIMING)/scan_en_func.txt.log; exit 1; fi
+
 # faults in copies of their inputs that the hand-off scripts must stop on
 handoff-fails: $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF_SLOW) $(HANDOFF)/$(TOP)_func.sdc
 	python3 -B scripts/handoff_faults.py --handoff $(HANDOFF) --mode-sdc constraints/func.sdc --work $(HANDOFF_WORK)/faults \

@@ -36,6 +36,7 @@ signoff-g166: g166-source
 	@status=0; \
 	signoff run $(G166_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(G166_SIGNOFF) || status=1; \
 	$(G166_GIT) $(G166_MAKE) handoff handoff-timing HANDOFF_RUN=$(G166_RUN) || status=1; \
+	$(G166_MAKE) scan-enable-timing scan-enable-timing-fails || status=1; \
 	$(G166_MAKE) layout-checks CHECK_SIGNOFF=$(G166_RUN) || status=1; \
 	$(G166_MAKE) scan-check xcheck || status=1; \
 	$(G166_MAKE) reset-net || status=1; \

@@ -35,6 +35,7 @@ signoff-p140: p140-source
 	@status=0; \
 	signoff run $(P140_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(P140_SIGNOFF) || status=1; \
 	$(P140_GIT) $(P140_MAKE) handoff handoff-timing HANDOFF_RUN=$(P140_RUN) || status=1; \
+	$(P140_MAKE) scan-enable-timing scan-enable-timing-fails || status=1; \
 	$(P140_MAKE) layout-checks CHECK_SIGNOFF=$(P140_RUN) || status=1; \
 	$(P140_MAKE) scan-check xcheck || status=1; \
 	$(P140_MAKE) reset-net || status=1; \
