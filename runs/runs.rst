@@ -21,6 +21,10 @@ in ``build/eco2``: runs 041 to 043 are its synthesis, placement and route, and
 its sign-off folders are ``build/signoff/eco2-try`` for a partial first run and
 the run's folder with ``-eco2`` after it from run 044 on. The release run 046
 signs off all five parts, and its row gives the figures of late change 2.
+Release 1.8 lays out every part anew: run 047 signs off the 140 MHz part,
+built in ``build/p140``, and the grade, and run 048 the derivative after a
+fix to the clone stage; each part's folder is ``build/signoff/run047`` or
+``run048`` in its tree's build folder, and each row gives the part it names.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
@@ -70,4 +74,8 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 044 ECO 2 sign-off FAIL record   e121978+ +0.288      0       +0.097   0        0      1,503,780
 045 ECO 2 PASS, record          571f70e  +0.288      0       +0.097   0        0      1,503,780
 046 release run, clean checkout  7db4ae0  +0.288      0       +0.097   0        0      1,503,780
+047 140 MHz part PASS, record   977a404  +0.764      0       +0.097   2        0      1,505,278
+047 grade 166 PASS, record      977a404  +0.499      0       +0.103   1        0      1,549,147
+047 C128 PASS, scan check FAIL  977a404  +0.542      0       +0.077   1        0      2,025,318
+048 C128 PASS, record           bbbc2b4  +0.562      0       +0.104   1        0      2,024,210
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -4,25 +4,245 @@ Hussar-ECA is the eddy-current array conditioning engine of a tube-inspection
 ASIC. It takes the demodulated stream of a 64-coil, four-frequency array probe,
 one line of 256 complex samples at a time, puts each line into geometric order,
 calibrates it, cancels the support-plate signal, removes the axial and
-circumferential baselines and interpolates the helical scan onto a regular
-grid. It is one flat block (`hussar_eca`) on IHP SG13G2 with a 140 MHz core
-clock, about 32,000 standard cells, eight SRAMs and 1620 spare cells, six of them in use since release 1.4
-and six more since release 1.7.
-From release 1.5 the same function also comes as speed grade 166, hardened at
-166.7 MHz in the same outline, and from release 1.6 as derivative C128
-(`hussar_eca_c128`) for 128-coil probes, on lines of 512 samples and 512-word
-SRAMs in an outline of its own. Release 1.7 adds an output gain to the
-140 MHz part as an ECO on release 1.4's layout.
+circumferential baselines, interpolates the helical scan onto a regular grid
+and scales the result by an output gain. It is one flat block (`hussar_eca`)
+on IHP SG13G2 with a 140 MHz core clock, about 32,700 standard cells, eight
+SRAMs and 1620 spare cells. The same engine comes as speed grade 166,
+hardened at 166.7 MHz in the same outline without the output gain, and as
+derivative C128 (`hussar_eca_c128`) for 128-coil probes, on lines of 512
+samples and 512-word SRAMs in an outline of its own.
 
-![Plan view of the routed block](runs/hussar_eca.png)
+![Plan view of the routed block](runs/hussar_eca_047.png)
 
-The picture shows the routed block of run 022 from above: the eight SRAMs in
-black with their names, the standard-cell area in grey, the TopMetal1 supply
-straps in blue, the signal pins as pink marks on the west, north and east
-edges and the 135 spare clusters as pink squares. `runs/hussar_eca_routed.png`
-shows every layer.
+The picture shows the 140 MHz part's routed block of run 047 from above: the
+eight SRAMs in black with their names, the standard-cell area in grey, the
+TopMetal1 supply straps in blue, the signal pins as pink marks on the west,
+north and east edges and the 135 spare clusters as pink squares.
+`runs/hussar_eca_047_routed.png` shows every layer, and
+`runs/hussar_eca_166_047.png` and `runs/hussar_eca_c128_048.png` show the grade
+of run 047 and the derivative of run 048.
 
-## Release 1.7: output gain as an all-layer ECO
+## Release 1.8: three repairs and a new layout of every part
+
+Release 1.8 mends three faults in every part and lays each part out anew from
+synthesis (plan and integration notes, section Release 1.8).
+
+- A full line after three lines cut short by their next header, with
+  configuration beats behind them, left one edge late for each beat (49 edges
+  in place of 37 after twelve beats). The ingress's count of what reorder still
+  owes wrapped at 1024. It is now sized from the most that reorder can owe,
+  1044 items in 11 bits (2068 in 12 bits in C128), and the latency stays 37
+  edges (40 in the grade) after short lines.
+- A reset falling between clock edges dropped the enables of the calibration
+  and mixing tables and of their macro clock gates at once, inside the
+  memories' setup and hold window, so a table word could be lost. The enables
+  now come from registers that take the reset at a clock edge, and a table
+  access set up when `rst_n` falls completes at the next edge (interface,
+  section Reset).
+- Mode `shift` held `scan_en` at 1, so its change between shift and capture was
+  never timed. It is now timed as an input with the shift budget at both
+  corners.
+
+The 140 MHz part is release 1.7's function, late changes 1 and 2 included, and
+is now laid out whole in a tree of its own (`p140/p140.mk`), with 1.3's flow,
+constraints, outline, pins and TopMetal1 straps, where releases 1.4 and 1.7
+were ECOs on the routed layouts of 1.3 and 1.4. The ECOs' layout scripts and
+configurations stay in `eco/` and `signoff/`, but `make signoff` and the
+landing checks no longer build them; they run at release 1.7's commit
+`7db4ae0`. Their patches still make the part's sources. The grade and the
+derivative keep release 1.4's function with the same three repairs.
+
+Each repair has a check that failed before it: the `clear` run of every part
+takes a segment of lines without samples (`model/gen_short_lines.py`), which
+fails with latency 38 after 37 on the old count (fault `backlog_short`); the
+table memory testbench (`tb/table_reset/`, `make table-reset-parts`) drops
+`rst_n` 200 times between edges and fails when a table memory's enable or clock
+moves off an edge (fault `table_enable_async`); and `make scan-enable-timing`
+reports the paths from `scan_en` on the hand-off views and stops on mode
+`func`, where `scan_en` has no path.
+
+Run 047 (commit `977a404`) signed off the 140 MHz part and the grade, and run
+048 (commit `bbbc2b4`) the derivative after a fix to the clone stage: run
+047's C128 layout passed the sign-off, but the project's scan check found its
+chain 0 ending on a copy of a register, since the clone stage handed the
+chain's `scan_out` buffer to a copy. The fix leaves the other two layouts byte
+for byte as run 047 signed them off (`runs/047-release-1.8-layouts.rst`).
+
+| Part | 140 MHz (`hussar_eca`) | Grade 166 (`hussar_eca_166`) | C128 (`hussar_eca_c128`) |
+|---|---|---|---|
+| Run, verdict | 047, SIGNOFF PASS, 31 checks | 047, SIGNOFF PASS, 31 checks | 048, SIGNOFF PASS, 30 checks |
+| Setup, slow (mode `func`) | +0.764 ns | +0.499 ns | +0.562 ns |
+| Hold, fast | +0.097 ns | +0.103 ns | +0.104 ns |
+| Kit's Liberty, hand-off views | +0.568 ns setup, +0.068 ns hold | +0.274 ns, +0.081 ns | +0.541 ns, +0.074 ns |
+| `scan_en` in mode `shift`, kit's Liberty | hold +0.091 ns at fast, setup +20.70 ns at slow | hold +0.153 ns, setup +21.35 ns | hold +0.138 ns, setup +20.76 ns |
+| Latency, line time | 37 cycles in every run, 257 | 40, 257 | 37, 513 |
+| Cells, synthesis and placed | 32,655 and 42,443 | 32,918 and 45,228 | 34,716 and 45,310 |
+| Power at typical, memories counted | 89.44 mW | 111.89 mW | 107.08 mW |
+| IR drop, VDD and VSS | 0.079%, 0.094% | 0.113%, 0.117% | 0.094%, 0.126% |
+| DRC (862 rules), LVS, antennas | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| Coverage, mutants | 100% and 100%; 28 of 30, 19 of 20 | the same | the same |
+| Faults | 28 of 28 | 11 of 11 | 13 of 13 |
+| Scan chains, shifted end to end | 8 of 785 or 786 flops | 8 of 837 or 838 | 8 of 860 or 861 |
+
+Open for release 1.8:
+
+- Release 1.8 has had no release run from a clean checkout. Runs 047 and 048
+  are whole sign-off runs with `--record` in this checkout, each with all 862
+  DRC rules.
+- The register that takes the reset at a clock edge samples the synchronized
+  reset as a leaf of the reset tree. That it sees the reset fall no later than
+  the reorder and calibration stage registers is likely on these layouts but
+  not guaranteed; the table write that it blocks is one of reset values. The
+  three registers with the clocked reset take data from registers with an
+  asynchronous reset and can go metastable at the edge where the reset lands,
+  which the clocked term masks at the tables. A simulation that starts in
+  reset has unknown table enables until the second edge.
+- The table memory testbench runs the RTL with the kit's memory models, which
+  do nothing on a setup or hold violation; the check is the timing of the
+  pins, not the contents after a violation.
+- The mean clock arrival at the 140 MHz part's registers is 2.215 ns at slow,
+  against 1.883 ns in release 1.3's layout. The port budgets count from it and
+  the hand-off views carry it, but a chip that balanced its clock to 1.3 must
+  balance it again.
+- The items under Open items below stand.
+
+## Targets and results
+
+Figures are those of the 140 MHz part from run 047 (`runs/047-release-1.8-layouts.rst`,
+recorded in `runs/signoff.csv`) on commit `977a404`, unless the last column
+says otherwise. The grade's and the derivative's tables stand under Release
+1.5 and Release 1.6 below, with their figures of release 1.8 in the table
+above.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.764 ns (reorder's item kind into the calibration's product sum), +2.696 ns at fast, TNS 0; recovery +1.887 ns | run 047, `977a404` |
+| Hold | met at slow and fast, 0.05 ns uncertainty | +0.282 ns at slow, +0.097 ns at fast | run 047, `977a404` |
+| Shift mode | 25 MHz on eight chains, `scan_en` timed | setup +16.82 ns, hold +0.097 ns; paths from `scan_en` +20.70 ns setup at slow and +0.091 ns hold at fast with the kit's Liberty; eight chains of 785 or 786 flops, spare flops included, each shifted end to end | run 047, `977a404` |
+| Hand-off views, kit's Liberty | met in both modes and corners | func +0.568 ns setup at slow, +0.068 ns hold at fast; shift +16.80 ns and +0.068 ns | run 047, `977a404` |
+| I/O | input delay 2.9 ns west, output delay 3.6 ns east | met, port registers within 0.068 ns of the mean clock arrival (2.215 ns at slow) | run 047, `977a404` |
+| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | run 047, `977a404` |
+| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run, after short lines too | run 047, `977a404` |
+| Window | 3 to 9 coils, nearest 32,000 cells | W = 3 | run 001, `ee428ec` |
+| Size | about 32,000 cells, ceiling 64,000 | 32,655 after synthesis, 42,443 placed with buffers, clock tree, spares and fill | run 047, `977a404` |
+| Fanout | at most 24 sinks per flop output | at most 21 after the clone stage's copies (`runs/clones.rst` in the tree); every net within the Liberty's 8 | run 047, `977a404` |
+| Outline | die twice as wide as tall at 53% starting utilization, fixed at RTL freeze | die 2268.00 x 1134.00 um (2.000:1), core 2241.12 x 1111.32 um as in 1.0; 55.98% for this netlist at the start (57.16% with the spares), 60.4% placed | run 047, `977a404` |
+| Spare cells | not in the specification; each kind within about 100 um of every row position | 135 clusters, 1620 spares, all free, every kind within 84.7 um | run 047, `977a404` |
+| SRAM clock offset | about 0.8 ns at slow, 0.4 ns at fast | 0.78 to 0.83 ns at slow, 0.32 to 0.39 ns at fast | run 047, `977a404` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | no net above Metal5, no shape on TopMetal2 | run 047, `977a404` |
+| IR drop | at most 3% per rail | 0.079% VDD, 0.094% VSS, with the memories' counted power | run 047, `977a404` |
+| DC current | within the technology LEF's limits | every supply wire and via within its limit | run 047, `977a404` |
+| DRC, LVS, antennas | no waiver | 0 on all 862 rules, clean, 0 | run 047, `977a404` |
+| Power | | 89.44 mW on the workload at typical, with the memories counted by their accesses; 338 nJ per accepted line | run 047, `977a404` |
+| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20; 28 faults caught | run 047, `977a404` |
+
+## Running
+
+The test command is `make ci`, which `.ci/run` calls. It builds the 140 MHz
+part's tree and runs the sign-off command's lock, design, testbench, coverage
+and mutant checks on it with the four stall sweeps, then the memory wrapper
+testbench and its failing case, then the part's flow through global placement
+with the equivalence proof, the early sign-off run and the floorplan check,
+and shows that those checks fail on planted faults. Then it builds speed grade
+166's tree, runs its function checks and the stall coverage of its new stages,
+builds derivative C128's tree with its function checks, its wrapper
+testbench, the check that its stall sweeps fail on 1.3's rule and their stall
+record, and last runs the table memory testbench on all three trees. It takes
+about seven minutes on 8 threads.
+
+| Target | What it does |
+|---|---|
+| `make ci` | the landing checks, ending with a count of passed and failed steps |
+| `make signoff SIGNOFF_FULL=build/signoff/NAME` | each part from synthesis to GDS in its tree, the whole sign-off run, the hand-off views and their plain timing, the paths from `scan_en`, and the project's layout, spare, scan, four-state and reset checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets the threads of each run; about 35 minutes a part |
+| `make signoff-p140`, `make signoff-g166`, `make signoff-c128` | the same for one part, in `build/p140`, `build/g166` or `build/c128` |
+| `make p140-source`, `make p140-TARGET` | the 140 MHz part's tree in `build/p140/src` and any target of that tree (such as `p140-gds`, `p140-bench`, `p140-bench-one TEST=clear`) |
+| `make g166-source`, `make g166-TARGET`, `make g166-stall-cover` | the same for the grade, and the stall coverage of its new stages (`grade166/README.rst`) |
+| `make c128-source`, `make c128-TARGET`, `make c128-read-paths`, `make c128-clone-proof` | the same for the derivative, the read paths of its eight memories with both Liberty revisions, and the proof of its clone stage (`c128/README.rst`) |
+| `make table-reset TABLE_RESET_TREE=build/p140/src`, `make table-reset-parts` | the table memory testbench on one part's RTL, or on all three |
+| `make wrapper-bench`, `make ci-directed` | the memory wrapper testbench, and with it the old wrapper that must fail |
+| `make eco1-source`, `make eco2-source` | release 1.3's sources with late change 1's patches, and with late change 2's over them, in `build/eco1/src` and `build/eco2/src` |
+| `make p140-handoff`, `make p140-handoff-timing`, `make p140-scan-enable-timing` | the hand-off views, their timing in plain sta beside a sign-off run, and the paths from `scan_en` on them |
+| `make p140-layout-checks CHECK_SIGNOFF=build/signoff/NAME` | the project's checks of the final layout, the spare check among them |
+| `make p140-reset-net`, `make p140-clock-stages` | the reset tree and the clock tree of the layout, level by level |
+| `make p140-picture-plan`, `make p140-picture-final` | the pictures of the routed block |
+| `make p140-power-budget POWER_RUN=build/signoff/NAME` | the power budget of a sign-off run, by part, memory, unit and line |
+| `make frozen-start` | rebuilds release 1.0 and writes the start view of the sign-off's `[frozen]` check |
+
+The root's RTL, flow, constraints and testbench are release 1.3's sources
+with the repairs of 1.8, and each part's tree is built from them with its
+patches and files. The testbench, its cell model, the scan and four-state
+benches and the 36 case files of its nine runs are locked with the
+specification's limits, so the sign-off's `lock` check compares them too. The
+trees make the cases of their other runs with their own model.
+
+Make `build/` a link to a folder outside the checkout if you want the results
+to live elsewhere.
+
+## Hand-off
+
+`make signoff-p140` writes the views for chip integration into
+`build/p140/build/handoff/`: the GDS, the abstract LEF, the netlist and a
+supply-connected netlist for LVS, SPEF at maximum RC (slow) and minimum RC
+(fast), a Liberty model for each mode and corner, a stand-alone SDC for each
+mode, the latency and clone records, the spare list, and `manifest.txt`,
+which lists every file with its size, the release, the commit and the
+sign-off run. `doc/integration.rst` tells the chip team how to place, supply,
+clock, reset and test the block and what each view leaves out. None of the
+views is committed. `make signoff-g166` writes speed grade 166's views the
+same way into `build/g166/build/handoff/`, and `make signoff-c128` derivative
+C128's into `build/c128/build/handoff/`.
+
+## Tools
+
+The project needs the `signoff` command, which is the sign-off of this block
+(`signoff/hussar_eca.toml` for the 140 MHz part with the specification's
+limits in `signoff/hussar_eca.limits.toml`, `signoff/hussar_eca_166.toml` for
+speed grade 166 with `signoff/hussar_eca_166.limits.toml`, and
+`signoff/hussar_eca_c128.toml` for derivative C128 with
+`signoff/hussar_eca_c128.limits.toml`; `signoff/hussar_eca_eco1.toml` and
+`signoff/hussar_eca_eco2.toml` are the ECOs of releases 1.4 and 1.7, which run
+at `7db4ae0`). Synthesis, placement and routing, simulation and equivalence
+use the team's tools, whose versions and steps are in `tools/README.rst`.
+OpenROAD extracts the hand-off parasitics and draws the pictures, OpenSTA
+times the hand-off views, KLayout merges the GDS, Verilator runs the
+testbench, and Python 3 runs the reference model and the checks.
+
+## Documents
+
+- `doc/plan.rst`: the design, its latency budget, clocking, floorplan and power.
+- `doc/interface.rst`: the ports, beats, configuration and every formula.
+- `doc/integration.rst`: what the chip team needs to integrate the block.
+- `doc/verification.rst`: the testbench runs and what each covers.
+- `doc/design_review.rst`: the findings of the plan's review and how each is covered.
+- `p140/p140.mk`: the 140 MHz part's tree, targets and faults (`p140/faults/`).
+- `grade166/README.rst`: the files and make targets of speed grade 166.
+- `c128/README.rst`: the patches, files and make targets of derivative C128.
+- `eco/README.rst`: the patches of late changes 1 and 2, and the layout scripts and make targets of the ECOs of releases 1.4 and 1.7.
+- `flow/README.rst`: the flow's stages and targets.
+- `runs/runs.rst`: the table of runs, with a record of each.
+
+## Open items
+
+- 74 of the RTL comparison's 21,287 compare points of the 140 MHz part, all in the product sums, rest on its random runs rather than on proof (33 of 22,548 in the grade).
+- The sign-off's own macro power weighs each macro clock edge by the share of all cycles in which the enables are high, so it undercounts the memories, whose clocks are gated by their accesses. The configuration's `[power]` setting adds the difference counted by `scripts/power_budget.py` (17.80 mW in run 047, equal to the derived setting), which carries it into the power figure and the IR analysis. The setting is one figure a memory cell, so each memory gets its cell's average: `u_lb3_ram` is given 1.05 mW too much and `u_lb0_ram` 0.51 mW too little. The setting also reaches neither the report's internal power nor its power table.
+- The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 196 ps less setup slack at slow (+0.568 ns) and 29 ps less hold slack at fast (+0.068 ns) on the 140 MHz part, 225 ps and 23 ps on the grade, all still met.
+- All 1620 spares are free in the 1.8 layouts. The metal-only path ran for gates in release 1.4 and for flops, with a new reset leaf, in release 1.7, on the earlier layouts. The free spare gates' inputs are tied low, so the gate-level runs see them only as constants.
+- The spare flops sit on the ungated clock, which costs about 0.9 mW at their clock pins and more in the clock network, and the worst hold path at fast (+0.097 ns) is the scan data from one of them to its chain successor.
+- Three mutants survive in each part. Each changes no port under any input the specification allows, and the test plan explains each one.
+- The stall sweeps (`phases` to `phases4`) count for the sign-off's coverage and mutants but not for its `bench` check or a release, since the testbench has twelve runs. They stall every memory read of lines back to back at every beat with one to three cycles, in each slot of its stream, but the baselined reads of banks 1 and 2 in only one of the high-pass rotations that go with their slot, and reads after an odd number of echoes or bubbles only near the line boundaries (test plan, section Not covered).
+- Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as the integration notes say.
+- The flow's repair on extracted wires found nothing to repair on the 140 MHz part and on C128; it repaired 593 nets of the grade.
+- The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments beside the memory halos are fed from one side only.
+- A release run leaves out the kit's extra DRC rules, as the sign-off command does for a release of more than 10,000 cells. Runs 047 and 048 ran all 862 rules on the 1.8 layouts with no marker.
+- The current-density check has no planted fault in the sign-off run, because it reads the sign-off run's own supply currents, which the copy that plants the faults lacks. `make p140-layout-checks-fail` plants them instead.
+
+## Earlier releases
+
+The sections below record earlier releases as they were released. The
+commands, files and layouts that they name are those of each release's
+commit; release 1.7 is `7db4ae0`.
+
+### Release 1.7: output gain as an all-layer ECO
 
 Release 1.7 adds late change 2: a configuration beat of target 11 sets an
 output gain `2^s` (value bits 2:0, reset 0), and every output sample leaves as
@@ -132,7 +352,7 @@ Open for release 1.7:
   the memory halos and the Liberty revision gap, which is 210 ps on the new
   path.
 
-## Release 1.6: derivative C128
+### Release 1.6: derivative C128
 
 Release 1.6 adds a derivative for 128-coil, four-frequency probes: release
 1.4's function on lines of 512 channels, with a nine-bit configuration index
@@ -229,7 +449,7 @@ Open for the derivative:
   fed rails beside the memory halos, and the Liberty revision gap (50 ps on
   the derivative's worst path).
 
-## Release 1.5: speed grade 166
+### Release 1.5: speed grade 166
 
 Release 1.5 adds a faster part beside the 140 MHz one: speed grade 166,
 release 1.4's function hardened anew at a 6.0 ns clock (166.7 MHz), with
@@ -482,144 +702,3 @@ SIGNOFF FAIL. That item stood in `signoff/pending` with a reason starting
 the final netlist stood in for it. Release 1.1 removed its cause. The RTL is
 frozen at a window of three coils, and 1.1 and 1.2 changed it after the freeze
 for the reasons above.
-
-## Targets and results
-
-Figures are from run 022 (`runs/020-spares-reset-tree.rst`, recorded in
-`runs/signoff.csv`) on the tree of commit `92a0c3b`, the layout of release
-1.3, unless the last column says otherwise. Release 1.4's layout is 1.3's with
-the ECO's wiring, and its run 025 (`runs/024-eco1.rst`, recorded in
-`runs/signoff.csv` as `hussar_eca_eco1`) gives the same figure in every row,
-with these differences: 32,395 cells after the new synthesis, 6 of the 1620
-spares in use, power 89.61 mW, and the new paths through the patch met with
-+1.026 ns of setup at slow and +0.304 ns of hold at fast.
-
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.934 ns (a data path; recovery +4.528 ns), TNS 0 | run 022, `92a0c3b` |
-| Hold | met at slow and fast, 0.05 ns uncertainty | +0.336 ns at slow, +0.096 ns at fast | run 022, `92a0c3b` |
-| Shift mode | 25 MHz on eight chains | setup +16.84 ns, hold +0.096 ns; eight chains of 784 or 785 flops, spare flops included, each shifted end to end | run 022, `92a0c3b` |
-| I/O | input delay 2.9 ns west, output delay 3.6 ns east | met, port registers within 0.059 ns of the mean clock arrival | run 022, `92a0c3b` |
-| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | run 022, `92a0c3b` |
-| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run and configuration | run 022, `92a0c3b` |
-| Window | 3 to 9 coils, nearest 32,000 cells | W = 3 | run 001, `ee428ec` |
-| Size | about 32,000 cells, ceiling 64,000 | 32,305 after synthesis, 41,709 placed with buffers, clock tree, spares and fill | run 022, `92a0c3b` |
-| Fanout | at most 24 sinks per flop output | at most 20 after 160 register copies of 71 flops, each with a reset (`runs/clones.rst`); every net within the Liberty's 8 | run 022, `92a0c3b` |
-| Outline | die twice as wide as tall at 53% starting utilization, fixed at RTL freeze | die 2268.00 x 1134.00 um (2.000:1), core 2241.12 x 1111.32 um as in 1.0; 53.0% at RTL freeze, 52.3% for this netlist at the start (53.5% with the spares), 60.3% placed | run 022, `92a0c3b` |
-| Spare cells | not in the specification; each kind within about 100 um of every row position | 135 clusters, 1620 spares, every kind within 90.2 um | run 022, `92a0c3b` |
-| SRAM clock offset | about 0.8 ns at slow, 0.4 ns at fast | 0.82 ns at slow, 0.35 ns at fast | run 022, `92a0c3b` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | no net above Metal5, no shape on TopMetal2 | run 022, `92a0c3b` |
-| IR drop | at most 3% per rail | 0.088% VDD, 0.108% VSS, with the memories' counted power | run 022, `92a0c3b` |
-| DC current | within the technology LEF's limits | worst 24.5% of the Metal1 limit (VSS) | run 022, `92a0c3b` |
-| DRC, LVS, antennas | no waiver | 0 on all 862 rules, clean, 0 | run 022, `92a0c3b` |
-| Power | | 89.6 mW on the workload at typical, with the memories counted by their accesses | run 022, `92a0c3b` |
-| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | run 022, `92a0c3b` |
-
-## Running
-
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, testbench and mutant checks, the memory wrapper
-testbench and the testbench's stall sweep, then the flow through global
-placement with the equivalence proof, the early sign-off run and the floorplan
-check, and then shows that those checks fail on planted faults. Last it
-applies the ECO's patches to a copy, runs the ECO configuration's function
-checks on it and compares its new synthesis with 1.3's, so a patch that no
-longer applies fails the landing. Then it builds speed grade 166's tree, runs
-its configuration's function checks and the stall coverage of its new
-stages, and builds derivative C128's tree with its function checks, its
-wrapper testbench, the check that its stall sweeps fail on 1.3's rule and
-their stall record. Last it applies late change 2's patches over late change
-1's copy, runs that configuration's function checks, 1.4's own runs on the
-patched RTL and the comparison of its new synthesis with 1.4's. It takes
-about twelve minutes on 8 threads.
-
-| Target | What it does |
-|---|---|
-| `make ci` | the landing checks, ending with a count of passed and failed steps |
-| `make bench` | the nine testbench runs against the reference model |
-| `make cases` | regenerates `tests/cases/` from the reference model |
-| `make wrapper-bench`, `make ci-directed` | the memory wrapper testbench, and with it the four stall sweeps through the whole pipeline |
-| `make synth`, `make floorplan`, `make place`, `make gds` | the flow stages under `build/flow/` |
-| `make signoff SIGNOFF_FULL=build/signoff/NAME` | the flow to GDS, the whole sign-off run, the hand-off views and their plain timing, and the project's layout, spare, scan and four-state checks, for release 1.3, then for the ECO of 1.4 (`NAME-eco1`), for speed grade 166 (in `build/g166/build/signoff/NAME`) and for derivative C128 (in `build/c128/build/signoff/NAME`), and last `make frozen-sources frozen-sources-g166`; about an hour |
-| `make signoff-base`, `make signoff-eco1`, `make signoff-g166`, `make signoff-c128`, `make signoff-eco2` | the same for 1.3 alone, for the ECO of 1.4 alone, for the grade alone, for the derivative alone or for late change 2 alone (`NAME-eco2`) |
-| `make g166-source`, `make g166-TARGET`, `make g166-stall-cover` | the grade's tree in `build/g166/src`, any target of that tree built in `build/g166/build` (such as `g166-gds`), and the stall coverage of its new stages (`grade166/README.rst`) |
-| `make c128-source`, `make c128-TARGET`, `make c128-read-paths`, `make c128-clone-proof` | the derivative's tree in `build/c128/src`, any target of that tree built in `build/c128/build`, the read paths of its eight memories with both Liberty revisions, and the proof of its clone stage (`c128/README.rst`) |
-| `make frozen-sources-g166` | the grade's folder, configuration and tree script against release 1.5's commit |
-| `make frozen-sources` | 1.3's RTL, constraints, flow scripts and make include, synthesis script and `eco/eco1/` against release 1.4's commit |
-| `make eco1-source`, `make eco1-compare`, `make eco1` | the patched copy, the new synthesis against 1.3's, and the ECO's layout in `build/eco1/` (`eco/README.rst` lists the rest) |
-| `make eco2-source`, `make eco2-compare`, `make eco2`, `make eco2-record`, `make eco2-paths` | late change 2's copy, its new synthesis against 1.4's, its layout on 1.4's in `build/eco2/`, its record against 1.4's layout and the paths of the change (`eco/README.rst`) |
-| `make layout-checks CHECK_SIGNOFF=build/signoff/NAME` | the project's checks of the final layout, the spare check (`layout-check-spares`) among them |
-| `make reset-net`, `make clock-stages` | the reset tree and the clock tree of a layout, level by level |
-| `make rebuild-check REBUILD_COMMIT=COMMIT` | rebuilds a commit's layout of release 1.3 from that commit alone and compares its DEF and netlist with `build/flow/` |
-| `make rebuild-check-eco1 REBUILD_COMMIT=COMMIT` | the same for a commit of release 1.4 or later, with the ECO's layout on it compared with `build/eco1/` |
-| `make handoff`, `make handoff-timing` | the hand-off views, and their timing in plain sta beside a sign-off run |
-| `make picture-plan`, `make picture-final` | the pictures of the routed block |
-| `make frozen-start` | rebuilds release 1.0 and writes the start view of the sign-off's `[frozen]` check |
-| `make power-budget POWER_RUN=build/signoff/NAME` | the power budget of a sign-off run, by part, memory, unit and line |
-
-The testbench, its cell model, the scan and four-state benches and the 36
-case files of its nine runs are locked with the specification's limits, so the
-sign-off's `lock` check compares them too. Directed tests that release 1.2
-needed stand beside them: the wrapper testbench (`tb/wrappers/`) and the
-`phases` cases of the same testbench (`model/gen_phases.py`).
-
-Make `build/` a link to a folder outside the checkout if you want the results
-to live elsewhere.
-
-## Hand-off
-
-`make handoff HANDOFF_RUN=build/signoff/NAME` writes the views for chip
-integration into `build/handoff/`: the GDS, the abstract LEF, the netlist and
-a supply-connected netlist for LVS, SPEF at maximum RC (slow) and minimum RC
-(fast), a Liberty model for each mode and corner, a stand-alone SDC for each
-mode, the latency and clone records, the spare list, and `manifest.txt`, which lists every
-file with its size, the release, the commit and the sign-off run. `doc/integration.rst`
-tells the chip team how to place, supply, clock, reset and test the block and
-what each view leaves out. None of the views is committed. `make signoff-g166` writes
-speed grade 166's views the same way into `build/g166/build/handoff/`, and
-`make signoff-c128` derivative C128's into `build/c128/build/handoff/`.
-
-## Tools
-
-The project needs the `signoff` command, which is the sign-off of this block
-(`signoff/hussar_eca.toml` for release 1.3, `signoff/hussar_eca_eco1.toml`
-for the ECO of 1.4 and `signoff/hussar_eca_eco2.toml` for late change 2, all
-with the specification's limits in
-`signoff/hussar_eca.limits.toml`, `signoff/hussar_eca_166.toml` for speed
-grade 166 with `signoff/hussar_eca_166.limits.toml`, and
-`signoff/hussar_eca_c128.toml` for derivative C128 with
-`signoff/hussar_eca_c128.limits.toml`). Synthesis, placement and routing,
-simulation and equivalence use the team's tools, whose versions and steps are
-in `tools/README.rst`. OpenROAD extracts the hand-off parasitics and draws the
-pictures, OpenSTA times the hand-off views, KLayout merges the GDS, Verilator
-runs the testbench, and Python 3 runs the reference model and the checks.
-
-## Documents
-
-- `doc/plan.rst`: the design, its latency budget, clocking, floorplan and power.
-- `doc/interface.rst`: the ports, beats, configuration and every formula.
-- `doc/integration.rst`: what the chip team needs to integrate the block.
-- `doc/verification.rst`: the testbench runs and what each covers.
-- `doc/design_review.rst`: the findings of the plan's review and how each is covered.
-- `eco/README.rst`: the patches, layout scripts and make targets of the ECOs of releases 1.4 and 1.7.
-- `grade166/README.rst`: the files and make targets of speed grade 166.
-- `c128/README.rst`: the patches, files and make targets of derivative C128.
-- `runs/runs.rst`: the table of runs, with a record of each.
-
-## Open items
-
-- 78 of the RTL comparison's 21,281 compare points, all in the product sums, rest on its random runs rather than on proof.
-- The sign-off's own macro power weighs each macro clock edge by the share of all cycles in which the enables are high, so it undercounts the memories, whose clocks are gated by their accesses. The configuration's `[power]` setting adds the difference counted by `scripts/power_budget.py` (17.80 mW), which carries it into the power figure and the IR analysis. The setting is one figure a memory cell, so each memory gets its cell's average: `u_lb3_ram` is given 1.05 mW too much and `u_lb0_ram` 0.51 mW too little. The setting also reaches neither the report's internal power nor its power table.
-- The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 217 ps less setup slack at slow (+0.717 ns) and 38 ps less hold slack at fast (+0.059 ns), both still met.
-- Late change 1 brought six spare gates into use, so the metal-only path has run for gates. No spare flop has been used: all 135 are still free, and a flop brought into use, with its reset leaf and its place on a scan chain, is still untried. Late change 2 (release 1.7) brought six spare flops into use, with a new reset leaf. The free spare gates' inputs are tied low, so the gate-level runs see them only as constants.
-- With six spares in use, the free AOI nearest the west part of the ingress lies 131.2 um from some row positions, over the 100 um that the spare plan gives. The spare check judges the spares as placed and prints the free spares' reach unjudged.
-- The ECO's comparison of its new synthesis with 1.3's judges function, not structure. Synthesis rebuilt 3260 cones far from the change with other gates, which the comparison proves equal register by register. The patch script maps only a gate on a register's feedback term that is one product of inputs, and stops on any other change.
-- The west interface's Liberty figures changed in 1.4 (`in_data[0]` and `in_data[31:28]` reach `err_frame`), so a chip that timed 1.3 must time it again with the 1.4 models.
-- The spare flops sit on the ungated clock, which costs 0.87 mW at their clock pins and about 1.2 mW more in the clock network, and the worst hold path at fast (+0.096 ns) is the scan data from one of them to its chain successor behind a clock gate.
-- Three mutants survive. Each changes no port under any input the specification allows, and the test plan explains each one.
-- The stall sweeps (`phases` to `phases4`) count for the sign-off's coverage and mutants but not for its `bench` check or a release, since the design's nine runs are locked. They stall every memory read of lines back to back at every beat with one to three cycles, in each slot of its stream, but the baselined reads of banks 1 and 2 in only one of the high-pass rotations that go with their slot, and reads after an odd number of echoes or bubbles only near the line boundaries (test plan, section Not covered).
-- Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as the integration notes say.
-- The ECO stage on the routed database found nothing to repair, so its repair path has only run on a test with a forced hold margin. Late change 1 needed no timing repair, so repair with spare buffers and inverters is untried too.
-- The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments beside the memory halos are fed from one side only.
-- A release run leaves out the kit's extra DRC rules, as the sign-off command does for a release of more than 10,000 cells. Run 022 ran all 862 rules on the layout of release 1.3 with no marker.
-- The current-density check has no planted fault in the sign-off run, because it reads the sign-off run's own supply currents, which the copy that plants the faults lacks. `make layout-checks-fail` plants them instead.
