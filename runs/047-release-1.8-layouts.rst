@@ -65,5 +65,5 @@ spare, scan, four-state and reset checks passed on each part's final build;
 ``make table-reset-parts`` passed on the three trees, and ``make ci`` passed
 in a clean clone (7 of 7, 6.6 minutes beside run 048).
 
-Unchecked: density and fill, as for every part. Release 1.8 has had no
-release run from a clean checkout.
+Unchecked: density and fill, as for every part. The release run of commit
+``aed6ac2`` is run 049.

@@ -25,6 +25,8 @@ Release 1.8 lays out every part anew: run 047 signs off the 140 MHz part,
 built in ``build/p140``, and the grade, and run 048 the derivative after a
 fix to the clone stage; each part's folder is ``build/signoff/run047`` or
 ``run048`` in its tree's build folder, and each row gives the part it names.
+The release run 049 signs off all three parts, and its row gives the 140 MHz
+part's figures.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
@@ -78,4 +80,5 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 047 grade 166 PASS, record      977a404  +0.499      0       +0.103   1        0      1,549,147
 047 C128 PASS, scan check FAIL  977a404  +0.542      0       +0.077   1        0      2,025,318
 048 C128 PASS, record           bbbc2b4  +0.562      0       +0.104   1        0      2,024,210
+049 release run, clean checkout  aed6ac2  +0.764      0       +0.097   2        0      1,505,278
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -61,8 +61,18 @@ moves off an edge (fault `table_enable_async`); and `make scan-enable-timing`
 reports the paths from `scan_en` on the hand-off views and stops on mode
 `func`, where `scan_en` has no path.
 
+Release 1.8 is commit `aed6ac2`. Its release run from a clean checkout, with
+the locked limits and testbench beside it (run 049, `runs/049-release.rst`),
+is SIGNOFF PASS for all three parts: `hussar_eca` and `hussar_eca_166` passed
+32 checks each and `hussar_eca_c128` 31, `lock` and `record` among them, and
+nothing is open. It rebuilt each part's DEF and netlist byte for byte as the
+runs below recorded them, and the hand-off manifests name release `1.8`,
+`1.8/hussar_eca_166` and `1.8/hussar_eca_c128`, commit `aed6ac2` and run 049.
+The release bars run 590 of the 862 DRC rules.
+
 Run 047 (commit `977a404`) signed off the 140 MHz part and the grade, and run
-048 (commit `bbbc2b4`) the derivative after a fix to the clone stage: run
+048 (commit `bbbc2b4`) the derivative after a fix to the clone stage, each with
+all 862 DRC rules and `--record`: run
 047's C128 layout passed the sign-off, but the project's scan check found its
 chain 0 ending on a copy of a register, since the clone stage handed the
 chain's `scan_out` buffer to a copy. The fix leaves the other two layouts byte
@@ -86,9 +96,6 @@ for byte as run 047 signed them off (`runs/047-release-1.8-layouts.rst`).
 
 Open for release 1.8:
 
-- Release 1.8 has had no release run from a clean checkout. Runs 047 and 048
-  are whole sign-off runs with `--record` in this checkout, each with all 862
-  DRC rules.
 - The register that takes the reset at a clock edge samples the synchronized
   reset as a leaf of the reset tree. That it sees the reset fall no later than
   the reorder and calibration stage registers is likely on these layouts but
