@@ -12,10 +12,17 @@ foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} { set select [$iterm getInst] }
 }
 if {$select eq "" || [llength [$root getBTerms]]} { error "reset tree: [$root getName] has no driving cell" }
+# A flop that takes the reset as data, to step the table memories' enables at a clock edge, stays on the root, so
+# that it sees the reset fall before any register that the tree resets.
 set sinks {}
+set data_flops {}
 foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} continue
     if {[is_repeater [$iterm getInst]]} { error "reset tree: [$root getName] is buffered already" }
+    if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend data_flops [$iterm getInst]
+        continue
+    }
     lappend sinks [list {*}[centre_of [$iterm getInst]] $iterm]
 }
 
@@ -102,11 +109,14 @@ if {$first eq "" || ![string match sg13g2_*df* [[$first getMaster] getName]]} {
     error "reset tree: the synchronizer's second stage [$second getName] follows no flop"
 }
 lassign [$top getLocation] x y
-foreach inst [list $select $second $first] {
+foreach inst [list $select $second $first {*}$data_flops] {
     set x [expr {$x - [[$inst getMaster] getWidth]}]
     $inst setLocation $x $y
 }
 puts "reset tree: [$first getName], [$second getName] and [$select getName] at the root"
+foreach inst $data_flops {
+    puts "reset tree: [$inst getName] takes the reset as data at the root"
+}
 
 detailed_placement
 check_placement -verbose
