@@ -226,8 +226,9 @@ leave the word being read or written undefined. So these enables come only
 from registers that change at a rising edge:
 
 - ``u_reset_sync.rst_clocked_n``, a flop without a reset that samples the
-  synchronized reset at every rising edge. Its data input is one more sink of
-  the reset tree.
+  synchronized reset at every rising edge. Its data input stays on the root
+  of the reset tree, next to the synchronizer, so it sees the reset fall four
+  buffers ahead of any register that the tree resets.
 - ``u_back.u_egress.table_advance``, a copy of ``advance`` with the same next
   state, and the valid bits of the two table stages,
   ``u_front.u_reorder.lookup_valid`` and

@@ -957,12 +957,11 @@ Not covered
   runs rely on the pair phase that the probe saw, which the generator cannot
   check, and the probe is not committed.
 - The flop that gives the table stages their clocked reset
-  (``rst_clocked_n``) takes the reset through a leaf of the reset tree, like
-  the reorder and calibration stage registers. That it sees the reset fall no
-  later than they do is likely but not guaranteed, and if it sees it later, a
-  write of reset values to a table is still blocked only if it has taken the
-  reset by the next edge. The table memory testbench runs the RTL without
-  delays and cannot show this.
+  (``rst_clocked_n``) takes the reset on the root of the reset tree, four
+  buffers ahead of the reorder and calibration stage registers, so it sees the
+  reset fall first by the tree's construction. The table memory testbench runs
+  the RTL without delays and cannot show the order, and no project check
+  measures it on the layout.
 - The three registers with the clocked reset take their data from registers
   with an asynchronous reset, so they can go metastable at the edge where the
   reset lands. The ``rst_clocked_n`` term of the table enables masks this at

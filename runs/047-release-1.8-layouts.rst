@@ -66,4 +66,5 @@ spare, scan, four-state and reset checks passed on each part's final build;
 in a clean clone (7 of 7, 6.6 minutes beside run 048).
 
 Unchecked: density and fill, as for every part. The release run of commit
-``aed6ac2`` is run 049.
+``aed6ac2`` is run 049, and run 050 signed the three parts off again after a
+change of the reset tree (``runs/050-reset-root.rst``).

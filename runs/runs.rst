@@ -26,7 +26,8 @@ built in ``build/p140``, and the grade, and run 048 the derivative after a
 fix to the clone stage; each part's folder is ``build/signoff/run047`` or
 ``run048`` in its tree's build folder, and each row gives the part it names.
 The release run 049 signs off all three parts, and its row gives the 140 MHz
-part's figures.
+part's figures. Run 050 signs off the three parts again after the reset
+tree's change.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
@@ -74,11 +75,14 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 042 ECO 2 placement, repair      e121978  +0.49 (est) 0 (est) -        -        -      -
 043 ECO 2 route                  e121978  +0.379      0       +0.086   0        0      -
 044 ECO 2 sign-off FAIL record   e121978+ +0.288      0       +0.097   0        0      1,503,780
-045 ECO 2 PASS, record          571f70e  +0.288      0       +0.097   0        0      1,503,780
+045 ECO 2 PASS, record           571f70e  +0.288      0       +0.097   0        0      1,503,780
 046 release run, clean checkout  7db4ae0  +0.288      0       +0.097   0        0      1,503,780
-047 140 MHz part PASS, record   977a404  +0.764      0       +0.097   2        0      1,505,278
-047 grade 166 PASS, record      977a404  +0.499      0       +0.103   1        0      1,549,147
-047 C128 PASS, scan check FAIL  977a404  +0.542      0       +0.077   1        0      2,025,318
-048 C128 PASS, record           bbbc2b4  +0.562      0       +0.104   1        0      2,024,210
+047 140 MHz part PASS, record    977a404  +0.764      0       +0.097   2        0      1,505,278
+047 grade 166 PASS, record       977a404  +0.499      0       +0.103   1        0      1,549,147
+047 C128 PASS, scan check FAIL   977a404  +0.542      0       +0.077   1        0      2,025,318
+048 C128 PASS, record            bbbc2b4  +0.562      0       +0.104   1        0      2,024,210
 049 release run, clean checkout  aed6ac2  +0.764      0       +0.097   2        0      1,505,278
+050 140 MHz part PASS, record    bb234b9  +0.667      0       +0.102   12       0      1,516,212
+050 grade 166 PASS, record       bb234b9  +0.394      0       +0.108   1        0      1,546,033
+050 C128 PASS, record            bb234b9  +0.539      0       +0.101   1        0      2,024,373
 === ============================ ======== =========== ======= ======== ======== ====== ===========

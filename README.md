@@ -12,15 +12,15 @@ hardened at 166.7 MHz in the same outline without the output gain, and as
 derivative C128 (`hussar_eca_c128`) for 128-coil probes, on lines of 512
 samples and 512-word SRAMs in an outline of its own.
 
-![Plan view of the routed block](runs/hussar_eca_047.png)
+![Plan view of the routed block](runs/hussar_eca_050.png)
 
-The picture shows the 140 MHz part's routed block of run 047 from above: the
+The picture shows the 140 MHz part's routed block of run 050 from above: the
 eight SRAMs in black with their names, the standard-cell area in grey, the
 TopMetal1 supply straps in blue, the signal pins as pink marks on the west,
 north and east edges and the 135 spare clusters as pink squares.
-`runs/hussar_eca_047_routed.png` shows every layer, and
-`runs/hussar_eca_166_047.png` and `runs/hussar_eca_c128_048.png` show the grade
-of run 047 and the derivative of run 048.
+`runs/hussar_eca_050_routed.png` shows every layer, and
+`runs/hussar_eca_166_050.png` and `runs/hussar_eca_c128_050.png` show the grade
+and the derivative of the same run.
 
 ## Release 1.8: three repairs and a new layout of every part
 
@@ -61,34 +61,26 @@ moves off an edge (fault `table_enable_async`); and `make scan-enable-timing`
 reports the paths from `scan_en` on the hand-off views and stops on mode
 `func`, where `scan_en` has no path.
 
-Release 1.8 is commit `aed6ac2`. Its release run from a clean checkout, with
-the locked limits and testbench beside it (run 049, `runs/049-release.rst`),
-is SIGNOFF PASS for all three parts: `hussar_eca` and `hussar_eca_166` passed
-32 checks each and `hussar_eca_c128` 31, `lock` and `record` among them, and
-nothing is open. It rebuilt each part's DEF and netlist byte for byte as the
-runs below recorded them, and the hand-off manifests name release `1.8`,
-`1.8/hussar_eca_166` and `1.8/hussar_eca_c128`, commit `aed6ac2` and run 049.
-The release bars run 590 of the 862 DRC rules.
-
-Run 047 (commit `977a404`) signed off the 140 MHz part and the grade, and run
-048 (commit `bbbc2b4`) the derivative after a fix to the clone stage, each with
-all 862 DRC rules and `--record`: run
-047's C128 layout passed the sign-off, but the project's scan check found its
-chain 0 ending on a copy of a register, since the clone stage handed the
-chain's `scan_out` buffer to a copy. The fix leaves the other two layouts byte
-for byte as run 047 signed them off (`runs/047-release-1.8-layouts.rst`).
+Run 050 (commit `bb234b9`) signed off the three layouts with all 862 DRC rules
+and `--record` (`runs/050-reset-root.rst`). Two fixes of the flow came before
+it. Run 047's C128 layout passed the sign-off, but the project's scan check
+found its chain 0 ending on a copy of a register, since the clone stage handed
+the chain's `scan_out` buffer to a copy (`runs/047-release-1.8-layouts.rst`).
+And the flop that steps the table enables took the reset as a leaf of the
+reset tree, so it could see the reset fall up to the tree's spread after a
+register that the tree resets; its data input now stays on the tree's root.
 
 | Part | 140 MHz (`hussar_eca`) | Grade 166 (`hussar_eca_166`) | C128 (`hussar_eca_c128`) |
 |---|---|---|---|
-| Run, verdict | 047, SIGNOFF PASS, 31 checks | 047, SIGNOFF PASS, 31 checks | 048, SIGNOFF PASS, 30 checks |
-| Setup, slow (mode `func`) | +0.764 ns | +0.499 ns | +0.562 ns |
-| Hold, fast | +0.097 ns | +0.103 ns | +0.104 ns |
-| Kit's Liberty, hand-off views | +0.568 ns setup, +0.068 ns hold | +0.274 ns, +0.081 ns | +0.541 ns, +0.074 ns |
-| `scan_en` in mode `shift`, kit's Liberty | hold +0.091 ns at fast, setup +20.70 ns at slow | hold +0.153 ns, setup +21.35 ns | hold +0.138 ns, setup +20.76 ns |
+| Run 050 | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+| Setup, slow (mode `func`) | +0.667 ns | +0.394 ns | +0.539 ns |
+| Hold, fast | +0.102 ns | +0.108 ns | +0.101 ns |
+| Kit's Liberty, hand-off views | +0.454 ns setup, +0.080 ns hold | +0.209 ns, +0.089 ns | +0.511 ns, +0.064 ns |
+| `scan_en` in mode `shift`, kit's Liberty | hold +0.114 ns at fast, setup +20.68 ns at slow | hold +0.218 ns, setup +21.48 ns | hold +0.140 ns, setup +20.50 ns |
 | Latency, line time | 37 cycles in every run, 257 | 40, 257 | 37, 513 |
-| Cells, synthesis and placed | 32,655 and 42,443 | 32,918 and 45,228 | 34,716 and 45,310 |
-| Power at typical, memories counted | 89.44 mW | 111.89 mW | 107.08 mW |
-| IR drop, VDD and VSS | 0.079%, 0.094% | 0.113%, 0.117% | 0.094%, 0.126% |
+| Cells, synthesis and placed | 32,655 and 42,718 | 32,918 and 44,860 | 34,716 and 45,385 |
+| Power at typical, memories counted | 93.85 mW | 111.41 mW | 107.18 mW |
+| IR drop, VDD and VSS | 0.090%, 0.102% | 0.096%, 0.193% | 0.113%, 0.126% |
 | DRC (862 rules), LVS, antennas | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
 | Coverage, mutants | 100% and 100%; 28 of 30, 19 of 20 | the same | the same |
 | Faults | 28 of 28 | 11 of 11 | 13 of 13 |
@@ -97,17 +89,17 @@ for byte as run 047 signed them off (`runs/047-release-1.8-layouts.rst`).
 Open for release 1.8:
 
 - The register that takes the reset at a clock edge samples the synchronized
-  reset as a leaf of the reset tree. That it sees the reset fall no later than
-  the reorder and calibration stage registers is likely on these layouts but
-  not guaranteed; the table write that it blocks is one of reset values. The
-  three registers with the clocked reset take data from registers with an
-  asynchronous reset and can go metastable at the edge where the reset lands,
-  which the clocked term masks at the tables. A simulation that starts in
-  reset has unknown table enables until the second edge.
+  reset on the root of the reset tree, four buffers ahead of the registers
+  that the tree resets, so it sees the reset fall first by construction; no
+  check measures that order on the layout. The three registers with the
+  clocked reset take data from registers with an asynchronous reset and can
+  go metastable at the edge where the reset lands, which the clocked term
+  masks at the tables. A simulation that starts in reset has unknown table
+  enables until the second edge.
 - The table memory testbench runs the RTL with the kit's memory models, which
   do nothing on a setup or hold violation; the check is the timing of the
   pins, not the contents after a violation.
-- The mean clock arrival at the 140 MHz part's registers is 2.215 ns at slow,
+- The mean clock arrival at the 140 MHz part's registers is 2.331 ns at slow,
   against 1.883 ns in release 1.3's layout. The port budgets count from it and
   the hand-off views carry it, but a chip that balanced its clock to 1.3 must
   balance it again.
@@ -115,33 +107,33 @@ Open for release 1.8:
 
 ## Targets and results
 
-Figures are those of the 140 MHz part from run 047 (`runs/047-release-1.8-layouts.rst`,
-recorded in `runs/signoff.csv`) on commit `977a404`, unless the last column
+Figures are those of the 140 MHz part from run 050 (`runs/050-reset-root.rst`,
+recorded in `runs/signoff.csv`) on commit `bb234b9`, unless the last column
 says otherwise. The grade's and the derivative's tables stand under Release
 1.5 and Release 1.6 below, with their figures of release 1.8 in the table
 above.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.764 ns (reorder's item kind into the calibration's product sum), +2.696 ns at fast, TNS 0; recovery +1.887 ns | run 047, `977a404` |
-| Hold | met at slow and fast, 0.05 ns uncertainty | +0.282 ns at slow, +0.097 ns at fast | run 047, `977a404` |
-| Shift mode | 25 MHz on eight chains, `scan_en` timed | setup +16.82 ns, hold +0.097 ns; paths from `scan_en` +20.70 ns setup at slow and +0.091 ns hold at fast with the kit's Liberty; eight chains of 785 or 786 flops, spare flops included, each shifted end to end | run 047, `977a404` |
-| Hand-off views, kit's Liberty | met in both modes and corners | func +0.568 ns setup at slow, +0.068 ns hold at fast; shift +16.80 ns and +0.068 ns | run 047, `977a404` |
-| I/O | input delay 2.9 ns west, output delay 3.6 ns east | met, port registers within 0.068 ns of the mean clock arrival (2.215 ns at slow) | run 047, `977a404` |
-| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | run 047, `977a404` |
-| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run, after short lines too | run 047, `977a404` |
+| Core clock | 7.14 ns at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.667 ns (reorder's item kind into the calibration's product sum), +2.669 ns at fast, TNS 0; recovery +1.876 ns | run 050, `bb234b9` |
+| Hold | met at slow and fast, 0.05 ns uncertainty | +0.349 ns at slow, +0.102 ns at fast | run 050, `bb234b9` |
+| Shift mode | 25 MHz on eight chains, `scan_en` timed | setup +16.79 ns, hold +0.102 ns; paths from `scan_en` +20.68 ns setup at slow and +0.114 ns hold at fast with the kit's Liberty; eight chains of 785 or 786 flops, spare flops included, each shifted end to end | run 050, `bb234b9` |
+| Hand-off views, kit's Liberty | met in both modes and corners | func +0.454 ns setup at slow, +0.080 ns hold at fast; shift +16.77 ns and +0.080 ns | run 050, `bb234b9` |
+| I/O | input delay 2.9 ns west, output delay 3.6 ns east | met, port registers within 0.090 ns of the mean clock arrival (2.331 ns at slow) | run 050, `bb234b9` |
+| Throughput | one line every 257 cycles | 257 (`FIGURE line_cycles`, workload run) | run 050, `bb234b9` |
+| Latency | constant, at most 42 + 2W (48 at W = 3) | 37 in every run, after short lines too | run 050, `bb234b9` |
 | Window | 3 to 9 coils, nearest 32,000 cells | W = 3 | run 001, `ee428ec` |
-| Size | about 32,000 cells, ceiling 64,000 | 32,655 after synthesis, 42,443 placed with buffers, clock tree, spares and fill | run 047, `977a404` |
-| Fanout | at most 24 sinks per flop output | at most 21 after the clone stage's copies (`runs/clones.rst` in the tree); every net within the Liberty's 8 | run 047, `977a404` |
-| Outline | die twice as wide as tall at 53% starting utilization, fixed at RTL freeze | die 2268.00 x 1134.00 um (2.000:1), core 2241.12 x 1111.32 um as in 1.0; 55.98% for this netlist at the start (57.16% with the spares), 60.4% placed | run 047, `977a404` |
-| Spare cells | not in the specification; each kind within about 100 um of every row position | 135 clusters, 1620 spares, all free, every kind within 84.7 um | run 047, `977a404` |
-| SRAM clock offset | about 0.8 ns at slow, 0.4 ns at fast | 0.78 to 0.83 ns at slow, 0.32 to 0.39 ns at fast | run 047, `977a404` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | no net above Metal5, no shape on TopMetal2 | run 047, `977a404` |
-| IR drop | at most 3% per rail | 0.079% VDD, 0.094% VSS, with the memories' counted power | run 047, `977a404` |
-| DC current | within the technology LEF's limits | every supply wire and via within its limit | run 047, `977a404` |
-| DRC, LVS, antennas | no waiver | 0 on all 862 rules, clean, 0 | run 047, `977a404` |
-| Power | | 89.44 mW on the workload at typical, with the memories counted by their accesses; 338 nJ per accepted line | run 047, `977a404` |
-| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20; 28 faults caught | run 047, `977a404` |
+| Size | about 32,000 cells, ceiling 64,000 | 32,655 after synthesis, 42,718 placed with buffers, clock tree, spares and fill | run 050, `bb234b9` |
+| Fanout | at most 24 sinks per flop output | at most 21 after the clone stage's copies (`p140/runs/clones.rst`); every net within the Liberty's 8 | run 050, `bb234b9` |
+| Outline | die twice as wide as tall at 53% starting utilization, fixed at RTL freeze | die 2268.00 x 1134.00 um (2.000:1), core 2241.12 x 1111.32 um as in 1.0; 55.98% for this netlist at the start (57.16% with the spares), 60.9% placed | run 050, `bb234b9` |
+| Spare cells | not in the specification; each kind within about 100 um of every row position | 135 clusters, 1620 spares, all free, every kind within 84.7 um | run 050, `bb234b9` |
+| SRAM clock offset | about 0.8 ns at slow, 0.4 ns at fast | 0.79 to 0.89 ns at slow, 0.35 to 0.38 ns at fast | run 050, `bb234b9` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | no net above Metal5, no shape on TopMetal2 | run 050, `bb234b9` |
+| IR drop | at most 3% per rail | 0.090% VDD, 0.102% VSS, with the memories' counted power | run 050, `bb234b9` |
+| DC current | within the technology LEF's limits | every supply wire and via within its limit | run 050, `bb234b9` |
+| DRC, LVS, antennas | no waiver | 0 on all 862 rules, clean, 0 | run 050, `bb234b9` |
+| Power | | 93.85 mW on the workload at typical, with the memories counted by their accesses; 355 nJ per accepted line | run 050, `bb234b9` |
+| Verification | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20; 28 faults caught | run 050, `bb234b9` |
 
 ## Running
 
@@ -230,17 +222,17 @@ testbench, and Python 3 runs the reference model and the checks.
 
 ## Open items
 
-- 74 of the RTL comparison's 21,287 compare points of the 140 MHz part, all in the product sums, rest on its random runs rather than on proof (33 of 22,548 in the grade).
-- The sign-off's own macro power weighs each macro clock edge by the share of all cycles in which the enables are high, so it undercounts the memories, whose clocks are gated by their accesses. The configuration's `[power]` setting adds the difference counted by `scripts/power_budget.py` (17.80 mW in run 047, equal to the derived setting), which carries it into the power figure and the IR analysis. The setting is one figure a memory cell, so each memory gets its cell's average: `u_lb3_ram` is given 1.05 mW too much and `u_lb0_ram` 0.51 mW too little. The setting also reaches neither the report's internal power nor its power table.
-- The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 196 ps less setup slack at slow (+0.568 ns) and 29 ps less hold slack at fast (+0.068 ns) on the 140 MHz part, 225 ps and 23 ps on the grade, all still met.
+- 72 of the RTL comparison's 21,287 compare points of the 140 MHz part, all in the product sums, rest on its random runs rather than on proof (33 of 22,548 in the grade).
+- The sign-off's own macro power weighs each macro clock edge by the share of all cycles in which the enables are high, so it undercounts the memories, whose clocks are gated by their accesses. The configuration's `[power]` setting adds the difference counted by `scripts/power_budget.py` (17.80 mW in run 050, equal to the derived setting), which carries it into the power figure and the IR analysis. The setting is one figure a memory cell, so each memory gets its cell's average: `u_lb3_ram` is given 1.05 mW too much and `u_lb0_ram` 0.51 mW too little. The setting also reaches neither the report's internal power nor its power table.
+- The sign-off command times with the flow platform's copy of the cell Liberty (revision 0.1.3). With the kit's copy (revision 0.1.4), whose input pins carry capacitance ranges, the plain timing of the hand-off views finds 213 ps less setup slack at slow (+0.454 ns) and 22 ps less hold slack at fast (+0.080 ns) on the 140 MHz part, 185 ps and 19 ps on the grade (+0.209 ns setup), all still met.
 - All 1620 spares are free in the 1.8 layouts. The metal-only path ran for gates in release 1.4 and for flops, with a new reset leaf, in release 1.7, on the earlier layouts. The free spare gates' inputs are tied low, so the gate-level runs see them only as constants.
-- The spare flops sit on the ungated clock, which costs about 0.9 mW at their clock pins and more in the clock network, and the worst hold path at fast (+0.097 ns) is the scan data from one of them to its chain successor.
+- The spare flops sit on the ungated clock, which costs about 0.9 mW at their clock pins and more in the clock network, and the worst hold path at fast (+0.102 ns) is the scan data from one of them to its chain successor.
 - Three mutants survive in each part. Each changes no port under any input the specification allows, and the test plan explains each one.
 - The stall sweeps (`phases` to `phases4`) count for the sign-off's coverage and mutants but not for its `bench` check or a release, since the testbench has twelve runs. They stall every memory read of lines back to back at every beat with one to three cycles, in each slot of its stream, but the baselined reads of banks 1 and 2 in only one of the high-pass rotations that go with their slot, and reads after an odd number of echoes or bubbles only near the line boundaries (test plan, section Not covered).
 - Metal density was not checked and no metal fill was added, since the sign-off configuration sets no density deck. Both are left to the chip, as the integration notes say.
-- The flow's repair on extracted wires found nothing to repair on the 140 MHz part and on C128; it repaired 593 nets of the grade.
+- The flow's repair on extracted wires routed 401 nets of the 140 MHz part and 307 of the grade again, and found nothing to repair on C128.
 - The IR drop is judged with each rail fed along its whole TopMetal1 straps. The drop of the chip's grid above them is the chip's share of the budget. Rail segments beside the memory halos are fed from one side only.
-- A release run leaves out the kit's extra DRC rules, as the sign-off command does for a release of more than 10,000 cells. Runs 047 and 048 ran all 862 rules on the 1.8 layouts with no marker.
+- A release run leaves out the kit's extra DRC rules, as the sign-off command does for a release of more than 10,000 cells. Run 050 ran all 862 rules on the 1.8 layouts with no marker.
 - The current-density check has no planted fault in the sign-off run, because it reads the sign-off run's own supply currents, which the copy that plants the faults lacks. `make p140-layout-checks-fail` plants them instead.
 
 ## Earlier releases
