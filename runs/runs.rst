@@ -27,7 +27,8 @@ fix to the clone stage; each part's folder is ``build/signoff/run047`` or
 ``run048`` in its tree's build folder, and each row gives the part it names.
 The release run 049 signs off all three parts, and its row gives the 140 MHz
 part's figures. Run 050 signs off the three parts again after the reset
-tree's change.
+tree's change, and the release run 051 signs off all three, its row giving
+the 140 MHz part's figures.
 
 === ============================ ======== =========== ======= ======== ======== ====== ===========
 Run Stage reached                Commit   WNS         TNS     Hold     Overflow DRC    Area (um2)
@@ -85,4 +86,5 @@ Run Stage reached                Commit   WNS         TNS     Hold     Overflow 
 050 140 MHz part PASS, record    bb234b9  +0.667      0       +0.102   12       0      1,516,212
 050 grade 166 PASS, record       bb234b9  +0.394      0       +0.108   1        0      1,546,033
 050 C128 PASS, record            bb234b9  +0.539      0       +0.101   1        0      2,024,373
+051 release run, clean checkout  e512605  +0.667      0       +0.102   12       0      1,516,212
 === ============================ ======== =========== ======= ======== ======== ====== ===========

@@ -31,7 +31,7 @@ predecessor carries 17 scan inputs and has room for 3 sinks of its own. The
 scan stitch keeps a predecessor without a reset one sink further under the
 limit.
 
-In the layout of run 048 the scan stitch moves ``advance`` behind the spare
+In the layouts of runs 048 and 050 the scan stitch moves ``advance`` behind the spare
 flop ``spare_c094_flop1``, 16 um away, so that no flop without a reset is
 copied. The spare's data input is tied low and nothing else loads its output,
 so its 17 sinks are the scan inputs of ``advance`` and its copies, and it is
@@ -40,7 +40,7 @@ entry enables decode a register of their own, ``tail_copy``, with the write
 pointer's reset and next state (``rtl/eca_egress.sv``), and the pointer drives
 only its next state. In the layout ``tail[1]`` drives 3 gates and
 ``tail_copy[1]`` 4, besides their scan successors, and the clone stage copies
-no flop of the egress but ``advance``. Run 048's RTL comparison passes with no
+no flop of the egress but ``advance``. The RTL comparison of runs 048 and 050 passes with no
 retimed register listed. Note that this rests on the order of the chain,
 because a predecessor of ``advance`` with a reset and more than 3 sinks of its
 own, such as ``tail_copy[1]``, is copied in a further pass.
@@ -49,7 +49,7 @@ Copies of the layout
 --------------------
 
 The table below is the clone stage's own report of the derivative's layout
-(its ``reports/clones.rst``), as run 048 built it. In that layout 81 flops got
+(its ``reports/clones.rst``), as runs 048 and 050 built it. In that layout 81 flops got
 207 copies, all of them flops with a reset, in three passes: the second copied
 4 of those flops again, and the third found none over 20. The map write data
 ``u_front.u_reorder.fetch_beat[6:0]`` reaches 128 map entries, 130 sinks for

@@ -17,7 +17,7 @@ source's kind of cell and the same signals on all its inputs, and then folds
 the copies into their sources before the proof.
 
 The table below is the clone stage's own report of the part's layout (its
-``reports/clones.rst``), as run 047 built it. In that layout 72 flops got 155
+``reports/clones.rst``), as runs 047 and 050 built it. In that layout 72 flops got 155
 copies, all of them flops with a reset, in three passes: the second copied 5
 of those flops again, and the third found none over 20. The slack is the
 worst setup slack through the flop's outputs at the slow corner with the

@@ -61,6 +61,15 @@ moves off an edge (fault `table_enable_async`); and `make scan-enable-timing`
 reports the paths from `scan_en` on the hand-off views and stops on mode
 `func`, where `scan_en` has no path.
 
+Release 1.8 is commit `e512605`. Its release run from a clean checkout, with
+the locked limits and testbench beside it (run 051, `runs/051-release.rst`),
+is SIGNOFF PASS for all three parts: `hussar_eca` and `hussar_eca_166` passed
+32 checks each and `hussar_eca_c128` 31, `lock` and `record` among them, and
+nothing is open. It rebuilt each part's DEF and netlist byte for byte as run
+050 recorded them, and the hand-off manifests name release `1.8`,
+`1.8/hussar_eca_166` and `1.8/hussar_eca_c128`, commit `e512605` and run 051.
+The release bars run 590 of the 862 DRC rules.
+
 Run 050 (commit `bb234b9`) signed off the three layouts with all 862 DRC rules
 and `--record` (`runs/050-reset-root.rst`). Two fixes of the flow came before
 it. Run 047's C128 layout passed the sign-off, but the project's scan check
